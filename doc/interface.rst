@@ -1,0 +1,560 @@
+Interface
+=========
+
+Mauke-EVB is seen from outside through four input lanes, four output
+lanes, four throttle pins, the busy pin, the clock and reset pins and two
+test pins. Its registers are written and read in-band: writes arrive as
+configuration words on input lane 0, and read answers leave as status words
+on output lane 0. This chapter gives every port, word format, register and
+ordering rule that a testbench needs. The partition ``evb_port`` is
+described at the end, since the chip integrator sees its pins.
+
+Lane format
+-----------
+
+A lane carries one byte and one control flag on every rising edge of its
+forwarded clock (single data rate). Four consecutive bytes form a 32-bit
+word, sent most significant byte first. The four control flags, first byte
+first, form the word's 4-bit code.
+
+.. list-table:: Word codes
+   :header-rows: 1
+
+   * - code
+     - data
+     - word
+   * - ``1000``
+     - see head word
+     - head, the first word of a fragment
+   * - ``0000``
+     - any
+     - body
+   * - ``0001``
+     - any
+     - tail, the last word of a fragment
+   * - ``0100``
+     - ``{address[7:0], 8'h00, value[15:0]}``
+     - configuration word (input) or status word (output)
+   * - ``1111``
+     - ``32'hBCBC_BCBC``
+     - idle
+   * - ``1111``
+     - ``32'hFBFB_FBFB``
+     - frame marker (inputs only)
+
+Every other combination of code and data is a code error. The receiver
+counts it, discards the word and returns to the search for word alignment.
+
+A fragment is a head word, zero or more body words and a tail word, sent
+contiguously except that idle words, frame markers and configuration words
+may be placed between any two of its words. The head word gives:
+
+.. list-table:: Head word
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31:30
+     - destination output (0 to 3)
+   * - 29
+     - class: 0 normal, 1 monitoring
+   * - 28:7
+     - event field, carried unchanged
+   * - 6:0
+     - length in words, head and tail included
+
+Lengths from 2 to ``L_MAX`` = 64 are legal. A head with any other length is
+a malformed fragment and is discarded whole. The output lane sends each
+fragment word for word as it arrived, with the head code on the first word,
+the tail code on the last and the body code between them. An output sends
+idle words when it has nothing to send, and never sends frame markers.
+
+Word alignment
+--------------
+
+After its reset, and after every code error, a receiver is unaligned. It
+searches the byte stream for four consecutive bytes that form an idle word
+or a frame marker, with all four control flags set, and takes that word
+boundary. A lane at full rate sends no idle words, so its front end must send
+frame markers. A lane is aligned from the word after the one that was found.
+
+Frame markers
+-------------
+
+Every front end sends a frame marker at a fixed period of lane words,
+counting every word. The period is the same on all lanes, at least 32 words.
+The markers of one frame may arrive up to 12 words apart on the four lanes.
+The switch aligns the lanes in its deskew buffers and releases them together
+on the marker, so that the words between two markers are admitted in step on
+all live lanes.
+
+A lane is live when it is aligned, out of reset and has taken part in the
+last common release. The release rule is:
+
+1. The first marker that reaches the head of the deskew buffer of a live lane
+   opens a window of 84 core cycles (14 words).
+2. The release happens when every aligned lane, live or not, holds a marker
+   at its head, or at the end of the window, whichever comes first. Every
+   lane that holds a marker then is released and is live.
+3. A live lane without a marker at the end of the window leaves the live set.
+4. A lane that is not live discards its words. When its marker reaches the
+   head while a window is open, it waits for that window's release. When the
+   marker arrives with no window open, the marker is dropped and the lane
+   goes on discarding up to its next marker.
+5. When no lane is live, the first marker of an aligned lane opens the
+   window.
+
+A lane that leaves the live set, or is reset, ends its open fragment as in
+the abort rule below.
+
+Throttle and busy
+-----------------
+
+``in{i}_throttle`` tells front end *i* to stop sending fragment words. It is
+driven straight from a core-clock register in partition *i* with no register
+after it, so it changes at most 10 ns after a core clock edge. A front end
+is expected to stop within 1 us of the rise, in the middle of a fragment if
+need be, and to go on sending frame markers while it is stopped.
+
+``busy`` is high while the free buffer space of the whole chip is low (see
+``busy_on`` and ``busy_off``). It is driven from a core-clock register.
+
+Both pins are synchronized by the far end.
+
+Admission and throttle rules
+----------------------------
+
+Each input *i* has four queues, one per destination *d*, each in its own
+512-word bank with ``N_DESC`` fragment descriptors. ``q(i,d)`` is the words
+that queue holds, open fragment included. ``h(i)`` is the sum of the four
+``q(i,d)``. ``F`` is the free space of the whole buffer, 8192 less the sum of
+``h(i)`` over all inputs, as seen through the free-space loop (two core
+cycles old).
+
+A head for queue ``(i,d)`` with length ``L`` and class ``c`` is accepted when
+all of these hold, and otherwise discarded whole and counted:
+
+* ``q(i,d) < F >> k_c``, with ``k_c`` the register ``k_norm`` or ``k_mon``;
+* a descriptor of the queue is free;
+* ``512 - q(i,d) >= L``.
+
+The throttle register of input *i* is set when any raising term holds, and
+cleared only when no raising term holds and ``h(i) < wm_low``. Raising wins
+when both apply in one cycle. Every term counts the words of the open
+fragment.
+
+.. list-table:: Raising terms of input i
+   :header-rows: 1
+
+   * - term
+     - condition
+   * - watermark
+     - ``h(i) >= wm_high``
+   * - descriptors
+     - any queue has fewer than ``d_low`` free descriptors
+   * - bank
+     - any ``q(i,d) >= 512 - q_head``
+   * - threshold
+     - any ``q(i,d) + q_head >= F >> k_mon``, whatever class the queue holds
+   * - fair share
+     - ``h(i) > F >> k_fair``
+
+The monitoring exponent is used in the threshold term for every queue
+because the class of the next head is not known when the term is evaluated,
+and ``k_mon`` gives the smaller threshold.
+
+The bank write that crosses a watermark and the rise of the throttle register
+are at most four core clock edges apart (one for the watermark, bank,
+threshold and descriptor terms, four for the fair-share term), and the pin
+follows the register within 10 ns.
+
+A fragment is aborted, its words removed, its descriptor freed and the abort
+counted, when any of these happens while it is open: a new head arrives; a
+tail arrives before the stated length; the word at the stated length is not a
+tail; the lane leaves the live set or is reset. No word past the stated
+length is ever written.
+
+Only a complete fragment is offered to the output arbiter. The words of two
+fragments never interleave on an output.
+
+Output arbitration
+------------------
+
+Each output has a deficit round-robin arbiter over the four inputs' queues
+for that output, with the quantum of input *i* in register ``quantum_i``. On
+its turn, a queue with a complete fragment adds its quantum to its deficit
+and sends whole fragments while the next one's length is within the deficit.
+An empty queue's deficit is cleared. A quantum at least ``L_MAX`` guarantees
+a fragment per turn.
+
+Registers
+---------
+
+A configuration word on lane 0 with address bit 7 clear writes the register
+at that address. Configuration words on lanes 1 to 3 are ignored. Words to
+unlisted addresses are ignored. A write takes effect in the core cycle after
+it reaches the register file. A fragment head that is judged in the same
+cycle as a write that changes one of its settings uses either value; the
+order is free.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - address
+     - name
+     - bits
+     - reset
+     - legal range
+   * - ``0x00``
+     - ``k_norm``
+     - 3
+     - 2
+     - 0 to 6, below ``k_mon``
+   * - ``0x01``
+     - ``k_mon``
+     - 3
+     - 3
+     - 1 to 5
+   * - ``0x02``
+     - ``k_fair``
+     - 3
+     - 2
+     - 1 to 6
+   * - ``0x03``
+     - ``wm_high``
+     - 12
+     - 1024
+     - above ``wm_low``, at most 2048
+   * - ``0x04``
+     - ``wm_low``
+     - 12
+     - 768
+     - above ``L_MAX``
+   * - ``0x05``
+     - ``d_low``
+     - 5
+     - ``D_LOW_RESET``
+     - ``ceil(H / L_min) + 1`` to ``N_DESC - 1``
+   * - ``0x06``
+     - ``q_head``
+     - 9
+     - 99
+     - at least ``H + L_MAX`` = 99
+   * - ``0x07``
+     - ``busy_on``
+     - 14
+     - 1024
+     - below ``busy_off``
+   * - ``0x08``
+     - ``busy_off``
+     - 14
+     - 2048
+     - at most 8192
+   * - ``0x10`` to ``0x13``
+     - ``quantum_0`` to ``quantum_3``
+     - 8
+     - 64
+     - at least ``L_MAX`` for the fairness guarantee
+
+The legal ranges make sure that one open fragment per input, with nothing
+else stored, raises no throttle term and stays below ``wm_low``, so a
+front end that is stopped in mid-fragment is always let go again.
+
+A configuration word with address bit 7 set is a read. The chip answers with
+one status word on output lane 0, sent between two fragments,
+``{address, 8'h00, value}`` with the code ``0100``. Reads are answered in
+order. A read that arrives while the previous one is still unanswered is
+dropped.
+
+.. list-table:: Read addresses
+   :header-rows: 1
+
+   * - address
+     - value
+   * - ``0x80`` to ``0x93``
+     - the register at address less ``0x80``
+   * - ``0xC0 + 4*i + n``
+     - counter *n* of input *i*, below
+   * - ``0xD0 + d``
+     - words of output *d* dropped during a transmit reset
+   * - others
+     - 0
+
+.. list-table:: Counters of input i (16 bits, wrapping, cleared by the core reset)
+   :header-rows: 1
+
+   * - n
+     - counts
+   * - 0
+     - code errors and elastic buffer overflows
+   * - 1
+     - words discarded by the deskew buffer while the lane was not live
+   * - 2
+     - fragments discarded at their head (malformed, no room, over threshold)
+   * - 3
+     - fragments aborted after admission
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - bank write and bank read in one cycle
+     - the write goes first, the read one cycle later; no word is lost
+   * - configuration write during traffic
+     - as in Registers: either value for a head judged in that cycle
+   * - throttle raising and lowering in one cycle
+     - raising wins
+   * - two reads outstanding
+     - the second is dropped
+   * - status word and fragment ready on output 0
+     - the status word goes first at the next fragment boundary
+   * - release and end of window in one cycle
+     - the release goes first; lanes holding a marker are released
+   * - marker at head and lane leaving the live set in one cycle
+     - the lane leaves; the marker waits for the next window as in rule 4
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin. Assertion is
+asynchronous; release is synchronized in the domain. No port accepts a
+transfer while the logic behind it is in reset. Each of the eight clock
+domain crossing buffers (four elastic, four transmit) is cleared on both
+sides by a reset of either side: the side in reset clears at once, the other
+side sees the reset through a synchronizer, stops transfers and clears its
+own pointer on its own clock, and the side that was reset starts again only
+after the other side has acknowledged the clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - every queue, descriptor, deskew buffer, counter and register returns
+       to reset, throttle and busy fall, every lane leaves the live set and
+       discards its words at the elastic buffer, and every transmit buffer is
+       cleared. An output finishes the word it is sending and then sends idle.
+   * - ``in{i}_rst_n``
+     - lane *i* is unaligned and delivers nothing, its elastic buffer is
+       cleared on both sides, it leaves the live set and its open fragment is
+       aborted. Complete fragments already stored are delivered.
+   * - ``tx_rst_n``
+     - every output sends idle (control 1, data ``8'hBC``), every transmit
+       buffer is cleared on both sides and accepts nothing, and the rest of a
+       fragment granted to an output is read from its queue, dropped and
+       counted. Fragments not yet granted stay in their queues.
+
+After each release, a word written to the lane in the first cycle is handled
+as any other: the receiver must first align, and a transmit buffer accepts
+its first word in the first core cycle after the handshake ends.
+
+Chip pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - direction
+     - clock
+     - side
+     - function
+   * - ``in{i}_clk``
+     - in
+     - own
+     - west (0, 1), north (2, 3)
+     - forwarded lane clock, 80.16 MHz
+   * - ``in{i}_data[7:0]``, ``in{i}_ctrl``
+     - in
+     - ``in{i}_clk``
+     - as the clock
+     - lane byte and flag; bit 0 is scan input *i* in test mode, and
+       ``in0_data[1]`` is scan input 4
+   * - ``in{i}_rst_n``
+     - in
+     - none
+     - as the clock
+     - lane reset
+   * - ``in{i}_throttle``
+     - out
+     - ``core_clk``
+     - beside lane *i*
+     - throttle
+   * - ``out{d}_clk``
+     - out
+     - ``tx_clk``
+     - east (0, 1), south (2, 3)
+     - forwarded transmit clock
+   * - ``out{d}_data[7:0]``, ``out{d}_ctrl``
+     - out
+     - ``out{d}_clk``
+     - as the clock
+     - output byte and flag; bit 0 is scan output *d* in test mode, and
+       ``out0_data[1]`` is scan output 4
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     -
+     - west, at the southwest corner
+     - core clock 120.24 MHz and its reset
+   * - ``tx_clk``, ``tx_rst_n``
+     - in
+     -
+     - south, near the southeast corner
+     - transmit clock 80.16 MHz and its reset
+   * - ``busy``
+     - out
+     - ``core_clk``
+     - east
+     - global busy
+   * - ``scan_en``
+     - in
+     -
+     - east
+     - scan shift enable
+   * - ``test_mode``
+     - in
+     -
+     - south
+     - test mode: reset synchronizers bypassed, clock gates enabled, scan
+       pads shared
+
+Partition pins
+--------------
+
+``evb_port`` has these pins. Every output comes from a register, and every
+input other than clocks, resets, scan and the static ``cfg_`` settings goes
+straight into a register. Vectors indexed by destination hold destination
+*d* at ``[d*W +: W]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - dir
+     - width
+     - clock
+     - function
+   * - ``lane_clk``, ``lane_rst_n``
+     - in
+     - 1
+     -
+     - lane clock and reset from the pads
+   * - ``lane_data``, ``lane_ctrl``
+     - in
+     - 8, 1
+     - ``lane_clk``
+     - lane byte and flag from the pads
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     -
+     - core clock and the raw core reset
+   * - ``throttle``
+     - out
+     - 1
+     - ``core_clk``
+     - throttle register
+   * - ``xbar_ready``
+     - out
+     - 4
+     - ``core_clk``
+     - queue *d* has a complete fragment at its head
+   * - ``xbar_len``
+     - out
+     - 4 x 7
+     - ``core_clk``
+     - length of that fragment
+   * - ``xbar_pop``
+     - in
+     - 4
+     - ``core_clk``
+     - read the next word of queue *d*'s head fragment
+   * - ``xbar_valid``, ``xbar_data``
+     - out
+     - 4, 4 x 32
+     - ``core_clk``
+     - read word of queue *d*
+   * - ``fs_held``
+     - out
+     - 12
+     - ``core_clk``
+     - words held in the four queues
+   * - ``fs_free``
+     - in
+     - 14
+     - ``core_clk``
+     - free space ``F`` from the top
+   * - ``dsk_aligned``
+     - out
+     - 1
+     - ``core_clk``
+     - the lane is aligned and out of reset
+   * - ``dsk_marker``
+     - out
+     - 1
+     - ``core_clk``
+     - a frame marker waits at the head of the deskew buffer
+   * - ``dsk_live``
+     - in
+     - 1
+     - ``core_clk``
+     - the lane is in the live set
+   * - ``dsk_release``, ``dsk_drop``
+     - in
+     - 1
+     - ``core_clk``
+     - one-cycle pulses: pass the marker and forward, or drop the marker
+       and discard up to the next one
+   * - ``cfg_k_norm``, ``cfg_k_mon``, ``cfg_k_fair``
+     - in
+     - 3 each
+     - static
+     - exponents
+   * - ``cfg_wm_high``, ``cfg_wm_low``
+     - in
+     - 12 each
+     - static
+     - watermarks
+   * - ``cfg_d_low``, ``cfg_q_head``
+     - in
+     - 5, 9
+     - static
+     - descriptor low mark and queue headroom
+   * - ``cfg_count_sel``
+     - in
+     - 2
+     - static
+     - counter shown on ``cfg_count``
+   * - ``cfg_valid``, ``cfg_word``
+     - out
+     - 1, 32
+     - ``core_clk``
+     - configuration word received on this lane
+   * - ``cfg_count``
+     - out
+     - 16
+     - ``core_clk``
+     - the selected counter
+   * - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - in, in, out, in
+     - 1
+     -
+     - scan chain; ``scan_out`` is tied low until the chain is stitched
+
+The pop protocol is per word. The top issues at most one pop per queue per
+cycle, and only for the words of the head fragment it has granted. Words
+return in pop order on ``xbar_valid`` and ``xbar_data`` three to five cycles
+after the pop reaches the pin; a bank write in the same cycle delays the read
+by one cycle. ``xbar_ready`` and ``xbar_len`` describe the next fragment by
+the time the last word of the previous one has returned, so the top
+re-arbitrates a queue only after all the words it popped have returned. A
+pop to a queue with no complete fragment is ignored.
+
+``dsk_marker`` falls at most two cycles after a release or drop pulse
+reaches the pin. The top ignores a lane's ``dsk_marker`` for three cycles
+after it sends that lane a pulse.
