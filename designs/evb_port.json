@@ -62,7 +62,16 @@
     "seconds": 40,
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_tx",
+      "+test=deskew",
+      "+test=throttle",
+      "+test=admission",
+      "+test=abort",
+      "+test=registers",
+      "+test=drr"
     ]
   },
   "spec": "doc/specification.rst",
@@ -72,7 +81,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/evb_port/config.tcl",
+    "config": "flow/evb_port/setup.tcl",
     "sdc": [
       "constraints/evb_port.func.sdc"
     ]
