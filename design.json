@@ -49,13 +49,13 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=reset_core", "+test=reset_lane", "+test=reset_tx", "+test=deskew", "+test=throttle", "+test=admission", "+test=abort", "+test=registers", "+test=drr"]
   },
   "spec": "doc/specification.rst",
   "model": "tb/evb_model.sv",
   "macros": ["RM_IHPSG13_1P_512x32_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/mauke_evb/config.tcl", "sdc": ["constraints/mauke_evb.func.sdc"]},
+  "flow": {"config": "flow/mauke_evb/setup.tcl", "sdc": ["constraints/mauke_evb.func.sdc"]},
   "goal": {"figure": null, "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
