@@ -98,9 +98,12 @@ last common release. The release rule is:
    lane that holds a marker then is released and is live.
 3. A live lane without a marker at the end of the window leaves the live set.
 4. A lane that is not live discards its words. When its marker reaches the
-   head while a window is open, it waits for that window's release. When the
-   marker arrives with no window open, the marker is dropped and the lane
-   goes on discarding up to its next marker.
+   head it waits for a window: the release of a window that is open or opens
+   within 84 core cycles takes it along. When no window opens in that time,
+   the marker is dropped and the lane goes on discarding up to its next
+   marker. A lane whose markers lead the live lanes therefore rejoins at the
+   next frame, and a marker that comes after a release is not kept for the
+   following frame.
 5. When no lane is live, the first marker of an aligned lane opens the
    window.
 
@@ -128,8 +131,8 @@ Each input *i* has four queues, one per destination *d*, each in its own
 512-word bank with ``N_DESC`` fragment descriptors. ``q(i,d)`` is the words
 that queue holds, open fragment included. ``h(i)`` is the sum of the four
 ``q(i,d)``. ``F`` is the free space of the whole buffer, 8192 less the sum of
-``h(i)`` over all inputs, as seen through the free-space loop (two core
-cycles old).
+``h(i)`` over all inputs, as seen through the free-space loop, so it reflects
+the bank writes of three core clock edges before.
 
 A head for queue ``(i,d)`` with length ``L`` and class ``c`` is accepted when
 all of these hold, and otherwise discarded whole and counted:
@@ -239,7 +242,8 @@ order is free.
      - ``q_head``
      - 9
      - 99
-     - at least ``H + L_MAX`` = 99
+     - at least ``H + L_MAX`` = 99, at most 447 and below
+       ``(8128 >> k_mon) - 64``
    * - ``0x07``
      - ``busy_on``
      - 14
@@ -315,7 +319,7 @@ Ordering where requests meet
    * - release and end of window in one cycle
      - the release goes first; lanes holding a marker are released
    * - marker at head and lane leaving the live set in one cycle
-     - the lane leaves; the marker waits for the next window as in rule 4
+     - the lane leaves; the marker waits for a window as in rule 4
 
 Resets
 ------

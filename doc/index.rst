@@ -1,0 +1,10 @@
+Mauke-EVB
+=========
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review
