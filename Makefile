@@ -1,0 +1,24 @@
+BUILD := build
+BLOCKS := evb_port $(if $(wildcard flow/mauke_evb/setup.tcl),mauke_evb)
+
+include tools/flow.mk
+include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
+
+.DEFAULT_GOAL := place-evb_port
+
+# constraints and taps of the placed partition against its limits
+early-evb_port: $(BUILD)/evb_port/place.def
+	signoff run signoff/evb_port.toml --early $< --out $(BUILD)/evb_port/early
+
+floorplan-check: floorplan-check-evb_port
+
+pictures: $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png)
+
+doc/figures/%_placed.png: $(BUILD)/%/placed.png
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
+
+.PHONY: early-evb_port floorplan-check pictures clean
