@@ -46,6 +46,7 @@
     "files": [
       "rtl/pad_in.sv",
       "rtl/pad_out.sv",
+      "rtl/scan_out_mux.sv",
       "rtl/clock_forward.sv",
       "rtl/free_space.sv",
       "rtl/deskew_release.sv",

@@ -466,9 +466,21 @@ module mauke_evb (
     );
 
     // scan outputs share the output data pads in test mode
-    assign out_data[d][0] = test_enable ? port_scan_out[d] : path_out_data[d][0];
+    scan_out_mux u_scan_out_mux (
+      .test_mode(test_enable),
+      .functional(path_out_data[d][0]),
+      .scan(port_scan_out[d]),
+      .to_pad(out_data[d][0])
+    );
+
     if (d == 0) begin : g_top_scan
-      assign out_data[d][1] = test_enable ? top_scan_out : path_out_data[d][1];
+      scan_out_mux u_scan_out_mux (
+        .test_mode(test_enable),
+        .functional(path_out_data[d][1]),
+        .scan(top_scan_out),
+        .to_pad(out_data[d][1])
+      );
+
       assign out_data[d][7:2] = path_out_data[d][7:2];
     end else begin : g_data
       assign out_data[d][7:1] = path_out_data[d][7:1];
@@ -477,8 +489,9 @@ module mauke_evb (
 
   assign status_taken = |path_status_taken;
 
-  // The top chain is stitched after synthesis, from the in0_data[1] pad to this net.
-  assign top_scan_out = 1'b0;
+  // The top chain is empty until it is stitched after synthesis, so its scan output
+  // follows its scan input (the in0_data[1] pad) and the mux keeps a live pin to rewire.
+  assign top_scan_out = lane_data[0][1];
 
   // fair share check on the partition pins
   logic [13:0] held_total;
