@@ -1,0 +1,53 @@
+set shift_period 40.0
+
+# clocks, every clock pad driven by the tester
+foreach clock {core_clk in0_clk in1_clk in2_clk in3_clk tx_clk} {
+    create_clock -name $clock -period $shift_period [get_ports $clock]
+}
+foreach output {0 1 2 3} {
+    create_generated_clock -name out${output}_clk -source [get_ports tx_clk] -divide_by 1 [get_ports out${output}_clk]
+}
+set_clock_uncertainty -setup 0.375 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# scan shift: every scan flop takes its scan input
+set_case_analysis 1 [get_ports scan_en]
+# test mode: reset synchronizers bypassed, clock gates held open, scan pads shared with the lanes
+set_case_analysis 1 [get_ports test_mode]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_input_transition 0.5 [all_inputs]
+set_load 10.0 [all_outputs]
+
+# lane pads, scan inputs among them
+foreach lane {0 1 2 3} {
+    set lane_inputs [get_ports "in${lane}_data[*] in${lane}_ctrl"]
+    set_input_delay -clock in${lane}_clk -max [expr {0.6 * $shift_period}] $lane_inputs
+    set_input_delay -clock in${lane}_clk -min 0.3 $lane_inputs
+}
+
+# scan outputs, where the partitions' chains and the top's chain end on core-domain flops
+set scan_outputs [get_ports {out0_data[0] out1_data[0] out2_data[0] out3_data[0] out0_data[1]}]
+set_output_delay -clock core_clk -max [expr {0.4 * $shift_period}] $scan_outputs
+set_output_delay -clock core_clk -min 0.0 $scan_outputs
+
+# the other output pads, strobed by the tester against the transmit clock
+set lane_outputs [get_ports {out*_data[2] out*_data[3] out*_data[4] out*_data[5] out*_data[6] out*_data[7] out1_data[1] out2_data[1] out3_data[1] out*_ctrl}]
+set_output_delay -clock tx_clk -max [expr {0.4 * $shift_period}] $lane_outputs
+set_output_delay -clock tx_clk -min 0.0 $lane_outputs
+set_output_delay -clock core_clk -max [expr {0.4 * $shift_period}] [get_ports {in*_throttle busy}]
+set_output_delay -clock core_clk -min 0.0 [get_ports {in*_throttle busy}]
+
+# asynchronous resets
+# In test mode the raw pins reach every flop past the bypassed synchronizers. The tester releases them
+# with no clock relation, so they keep the functional bound and no hold check.
+set resets [get_ports {core_rst_n tx_rst_n in*_rst_n}]
+set_max_delay 4.0 -ignore_clock_latency -from $resets
+# a raw reset pin has no launching clock, so no hold relation exists
+set_false_path -hold -from $resets
