@@ -1,0 +1,40 @@
+# chip top on the rules of flow.mk: synthesis with the partitions as black boxes, pad ring and
+# partitions in the floorplan stage, the power grid, placement
+
+MAUKE_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+MAUKE_PARTITION_LEF ?= $(BUILD)/evb_port/abstract/evb_port.lef
+MAUKE_PARTITION_LIB ?= $(BUILD)/evb_port/abstract/evb_port_slow.lib
+export PARTITION_LEF := $(MAUKE_PARTITION_LEF)
+export PARTITION_LIB := $(MAUKE_PARTITION_LIB)
+
+# synthesis sees the pads and, once it exists, the partition's slow timing view
+MACROS_mauke_evb :=
+BLACKBOXES_mauke_evb := evb_port
+EXTRA_LIBS_mauke_evb := $(MAUKE_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(wildcard $(MAUKE_PARTITION_LIB))
+EXTRA_LEFS_mauke_evb := $(MAUKE_PLATFORM)/lef/sg13g2_io.lef $(wildcard $(MAUKE_PARTITION_LEF))
+
+# a new partition abstract remakes the floorplan, and the pad ring goes with it
+$(BUILD)/mauke_evb/synth.stamp: $(wildcard $(MAUKE_PARTITION_LIB))
+$(BUILD)/mauke_evb/floorplan.stamp: flow/mauke_evb/pads.tcl $(wildcard $(MAUKE_PARTITION_LEF) $(MAUKE_PARTITION_LIB))
+
+# the checks by which laypnr ends each stage under --run-record
+# Its power_grid check takes IOVDD and IOVSS for broken, because they run only through abutting pad
+# cells with no wire of their own. Its clocked and timed checks skip the whole run once any cell lacks
+# Liberty, and the bond pads, corner cells and supply pads have none. The pad ring's supply and the
+# timing are left to sign-off.
+$(BUILD)/mauke_evb/floorplan.def: export STAGE_HOOK := check_run {}
+$(BUILD)/mauke_evb/pdn.def: export STAGE_HOOK := check_run {}
+$(BUILD)/mauke_evb/place.def: export STAGE_HOOK := check_run {placement}
+
+# layout picture with the placement density of the top's own cells
+doc/figures/mauke_evb_placed.png: $(BUILD)/mauke_evb/place.def flow/mauke_evb/picture.tcl flow/mauke_evb/setup.tcl
+	@mkdir -p $(dir $@)
+	FLOW_INPUT=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	$(PICTURES) -no_splash -exit flow/mauke_evb/picture.tcl > $(BUILD)/mauke_evb/picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/mauke_evb/picture.log; exit 1)
+
+# constraints of the placed top against its limits
+early-mauke_evb: $(BUILD)/mauke_evb/place.def
+	signoff run signoff/mauke_evb.toml --early $< --out $(BUILD)/mauke_evb/early
+
+.PHONY: early-mauke_evb
