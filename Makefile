@@ -10,7 +10,7 @@ include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 early-evb_port: $(BUILD)/evb_port/place.def
 	signoff run signoff/evb_port.toml --early $< --out $(BUILD)/evb_port/early
 
-floorplan-check: floorplan-check-evb_port
+floorplan-check: floorplan-check-evb_port floorplan-check-mauke_evb
 
 pictures: $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png)
 

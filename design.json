@@ -117,7 +117,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/evb_model.sv",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "evb_port"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -82,6 +82,16 @@ set_max_delay 4.0 -ignore_clock_latency -from $buffer_words -to [get_clocks tx_c
 # a word is read only after its pointer has passed the synchronizer, so hold cannot fail
 set_false_path -hold -from $buffer_words -to [get_clocks tx_clk]
 
+# scan lockup latch, present once the chain is stitched
+# The core-side latch passes scan data to the first transmit flop, which ignores it while scan_en is
+# low. The hop is bounded like the other crossings.
+set lockup [get_cells -quiet scan_lockup_core]
+if {[llength $lockup]} {
+    set_max_delay 4.0 -ignore_clock_latency -from $lockup -to [get_clocks tx_clk]
+    # scan data is never captured in this mode, so there is no hold relation
+    set_false_path -hold -from $lockup -to [get_clocks tx_clk]
+}
+
 # asynchronous resets
 # Assertion is asynchronous and release is synchronized in each domain, so the raw pins get the crossing
 # bound instead of a clock.

@@ -32,13 +32,14 @@ foreach lane {0 1 2 3} {
     set_input_delay -clock in${lane}_clk -min 0.3 $lane_inputs
 }
 
-# scan outputs, where the partitions' chains and the top's chain end on core-domain flops
-set scan_outputs [get_ports {out0_data[0] out1_data[0] out2_data[0] out3_data[0] out0_data[1]}]
+# scan outputs of the partitions, whose chains end on core-domain flops
+set scan_outputs [get_ports {out0_data[0] out1_data[0] out2_data[0] out3_data[0]}]
 set_output_delay -clock core_clk -max [expr {0.4 * $shift_period}] $scan_outputs
 set_output_delay -clock core_clk -min 0.0 $scan_outputs
 
 # the other output pads, strobed by the tester against the transmit clock
-set lane_outputs [get_ports {out*_data[2] out*_data[3] out*_data[4] out*_data[5] out*_data[6] out*_data[7] out1_data[1] out2_data[1] out3_data[1] out*_ctrl}]
+# The top's chain ends on a rising-edge transmit flop, so its output out0_data[1] is among them.
+set lane_outputs [get_ports {out*_data[1] out*_data[2] out*_data[3] out*_data[4] out*_data[5] out*_data[6] out*_data[7] out*_ctrl}]
 set_output_delay -clock tx_clk -max [expr {0.4 * $shift_period}] $lane_outputs
 set_output_delay -clock tx_clk -min 0.0 $lane_outputs
 set_output_delay -clock core_clk -max [expr {0.4 * $shift_period}] [get_ports {in*_throttle busy}]

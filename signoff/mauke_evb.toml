@@ -95,6 +95,11 @@ hold = { scan_en = 0 }
 reason = "scan flops and chains are added after synthesis"
 stage = "layout"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_core", "scan_lockup_tx"]
+reason = "lockup latches of the top's chain, after the core flops and before the falling-edge transmit flops"
+
 # tester timing in scan shift, every port against the clock that the tester drives with it
 [[timing.port]]
 name = "*"

@@ -157,5 +157,18 @@ set_io_pin_constraint -pin_names $lane_pins -region [format "left:%.2f-%.2f" $la
 set_io_pin_constraint -pin_names $core_pins -region bottom:*
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 10 -min_distance 2 -min_distance_in_tracks
 
+# throttle beside the lane pins
+# Its pad is the northernmost of each lane's group at the west pads, and at the north pads it
+# is reached up the vertical channel, so the pin goes just north of the lane pins. It is moved
+# after the others are placed because a changed pin set reshuffles the whole south edge.
+set lane_pin_top 0.0
+foreach port $lane_pins {
+  set box [[lindex [[$block findBTerm [get_name $port]] getBPins] 0] getBBox]
+  set lane_pin_top [expr {max($lane_pin_top, [$box yMax] / double($dbu))}]
+}
+set throttle_y [expr {min(ceil($lane_pin_top / 0.42) * 0.42 + 10 * 0.42, $lane_top - 10.0)}]
+place_pin -pin_name throttle -layer Metal3 -location [list 0.0 $throttle_y] -force_to_die_boundary
+puts [format "throttle pin at y %.2f um" $throttle_y]
+
 # nothing is judged before placement, with no places and no buffers yet
 check_run {}

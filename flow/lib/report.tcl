@@ -23,12 +23,24 @@ proc report_stage {stage seconds} {
     set name [get_name $clock]
     set worst [find_timing_paths -path_group $name -path_delay max -sort_by_slack -group_path_count 1]
     set early [find_timing_paths -path_group $name -path_delay min -sort_by_slack -group_path_count 1]
+    # a clock that only enters black boxes at this level has no register paths to time
+    if {![llength $worst] && ![llength $early]} {
+      puts $summary "clock $name no_paths"
+      continue
+    }
     set total 0.0
     foreach path [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
       set total [expr {$total + [get_property $path slack]}]
     }
-    puts $summary [format "clock %s setup_wns %.3f setup_tns %.3f hold_wns %.3f" $name \
-      [get_property $worst slack] $total [get_property $early slack]]
+    set setup_wns none
+    set hold_wns none
+    if {[llength $worst]} {
+      set setup_wns [format %.3f [get_property $worst slack]]
+    }
+    if {[llength $early]} {
+      set hold_wns [format %.3f [get_property $early slack]]
+    }
+    puts $summary [format "clock %s setup_wns %s setup_tns %.3f hold_wns %s" $name $setup_wns $total $hold_wns]
   }
   close $summary
 

@@ -21,12 +21,30 @@ proc scan_flops {} {
   return $flops
 }
 
-# clock port behind a register's clock pin, through clock gates and buffers
-proc clock_root {inst} {
+# net that a port reaches in the core, behind its pad cell where it has one
+proc core_net {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          return [$output getNet]
+        }
+      }
+    }
+  }
+  return $net
+}
+
+# Clock port behind a register's clock pin, through clock gates, buffers, inverters and pads,
+# and whether the register takes the falling edge of it.
+proc clock_source {inst} {
   set net [[$inst findITerm CLK] getNet]
+  set inverted 0
   while {1} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $inverted]
     }
     set driver ""
     foreach iterm [$net getITerms] {
@@ -35,15 +53,29 @@ proc clock_root {inst} {
       }
     }
     if {$driver eq ""} {
-      return ""
+      return [list "" $inverted]
     }
     set cell [$driver getInst]
-    set input [$cell findITerm CLK]
-    if {$input eq "NULL" || $input eq ""} {
-      set input [$cell findITerm A]
+    if {[string match sg13g2_inv_* [[$cell getMaster] getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set input ""
+    foreach pin {CLK A pad} {
+      set iterm [$cell findITerm $pin]
+      if {$iterm ne "NULL" && $iterm ne ""} {
+        set input $iterm
+        break
+      }
+    }
+    if {$input eq ""} {
+      error "clock of [$inst getName] passes [$cell getName], which has no clock input"
     }
     set net [$input getNet]
   }
+}
+
+proc clock_root {inst} {
+  lindex [clock_source $inst] 0
 }
 
 # A chain runs in a serpentine over bands of rows, from the top edge down and from the west
@@ -88,7 +120,7 @@ proc scan_order {flops band} {
 proc scan_swap {twins enable_port} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set enable [[$block findBTerm $enable_port] getNet]
+  set enable [core_net $enable_port]
   set swapped 0
   foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
@@ -128,11 +160,40 @@ proc output_net {inst} {
   return $net
 }
 
-# Stitch one chain: the flops of the first clock, a lockup latch that opens while that clock is
-# low, then the flops of the second clock. The lockup gives the second domain half a shift cycle
-# of hold margin against the clock skew between the two trees.
-proc scan_stitch {scan_in scan_out first_clock second_clock lockup band} {
+# scan data through a chain of flops, returning the net of the last one
+proc connect_chain {flops previous} {
+  foreach inst $flops {
+    [$inst findITerm SCD] connect $previous
+    set previous [output_net $inst]
+  }
+  return $previous
+}
+
+# A lockup latch opens while its clock is low. It holds scan data over the high phase, which
+# gives the flop after it half a shift cycle of hold margin against the skew between trees.
+proc lockup_latch {name master clock_net previous near} {
   set db [ord::get_db]
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [$db findMaster $master] $name]
+  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_reset_n]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm GATE_N] connect $clock_net
+  [$latch findITerm D] connect $previous
+  set output [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $output
+  lassign [$near getLocation] x y
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  return $output
+}
+
+# Stitch one chain: the flops of the first clock, a lockup latch on that clock, then the flops
+# of the second clock.
+proc scan_stitch {scan_in scan_out first_clock second_clock lockup band} {
   set block [ord::get_db_block]
   set first {}
   set second {}
@@ -147,33 +208,10 @@ proc scan_stitch {scan_in scan_out first_clock second_clock lockup band} {
     }
   }
 
-  set previous [[$block findBTerm $scan_in] getNet]
   set chain [scan_order $first $band]
-  foreach inst $chain {
-    [$inst findITerm SCD] connect $previous
-    set previous [output_net $inst]
-  }
-
-  set latch [odb::dbInst_create $block [$db findMaster $lockup] scan_lockup]
-  set tie [odb::dbInst_create $block [$db findMaster sg13g2_tiehi] scan_lockup_tie]
-  set tie_net [odb::dbNet_create $block scan_lockup_reset_n]
-  [$tie findITerm L_HI] connect $tie_net
-  [$latch findITerm RESET_B] connect $tie_net
-  [$latch findITerm GATE_N] connect [[$block findBTerm $first_clock] getNet]
-  [$latch findITerm D] connect $previous
-  set previous [odb::dbNet_create $block scan_lockup_q]
-  [$latch findITerm Q] connect $previous
-  lassign [[lindex $chain end] getLocation] x y
-  foreach inst [list $latch $tie] {
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
-
-  set chain [scan_order $second $band]
-  foreach inst $chain {
-    [$inst findITerm SCD] connect $previous
-    set previous [output_net $inst]
-  }
+  set previous [connect_chain $chain [[$block findBTerm $scan_in] getNet]]
+  set previous [lockup_latch scan_lockup $lockup [[$block findBTerm $first_clock] getNet] $previous [lindex $chain end]]
+  set previous [connect_chain [scan_order $second $band] $previous]
 
   # the RTL ties the scan output low until now
   set port [$block findBTerm $scan_out]
