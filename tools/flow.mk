@@ -58,8 +58,36 @@ $(2)-$(1): $(BUILD)/$(1)/$(2).def
 .PHONY: $(2)-$(1)
 endef
 
+# Partition views, from the block's last layout stage: the abstract LEF, and one Liberty view
+# per corner, each from a session of its own with only that corner's libraries loaded.
+ABSTRACT_CORNERS ?= slow typ fast
+abstract_views = $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
+
+define abstract_rules
+$(BUILD)/$(1)/abstract.stamp: flow/lib/kit.tcl flow/$(1)/setup.tcl flow/$(1)/abstract.tcl $$(SDC_$(1)) $(2) FORCE
+	$$(content_stamp)
+
+$(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract.stamp
+	@mkdir -p $$(dir $$@)
+	FLOW_BLOCK=$(1) FLOW_VIEW=lef FLOW_INPUT=$(2) FLOW_OUTPUT=$$@ FLOW_SDC=$$(SDC_$(1)) \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit flow/$(1)/abstract.tcl > $(BUILD)/$(1)/abstract/lef.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/abstract/lef.log; exit 1)
+	@test -s $$@ || (echo "$$@ was not written"; exit 1)
+
+$(BUILD)/$(1)/abstract/$(1)_%.lib: $(BUILD)/$(1)/abstract.stamp
+	@mkdir -p $$(dir $$@)
+	FLOW_BLOCK=$(1) FLOW_VIEW=$$* FLOW_INPUT=$(2) FLOW_OUTPUT=$$@ FLOW_SDC=$$(SDC_$(1)) \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit flow/$(1)/abstract.tcl > $(BUILD)/$(1)/abstract/$$*.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/abstract/$$*.log; exit 1)
+	@test -s $$@ || (echo "$$@ was not written"; exit 1)
+
+abstract-$(1): $(call abstract_views,$(1))
+.PHONY: abstract-$(1)
+endef
+
 $(foreach block,$(BLOCKS),$(eval $(call block_rules,$(block))))
 $(foreach block,$(BLOCKS),$(foreach stage,$(call block_stages,$(block)),$(eval $(call stage_rules,$(block),$(stage),$(call stage_input,$(block),$(stage))))))
+$(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/abstract.tcl),$(eval $(call abstract_rules,$(block),$(BUILD)/$(block)/$(lastword $(call block_stages,$(block))).def))))
 
 # layout picture of a placed or routed DEF
 $(BUILD)/%/placed.png: $(BUILD)/%/place.def flow/lib/picture.tcl

@@ -7,15 +7,16 @@ MAUKE_PARTITION_LIB ?= $(BUILD)/evb_port/abstract/evb_port_slow.lib
 export PARTITION_LEF := $(MAUKE_PARTITION_LEF)
 export PARTITION_LIB := $(MAUKE_PARTITION_LIB)
 
-# synthesis sees the pads and, once it exists, the partition's slow timing view
+# synthesis sees the pads and the partition's slow timing view
 MACROS_mauke_evb :=
 BLACKBOXES_mauke_evb := evb_port
-EXTRA_LIBS_mauke_evb := $(MAUKE_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(wildcard $(MAUKE_PARTITION_LIB))
-EXTRA_LEFS_mauke_evb := $(MAUKE_PLATFORM)/lef/sg13g2_io.lef $(wildcard $(MAUKE_PARTITION_LEF))
+EXTRA_LIBS_mauke_evb := $(MAUKE_PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib $(MAUKE_PARTITION_LIB)
+EXTRA_LEFS_mauke_evb := $(MAUKE_PLATFORM)/lef/sg13g2_io.lef $(MAUKE_PARTITION_LEF)
 
-# a new partition abstract remakes the floorplan, and the pad ring goes with it
-$(BUILD)/mauke_evb/synth.stamp: $(wildcard $(MAUKE_PARTITION_LIB))
-$(BUILD)/mauke_evb/floorplan.stamp: flow/mauke_evb/pads.tcl $(wildcard $(MAUKE_PARTITION_LEF) $(MAUKE_PARTITION_LIB))
+# The chip is built on the partition's views, so they are made first. A new abstract remakes
+# synthesis and the floorplan, and the pad ring goes with it.
+$(BUILD)/mauke_evb/synth.stamp: $(MAUKE_PARTITION_LIB) $(MAUKE_PARTITION_LEF)
+$(BUILD)/mauke_evb/floorplan.stamp: flow/mauke_evb/pads.tcl $(call abstract_views,evb_port)
 
 # the checks by which laypnr ends each stage under --run-record
 # Its power_grid check takes IOVDD and IOVSS for broken, because they run only through abutting pad
@@ -23,8 +24,10 @@ $(BUILD)/mauke_evb/floorplan.stamp: flow/mauke_evb/pads.tcl $(wildcard $(MAUKE_P
 # Liberty, and the bond pads, corner cells and supply pads have none. The pad ring's supply and the
 # timing are left to sign-off.
 $(BUILD)/mauke_evb/floorplan.def: export STAGE_HOOK := check_run {}
+$(BUILD)/mauke_evb/scan.def: export STAGE_HOOK := check_run {}
 $(BUILD)/mauke_evb/pdn.def: export STAGE_HOOK := check_run {}
-$(BUILD)/mauke_evb/place.def: export STAGE_HOOK := check_run {placement}
+$(BUILD)/mauke_evb/place.def: export STAGE_HOOK := check_run {placement}; \
+  report_failing_paths -format tsv -max_count 200 -file $$reports/place.failing.tsv
 
 # layout picture with the placement density of the top's own cells
 doc/figures/mauke_evb_placed.png: $(BUILD)/mauke_evb/place.def flow/mauke_evb/picture.tcl flow/mauke_evb/setup.tcl
