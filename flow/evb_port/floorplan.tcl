@@ -170,5 +170,5 @@ set throttle_y [expr {min(ceil($lane_pin_top / 0.42) * 0.42 + 10 * 0.42, $lane_t
 place_pin -pin_name throttle -layer Metal3 -location [list 0.0 $throttle_y] -force_to_die_boundary
 puts [format "throttle pin at y %.2f um" $throttle_y]
 
-# nothing is judged before placement, with no places and no buffers yet
-check_run {}
+# end-of-stage checks, none before placement
+if {[info exists ::env(STAGE_HOOK)]} { eval $::env(STAGE_HOOK) }

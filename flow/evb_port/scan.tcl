@@ -6,5 +6,5 @@ puts "$swapped flops swapped to scan flops"
 
 read_sdc $sdc_file
 
-# nothing is judged before placement, with no places and no buffers yet
-check_run {}
+# end-of-stage checks, none before placement
+if {[info exists ::env(STAGE_HOOK)]} { eval $::env(STAGE_HOOK) }
