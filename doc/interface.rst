@@ -236,7 +236,7 @@ order is free.
    * - ``0x05``
      - ``d_low``
      - 5
-     - ``D_LOW_RESET``
+     - 7
      - ``ceil(H / L_min) + 1`` to ``N_DESC - 1``
    * - ``0x06``
      - ``q_head``

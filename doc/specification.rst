@@ -118,8 +118,9 @@ assume a particular descriptor count.
      - value
      - origin
    * - ``N_DESC``
-     - 8
+     - 16
      - descriptors per queue, 4 to 16 accepted, set at the first synthesis
+       (see Sizing)
    * - ``L_MAX``
      - 64 words
      - longest fragment, 7-bit length field
@@ -134,10 +135,11 @@ assume a particular descriptor count.
      - throttle headroom, derived below
    * - ``L_min``
      - 6 words
-     - shortest fragment covered by the no-loss guarantee at ``N_DESC`` = 8
+     - shortest fragment covered by the no-loss guarantee at the reset value
+       of ``d_low``; 3 words with ``d_low`` written to 13
    * - ``D_LOW_RESET``
      - 7
-     - reset value of ``d_low`` at ``N_DESC`` = 8
+     - reset value of ``d_low``, ``ceil(H / L_min) + 1``
    * - core period
      - 8.316 ns
      - 120.24 MHz, three times the 40.08 MHz bunch clock
@@ -207,8 +209,13 @@ the headroom is left out, which makes the figures safe.
      - 3
      - 13 to 15
 
-With ``N_DESC`` = 8 the guarantee covers fragments of 6 to 64 words, and
-``D_LOW_RESET`` is 7. Shorter fragments are still carried, but a burst of
+With ``N_DESC`` = 16 the guarantee can cover fragments of 3 to 64 words,
+with ``d_low`` at 13. A queue is then throttled from its fourth fragment on,
+which stopped the front ends about 15% of the time in the sustained workload
+and held the output rate to 81 to 84%. The reset value of ``d_low`` is
+therefore 7, which covers fragments of 6 to 64 words and throttles a queue
+from its tenth fragment on. A system that sends shorter fragments writes
+``d_low`` to ``ceil(35 / L_min) + 1`` for its own shortest fragment. Shorter fragments are still carried, but a burst of
 them into one queue while the front end is stopping can exhaust the
 descriptors, and the heads that find no descriptor are discarded and
 counted. The sustained workload contains fragments of ``L_min`` and of
@@ -579,6 +586,49 @@ No chain ends on the first stage of a synchronizer. The storage arrays
 
 Floorplan
 ---------
+
+Sizing
+~~~~~~
+
+The descriptor count was set from the first synthesis of the partition at
+the real clocks, counting cells without buffers and with the four SRAMs
+(run record ``runs/2026-12-20-first-synthesis.rst``).
+
+.. list-table:: Partition cells against ``N_DESC``
+   :header-rows: 1
+
+   * - ``N_DESC``
+     - cells
+     - without buffers
+     - registers
+     - clock gates
+   * - 4
+     - 7,314
+     - 7,077
+     - 2,415
+     - 48
+   * - 8
+     - 7,956
+     - 7,571
+     - 2,700
+     - 64
+   * - 12
+     - 8,695
+     - 8,270
+     - 2,981
+     - 80
+   * - 16
+     - 9,386
+     - 8,922
+     - 3,257
+     - 96
+
+Every count lies below the planned 15,000, so ``N_DESC`` is 16, the value
+nearest to it. The plan's figure was an estimate, and the design is neither
+padded nor cut to meet it. The shortest fragment that the count can cover is
+3 words, and the reset value of ``d_low`` covers 6 (see the descriptor
+headroom above). The top's own logic came to 9,809 cells without
+buffers against the planned 14,000, with the partitions as black boxes.
 
 Partition size
 ~~~~~~~~~~~~~~

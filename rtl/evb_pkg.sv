@@ -18,8 +18,10 @@ package evb_pkg;
   localparam int H = 35;
   localparam int WORD_W = 32;
 
-  // shortest fragment covered by the no-loss guarantee, and the matching d_low
-  localparam int L_MIN = (H + N_DESC - 3) / (N_DESC - 2);
+  // shortest fragment that the no-loss guarantee covers at the reset value of d_low
+  // Writing d_low up to N_DESC - 3 covers fragments down to 3 words, at the cost of
+  // throttling a queue from its fourth fragment on.
+  localparam int L_MIN = 6;
   localparam int D_LOW_RESET = (H + L_MIN - 1) / L_MIN + 1;
 
   // buffers

@@ -3,7 +3,8 @@ design = "designs/evb_port.json"
 
 [files]
 synth = "build/evb_port/synth.v"
-def = "build/evb_port/place.def"
+def = "build/evb_port/finish.def"
+gds = "build/evb_port/evb_port.gds"
 
 [[mode]]
 name = "func"
@@ -55,6 +56,22 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.3, 24.0]
 output_ns = [0.0, 24.0]
+
+# the chip's pads, which the bench around the partition simulates
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"

@@ -1,0 +1,1396 @@
+`timescale 1ns / 1ps
+
+module tb_mauke_evb;
+  import evb_model::*;
+
+  localparam int DESCRIPTORS = evb_pkg::N_DESC;
+  localparam int MARKER_PERIOD = 48;
+  localparam real LANE_PERIOD = 12.475;
+  localparam real STOP_AFTER_NS = 1000.0;
+
+  // a pin disagreeing with a sure model state for this long is an error
+  localparam int PIN_SLACK_CYCLES = 24;
+
+  // uncertainty band around a lane state change, in core cycles
+  localparam int BAND_CYCLES = 18;
+
+  // pins
+  logic core_clk;
+  logic core_rst_n;
+  logic tx_clk;
+  logic tx_rst_n;
+  logic scan_en;
+  logic test_mode;
+  logic [3:0] in_clk;
+  logic [3:0] in_rst_n;
+  logic [3:0] in_ctrl;
+  logic [7:0] in_data [4];
+  wire [3:0] throttle;
+  wire [3:0] out_clk;
+  wire [3:0] out_ctrl;
+  wire [7:0] out_data [4];
+  wire busy;
+
+  mauke_evb dut (
+    .in0_clk(in_clk[0]),
+    .in0_rst_n(in_rst_n[0]),
+    .in0_data(in_data[0]),
+    .in0_ctrl(in_ctrl[0]),
+    .in0_throttle(throttle[0]),
+    .in1_clk(in_clk[1]),
+    .in1_rst_n(in_rst_n[1]),
+    .in1_data(in_data[1]),
+    .in1_ctrl(in_ctrl[1]),
+    .in1_throttle(throttle[1]),
+    .in2_clk(in_clk[2]),
+    .in2_rst_n(in_rst_n[2]),
+    .in2_data(in_data[2]),
+    .in2_ctrl(in_ctrl[2]),
+    .in2_throttle(throttle[2]),
+    .in3_clk(in_clk[3]),
+    .in3_rst_n(in_rst_n[3]),
+    .in3_data(in_data[3]),
+    .in3_ctrl(in_ctrl[3]),
+    .in3_throttle(throttle[3]),
+    .out0_clk(out_clk[0]),
+    .out0_data(out_data[0]),
+    .out0_ctrl(out_ctrl[0]),
+    .out1_clk(out_clk[1]),
+    .out1_data(out_data[1]),
+    .out1_ctrl(out_ctrl[1]),
+    .out2_clk(out_clk[2]),
+    .out2_data(out_data[2]),
+    .out2_ctrl(out_ctrl[2]),
+    .out3_clk(out_clk[3]),
+    .out3_data(out_data[3]),
+    .out3_ctrl(out_ctrl[3]),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .tx_clk(tx_clk),
+    .tx_rst_n(tx_rst_n),
+    .busy(busy),
+    .scan_en(scan_en),
+    .test_mode(test_mode)
+  );
+
+  // front end of one input lane
+  class front_end;
+    int lane;
+    int skew;
+    fragment pending[$];
+    fragment current;
+    int index = 0;
+    bit [31:0] config_words[$];
+    bit obey_throttle = 1;
+    real stop_after = STOP_AFTER_NS;
+    int skip_marker_at = -1;
+    bit stopped = 0;
+    int slots_fragment = 0;
+    int slots_stopped = 0;
+    int slots_other = 0;
+    int stops = 0;
+    int stops_mid_fragment = 0;
+
+    // The chosen word stays in members, because Verilator was seen to lose a class handle
+    // returned through an output argument.
+    word_kind_t kind = WORD_IDLE;
+    fragment frag;
+    int frag_index = 0;
+    bit [31:0] data = IDLE_DATA;
+    bit [3:0] code = CODE_SYNC;
+
+    function new(int lane, int skew);
+      this.lane = lane;
+      this.skew = skew;
+    endfunction
+
+    function bit busy_sending();
+      return current != null || pending.size() > 0;
+    endfunction
+
+    function void send_idle();
+      kind = WORD_IDLE;
+      data = IDLE_DATA;
+      code = CODE_SYNC;
+    endfunction
+
+    function void next_word(int word_number, logic throttle_pin, real rise_time, real now);
+      bit stop_now;
+      frag = null;
+      frag_index = 0;
+
+      // frame marker at a fixed period, counting every word
+      if (word_number % MARKER_PERIOD == skew && word_number != skip_marker_at) begin
+        kind = WORD_MARKER;
+        data = MARKER_DATA;
+        code = CODE_SYNC;
+        return;
+      end
+
+      if (config_words.size() > 0) begin
+        kind = WORD_CONFIG;
+        data = config_words.pop_front();
+        code = CODE_CONFIG;
+        return;
+      end
+
+      // stop fragment words a fixed time after the throttle rises
+      stop_now = obey_throttle && throttle_pin === 1'b1 && now - rise_time >= stop_after;
+      if (stop_now && !stopped) begin
+        stops++;
+        if (current != null) stops_mid_fragment++;
+      end
+      stopped = stop_now;
+      if (stopped) begin
+        slots_stopped++;
+        send_idle();
+        return;
+      end
+
+      if (current == null && pending.size() > 0) begin
+        current = pending.pop_front();
+        index = 0;
+      end
+      if (current == null) begin
+        slots_other++;
+        send_idle();
+        return;
+      end
+
+      slots_fragment++;
+      frag = current;
+      frag_index = index;
+      data = current.data[index];
+      code = current.code[index];
+      case (code)
+        CODE_HEAD: kind = WORD_HEAD;
+        CODE_BODY: kind = WORD_BODY;
+        CODE_TAIL: kind = WORD_TAIL;
+        default: kind = WORD_ERROR;
+      endcase
+      index++;
+      if (index == current.data.size()) current = null;
+    endfunction
+  endclass
+
+  evb_reference model;
+  random_source random;
+  front_end lane_source [4];
+  fragment sent [4][$];
+  string test_name;
+  int cycle = 0;
+  int errors = 0;
+  string first_error;
+
+  real throttle_rise [4] = '{default: 0.0};
+  fragment watch_fragment;
+  int watch_index = 0;
+  real watch_time = 0.0;
+
+  // clocks
+  real core_period = 8.316;
+  real lane_phase [4] = '{default: 0.0};
+  real input_delay [4] = '{default: 0.0};
+  bit lane_stopped [4] = '{default: 0};
+  int lane_tick [4] = '{default: 0};
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.316;
+    core_clk = 0;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    tx_clk = 0;
+    #(3.1);
+    forever begin
+      tx_clk = 1;
+      #(6.237);
+      tx_clk = 0;
+      #(6.238);
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    int tick = 0;
+    bit [31:0] data = IDLE_DATA;
+    bit [3:0] code = CODE_SYNC;
+
+    // forwarded clock, which counts its periods while stopped
+    initial begin
+      in_clk[lane] = 0;
+      lane_tick[lane] = 0;
+      #(0.001);
+      #(lane_phase[lane]);
+      forever begin
+        in_clk[lane] = !lane_stopped[lane];
+        #(6.237);
+        in_clk[lane] = 0;
+        #(6.238);
+        lane_tick[lane]++;
+      end
+    end
+
+    // byte and flag after each rising edge, first byte first
+    always @(posedge in_clk[lane]) begin
+      tick = lane_tick[lane];
+      #(input_delay[lane]);
+      if (tick % 4 == 0) begin
+        lane_source[lane].next_word(tick / 4, throttle[lane], throttle_rise[lane], $realtime);
+        data = lane_source[lane].data;
+        code = lane_source[lane].code;
+      end
+      in_data[lane] = data[31 - 8 * (tick % 4) -: 8];
+      in_ctrl[lane] = code[3 - tick % 4];
+      if (tick % 4 == 3) begin
+        word_sent(lane, lane_source[lane].kind, lane_source[lane].frag, lane_source[lane].frag_index, data);
+      end
+    end
+  end
+
+  function void word_sent(int lane, word_kind_t kind, fragment frag, int frag_index, bit [31:0] data);
+    if (frag != null) begin
+      if (frag_index == 0) frag.head_sent = cycle;
+      frag.words_sent++;
+      if (frag_index == frag.data.size() - 1) frag.tail_sent = cycle;
+      if (frag == watch_fragment && frag_index == watch_index) watch_time = $realtime;
+    end
+    model.lane_word(lane, kind, frag, frag_index, data);
+  endfunction
+
+  // messages
+  function void error(string text);
+    errors++;
+    if (errors == 1) first_error = text;
+    if (errors <= 20) $display("error: %0t ns cycle %0d: %s", $realtime, cycle, text);
+    if (errors == 20) begin
+      $display("BENCH FAIL %s (stopped after 20 errors)", first_error);
+      $finish;
+    end
+  endfunction
+
+  function void info(string text);
+    $display("%0t ns cycle %0d: %s", $realtime, cycle, text);
+  endfunction
+
+  // output monitors and scoreboard
+  bit check_outputs = 0;
+  bit out_locked [4] = '{default: 0};
+  int out_bytes [4] = '{default: 0};
+  bit [31:0] out_word [4] = '{default: 0};
+  bit [3:0] out_code [4] = '{default: 0};
+  fragment out_fragment [4];
+  int out_index [4] = '{default: 0};
+  int out_start [4] = '{default: 0};
+  int last_serial [4][4] = '{default: '{default: -1}};
+  int delivered [4][4] = '{default: '{default: 0}};
+  int delivered_words [4][4] = '{default: '{default: 0}};
+  int output_word_count [4] = '{default: 0};
+  int window_start = -1;
+  int window_end = -1;
+  bit rate_window = 0;
+  int window_words = 0;
+  int window_output_words [4] = '{default: 0};
+  int disturb_cycle = -1000000;
+  real core_reset_time = -1.0;
+  int core_release_cycle = -1;
+  bit [31:0] status_words[$];
+  int status_count = 0;
+  int share_words [4] = '{default: 0};
+  bit share_window = 0;
+
+  for (genvar d = 0; d < 4; d++) begin : g_output
+    always @(posedge out_clk[d]) output_byte(d, out_data[d], out_ctrl[d]);
+  end
+
+  function void output_byte(int d, logic [7:0] data, logic ctrl);
+    if (!check_outputs) return;
+    if ($isunknown({data, ctrl})) begin
+      error($sformatf("output %0d byte is unknown", d));
+      return;
+    end
+    if (tx_rst_n === 1'b0) begin
+      if (!(ctrl && data == 8'hBC) && cycle - disturb_cycle > 4) begin
+        error($sformatf("output %0d sends %0b/%02h during the transmit reset", d, ctrl, data));
+      end
+      out_locked[d] = 0;
+      return;
+    end
+    if (!out_locked[d]) begin
+      if (ctrl && data == 8'hBC) return;
+      out_locked[d] = 1;
+      out_bytes[d] = 0;
+    end
+    out_word[d] = {out_word[d][23:0], data};
+    out_code[d] = {out_code[d][2:0], ctrl};
+    out_bytes[d]++;
+    if (out_bytes[d] == 4) begin
+      out_bytes[d] = 0;
+      output_word(d, out_word[d], out_code[d]);
+    end
+  endfunction
+
+  function bit cut_allowed(int d);
+    return disturb_cycle >= out_start[d] - 12;
+  endfunction
+
+  function void cut_fragment(int d, string what);
+    fragment frag;
+    frag = out_fragment[d];
+    out_fragment[d] = null;
+    if (!cut_allowed(d)) begin
+      error($sformatf("output %0d: %s cut after %0d of %0d words by %s", d, frag.name(), out_index[d],
+                      frag.stated_length, what));
+      return;
+    end
+    frag.cut = 1;
+    if (frag.verdict == EXPECT_DELIVER) frag.verdict = EXPECT_EITHER;
+    model.output_dropped(frag);
+  endfunction
+
+  function void output_word(int d, bit [31:0] data, bit [3:0] code);
+    fragment frag;
+    int source;
+    int serial;
+    if (rate_window && code != CODE_SYNC) begin
+      window_words++;
+      window_output_words[d]++;
+    end
+    case (code)
+      CODE_SYNC: begin
+        if (data != IDLE_DATA) begin
+          error($sformatf("output %0d sends %08h with code 1111", d, data));
+          return;
+        end
+        if (out_fragment[d] != null) cut_fragment(d, "an idle word");
+      end
+      CODE_CONFIG: begin
+        if (out_fragment[d] != null) error($sformatf("output %0d: status word inside %s", d, out_fragment[d].name()));
+        if (d != 0) error($sformatf("status word %08h on output %0d", data, d));
+        if (data[23:16] != 0) error($sformatf("status word %08h has nonzero bits 23:16", data));
+        status_words.push_back(data);
+        status_count++;
+        output_word_count[d]++;
+      end
+      CODE_HEAD: begin
+        if (out_fragment[d] != null) cut_fragment(d, "a new head");
+        output_word_count[d]++;
+        source = data[27:26];
+        serial = data[25:7];
+        if (data[31:30] != d) begin
+          error($sformatf("output %0d: head %08h is for output %0d", d, data, data[31:30]));
+          return;
+        end
+        if (data[28] != 0 || serial >= sent[source].size() || sent[source][serial].data[0] != data) begin
+          error($sformatf("output %0d: head %08h was never sent", d, data));
+          return;
+        end
+        frag = sent[source][serial];
+        if (frag.output_words > 0) begin
+          error($sformatf("output %0d: %s delivered twice", d, frag.name()));
+          return;
+        end
+        if (serial <= last_serial[source][d]) begin
+          error($sformatf("output %0d: %s after fragment %0d.%0d", d, frag.name(), source, last_serial[source][d]));
+        end
+        last_serial[source][d] = serial;
+
+        // after a core reset only words sent after its release can come out
+        if (core_reset_time >= 0.0 && $realtime - core_reset_time > 75.0 && frag.head_sent < core_release_cycle) begin
+          error($sformatf("output %0d: %s sent before the core reset came out after it", d, frag.name()));
+        end
+        if (frag.verdict == EXPECT_LOSE && frag.reason == "queued at a core reset" && $realtime - core_reset_time < 75.0) begin
+          frag.verdict = EXPECT_EITHER;
+        end
+        frag.output_words = 1;
+        frag.first_output = cycle;
+        out_fragment[d] = frag;
+        out_index[d] = 1;
+        out_start[d] = cycle;
+        model.output_word(frag, 0);
+      end
+      CODE_BODY, CODE_TAIL: begin
+        frag = out_fragment[d];
+        output_word_count[d]++;
+        if (frag == null) begin
+          error($sformatf("output %0d: word %08h code %04b outside a fragment", d, data, code));
+          return;
+        end
+        if (out_index[d] >= frag.stated_length || data != frag.data[out_index[d]]
+            || code != (out_index[d] == frag.stated_length - 1 ? CODE_TAIL : CODE_BODY)) begin
+          error($sformatf("output %0d: word %0d of %s is %08h/%04b, expected %08h", d, out_index[d], frag.name(),
+                          data, code, out_index[d] < frag.data.size() ? frag.data[out_index[d]] : 0));
+          out_fragment[d] = null;
+          return;
+        end
+        out_index[d]++;
+        frag.output_words++;
+        model.output_word(frag, code == CODE_TAIL);
+        if (code == CODE_TAIL) begin
+          frag.complete = 1;
+          delivered[frag.source][d]++;
+          delivered_words[frag.source][d] += frag.stated_length;
+          if (share_window && d == 0) share_words[frag.source] += frag.stated_length;
+          out_fragment[d] = null;
+        end
+      end
+      default: error($sformatf("output %0d: word %08h with code %04b", d, data, code));
+    endcase
+  endfunction
+
+  // throttle and busy against the model
+  bit check_pins = 0;
+  int throttle_rises [4] = '{default: 0};
+  int busy_rises = 0;
+  int throttle_wrong [4] = '{default: 0};
+  int busy_wrong = 0;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_throttle
+    always @(posedge throttle[lane]) begin
+      throttle_rise[lane] = $realtime;
+      if (check_pins) throttle_rises[lane]++;
+    end
+  end
+
+  always @(posedge busy) begin
+    if (check_pins) busy_rises++;
+  end
+
+  always @(posedge core_clk) begin
+    cycle++;
+    model.step(cycle);
+    if (check_pins) pin_checks();
+  end
+
+  int core_reset_cycles = 0;
+  int trace_lane = -1;
+
+  function void pin_checks();
+    if (core_rst_n !== 1'b1) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > 1 && (throttle !== 4'b0 || busy !== 1'b0)) begin
+        error($sformatf("throttle %b busy %b during the core reset", throttle, busy));
+      end
+      return;
+    end
+    core_reset_cycles = 0;
+    if ($isunknown({throttle, busy})) begin
+      error($sformatf("throttle %b busy %b unknown", throttle, busy));
+      return;
+    end
+    if (trace_lane >= 0 && cycle % 4 == 0) begin
+      info($sformatf("trace lane %0d: throttle %0d, queues %0d %0d %0d %0d (low %0d %0d %0d %0d), descriptors %0d %0d %0d %0d, F %0d..%0d",
+                     trace_lane, throttle[trace_lane], model.queue_high(trace_lane, 0), model.queue_high(trace_lane, 1),
+                     model.queue_high(trace_lane, 2), model.queue_high(trace_lane, 3), model.queue_low(trace_lane, 0),
+                     model.queue_low(trace_lane, 1), model.queue_low(trace_lane, 2), model.queue_low(trace_lane, 3),
+                     model.used_high(trace_lane, 0), model.used_high(trace_lane, 1), model.used_high(trace_lane, 2),
+                     model.used_high(trace_lane, 3), model.free_low(), model.free_high()));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      int expected;
+      expected = model.throttle_state(lane, throttle[lane]);
+      if (expected >= 0 && expected != throttle[lane]) throttle_wrong[lane]++;
+      else throttle_wrong[lane] = 0;
+      if (throttle_wrong[lane] == PIN_SLACK_CYCLES) begin
+        error($sformatf("in%0d_throttle is %0d, the model has it %0d (held %0d..%0d words, F %0d..%0d)", lane,
+                        throttle[lane], expected, model.held_low(lane), model.held_high(lane), model.free_low(),
+                        model.free_high()));
+      end
+    end
+    begin
+      int expected;
+      expected = model.busy_state(busy);
+      if (expected >= 0 && expected != busy) busy_wrong++;
+      else busy_wrong = 0;
+      if (busy_wrong == PIN_SLACK_CYCLES) begin
+        error($sformatf("busy is %0d, the model has it %0d (F %0d..%0d)", busy, expected, model.free_low(),
+                        model.free_high()));
+      end
+    end
+  endfunction
+
+  // stimulus helpers
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  function fragment add_fragment(int lane, int dest, bit monitoring, int length);
+    fragment frag;
+    frag = new(lane, sent[lane].size(), dest, monitoring, length);
+    frag.fill();
+    sent[lane].push_back(frag);
+    lane_source[lane].pending.push_back(frag);
+    return frag;
+  endfunction
+
+  function int pick_length(int shortest, int longest);
+    int roll;
+    roll = random.range(0, 99);
+    if (roll < 15) return shortest;
+    if (roll < 30) return longest;
+    return random.range(shortest, longest);
+  endfunction
+
+  // events of four fragments to one output, each to the output offered the fewest words so far,
+  // as a DAQ that balances its outputs assigns them; every 32nd to 29th event before the end of a
+  // block of 32 go to one output as a burst
+  int burst_events = 4;
+  longint offered_words [4] = '{default: 0};
+
+  function void add_events(int events, int shortest, int longest, int monitoring_percent);
+    int lengths [4];
+    int total;
+    int dest;
+    int burst;
+    for (int event_number = 0; event_number < events; event_number++) begin
+      total = 0;
+      foreach (lengths[lane]) begin
+        lengths[lane] = pick_length(shortest, longest);
+        total += lengths[lane];
+      end
+      dest = random.range(0, 3);
+      for (int d = 0; d < 4; d++) if (offered_words[d] < offered_words[dest]) dest = d;
+      if (event_number % 32 == 32 - burst_events) burst = dest;
+      if (event_number % 32 >= 32 - burst_events) dest = burst;
+      offered_words[dest] += total;
+      for (int lane = 0; lane < 4; lane++) begin
+        void'(add_fragment(lane, dest, random.chance(monitoring_percent), lengths[lane]));
+      end
+    end
+  endfunction
+
+  // events all to the output offered the fewest words so far
+  localparam int TAIL_BURST = 12;
+
+  function void add_burst(int events, int shortest, int longest, int monitoring_percent);
+    int dest;
+    int length;
+    dest = 0;
+    for (int d = 1; d < 4; d++) if (offered_words[d] < offered_words[dest]) dest = d;
+    for (int event_number = 0; event_number < events; event_number++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        length = pick_length(shortest, longest);
+        offered_words[dest] += length;
+        void'(add_fragment(lane, dest, random.chance(monitoring_percent), length));
+      end
+    end
+  endfunction
+
+  function bit sending();
+    foreach (lane_source[i]) if (lane_source[i].busy_sending()) return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_sent(int limit);
+    int deadline;
+    deadline = cycle + limit;
+    while (sending() && cycle < deadline) wait_cycles(16);
+    if (sending()) error("front ends still hold fragments at the end of the test phase");
+  endtask
+
+  function int undelivered();
+    int count;
+    count = 0;
+    foreach (sent[lane]) begin
+      foreach (sent[lane][k]) begin
+        if (sent[lane][k].verdict == EXPECT_DELIVER && !sent[lane][k].complete) count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // wait until every fragment the model expects has left
+  task automatic drain(int limit);
+    int deadline;
+    int last_progress;
+    int last_count;
+    wait_sent(limit);
+    deadline = cycle + limit;
+    last_progress = cycle;
+    last_count = -1;
+    while (cycle < deadline && cycle - last_progress < 2000) begin
+      int count;
+      wait_cycles(32);
+      count = undelivered();
+      if (count == 0 && model.pending[0].size() == 0 && cycle - last_progress > 200) break;
+      if (count != last_count) begin
+        last_count = count;
+        last_progress = cycle;
+      end
+    end
+  endtask
+
+  task automatic write_register(int address, int value, int lane = 0);
+    lane_source[lane].config_words.push_back({address[7:0], 8'h00, value[15:0]});
+    while (lane_source[lane].config_words.size() > 0) wait_cycles(1);
+    wait_cycles(120);
+  endtask
+
+  task automatic read_register(int address, output int value);
+    int deadline;
+    status_words.delete();
+    lane_source[0].config_words.push_back({address[7:0], 8'h00, 16'h0000});
+    deadline = cycle + 3000;
+    while (status_words.size() == 0 && cycle < deadline) wait_cycles(1);
+    if (status_words.size() == 0) begin
+      error($sformatf("no status word for read %02h", address));
+      value = -1;
+      return;
+    end
+    if (status_words[0][31:24] != address) begin
+      error($sformatf("status word %08h answers read %02h", status_words[0], address));
+    end
+    value = status_words[0][15:0];
+    status_words.delete();
+  endtask
+
+  task automatic expect_register(int address, int expected, string what);
+    int value;
+    read_register(address, value);
+    if (value != expected) error($sformatf("read %02h (%s) gives %0d, expected %0d", address, what, value, expected));
+  endtask
+
+  task automatic check_counter(int lane, int number, int expected, int tolerance);
+    int value;
+    int low;
+    int high;
+    low = expected - tolerance;
+    high = expected + tolerance;
+
+    // a lock on idle words may sit on a wrong byte boundary until the next marker
+    if (number == COUNT_CODE) high += model.idle_locks[lane];
+    read_register(ADDR_COUNTER + 4 * lane + number, value);
+    if (value < low || value > high) begin
+      error($sformatf("counter %0d of input %0d is %0d, the model has %0d to %0d", number, lane, value, low, high));
+    end else begin
+      info($sformatf("counter %0d of input %0d is %0d (model %0d to %0d)", number, lane, value, low, high));
+    end
+  endtask
+
+  // resets
+  task automatic pulse_core_reset(int cycles);
+    #(1.0);
+    info("core reset asserted");
+    core_rst_n = 0;
+    core_reset_time = $realtime;
+    core_release_cycle = 1 << 30;
+    disturb_cycle = cycle;
+    model.core_reset(1);
+    wait_cycles(cycles);
+    #(1.0);
+    core_rst_n = 1;
+    core_release_cycle = cycle;
+    model.core_reset(0);
+    info("core reset released");
+  endtask
+
+  task automatic pulse_lane_reset(int lane, int lane_cycles);
+    info($sformatf("lane %0d reset asserted", lane));
+    in_rst_n[lane] = 0;
+    model.lane_reset(lane, 1);
+    repeat (lane_cycles) @(posedge in_clk[lane]);
+    #(2.0);
+    in_rst_n[lane] = 1;
+    model.lane_reset(lane, 0);
+    info($sformatf("lane %0d reset released", lane));
+  endtask
+
+  int tx_allowance [4] = '{default: 0};
+  int tx_drop_low [4] = '{default: 0};
+  int tx_drop_high [4] = '{default: 0};
+  int tx_reset_cycle = -1000000;
+
+  task automatic pulse_tx_reset(int tx_cycles);
+    fragment cut [4];
+    int seen [4];
+    info("transmit reset asserted");
+    foreach (cut[d]) begin
+      cut[d] = out_fragment[d];
+      seen[d] = out_index[d];
+    end
+    tx_rst_n = 0;
+    disturb_cycle = cycle;
+    tx_reset_cycle = cycle;
+    model.transmit_reset();
+    foreach (cut[d]) begin
+      tx_allowance[d]++;
+      if (cut[d] != null) begin
+        tx_drop_high[d] += cut[d].stated_length - seen[d];
+        tx_drop_low[d] += cut[d].stated_length - seen[d] - 10;
+      end
+    end
+    repeat (tx_cycles) @(posedge tx_clk);
+    #(2.0);
+    tx_rst_n = 1;
+    info("transmit reset released");
+  endtask
+
+  // start of every run
+  task automatic bring_up();
+
+    // a falling edge on every reset pin before the first clock edge, whatever the start state
+    core_rst_n = 1;
+    tx_rst_n = 1;
+    in_rst_n = 4'b1111;
+    #(1.0);
+    core_rst_n = 0;
+    tx_rst_n = 0;
+    in_rst_n = 4'b0;
+    scan_en = 0;
+    test_mode = 0;
+    in_ctrl = 4'b1111;
+    foreach (in_data[i]) in_data[i] = 8'hBC;
+    model.core_reset(1);
+    for (int lane = 0; lane < 4; lane++) model.lane_reset(lane, 1);
+    wait_cycles(12);
+    tx_rst_n = 1;
+    #(1.3);
+    core_rst_n = 1;
+    model.core_reset(0);
+    wait_cycles(3);
+    check_outputs = 1;
+    check_pins = 1;
+    for (int lane = 0; lane < 4; lane++) begin
+      wait_cycles(random.range(1, 5));
+      in_rst_n[lane] = 1;
+      model.lane_reset(lane, 0);
+    end
+
+    // a lane locked on idle words at a wrong byte boundary relocks on the first marker and joins at the second
+    wait_cycles((2 * MARKER_PERIOD + 16) * WORD_CYCLES);
+    foreach (model.live[i]) begin
+      if (!model.live[i]) error($sformatf("lane %0d not in the model's live set after start", i));
+    end
+  endtask
+
+  // final verdicts and figures
+  int lost_fragments = 0;
+  bit workload_figures = 0;
+
+  task automatic finish_run();
+    int delivered_count;
+    int lose_count;
+    int either_count;
+    int allowance [4];
+    allowance = tx_allowance;
+    lost_fragments = 0;
+    delivered_count = 0;
+    lose_count = 0;
+    either_count = 0;
+    foreach (out_fragment[d]) begin
+      if (out_fragment[d] != null) error($sformatf("output %0d still inside %s at the end", d, out_fragment[d].name()));
+    end
+    foreach (sent[lane]) begin
+      foreach (sent[lane][k]) begin
+        fragment frag;
+        frag = sent[lane][k];
+        model.settle_band(frag, BAND_CYCLES);
+        if (frag.complete) begin
+          delivered_count++;
+          if (frag.verdict == EXPECT_LOSE) begin
+            error($sformatf("%s delivered from cycle %0d, expected lost (%s)", frag.name(), frag.first_output,
+                            frag.reason));
+          end
+          continue;
+        end
+        if (frag.verdict == EXPECT_DELIVER && allowance[frag.dest] > 0 && frag.output_words == 0
+            && frag.tail_sent >= 0 && frag.tail_sent + LANE_LATENCY <= tx_reset_cycle) begin
+          allowance[frag.dest]--;
+          frag.verdict = EXPECT_EITHER;
+          frag.reason = "granted at a transmit reset";
+        end
+        case (frag.verdict)
+          EXPECT_DELIVER, EXPECT_OPEN: begin
+            if (frag.words_sent == frag.data.size() && frag.verdict == EXPECT_DELIVER) begin
+              lost_fragments++;
+              error($sformatf("%s lost (sent at cycle %0d..%0d, %0d words seen)", frag.name(), frag.head_sent,
+                              frag.tail_sent, frag.output_words));
+            end
+          end
+          EXPECT_LOSE: lose_count++;
+          default: either_count++;
+        endcase
+      end
+    end
+    if ($test$plusargs("model_log")) begin
+      foreach (model.log[k]) $display("model: %s", model.log[k]);
+      foreach (sent[lane, k]) begin
+        $display("sent: %s cycles %0d..%0d, %0d words out from cycle %0d, %s (%s)", sent[lane][k].name(),
+                 sent[lane][k].head_sent, sent[lane][k].tail_sent, sent[lane][k].output_words,
+                 sent[lane][k].first_output, sent[lane][k].verdict.name(), sent[lane][k].reason);
+      end
+    end
+    info($sformatf("%0d fragments delivered, %0d lost as expected, %0d either way, %0d lost", delivered_count,
+                   lose_count, either_count, lost_fragments));
+    if (workload_figures) begin
+      real rate;
+      rate = 0.0;
+      if (window_end > window_start && window_start >= 0) begin
+        rate = 100.0 * real'(window_words) * WORD_CYCLES / (4.0 * real'(window_end - window_start));
+      end
+      $display("FIGURE lost_fragments %0d", lost_fragments);
+      $display("FIGURE output_rate_pct %0.1f", rate);
+      $display("FIGURE cycles %0d", cycle);
+    end
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s (%0d errors)", first_error, errors);
+    end
+    $finish;
+  endtask
+
+  // runs
+  task automatic run_workload();
+    int low_mark;
+    int events;
+    int shortest;
+    workload_figures = 1;
+    if (!$value$plusargs("events=%d", events)) events = 80;
+    void'($value$plusargs("burst=%d", burst_events));
+    shortest = RESET_SHORTEST;
+    if ($value$plusargs("d_low=%d", low_mark)) write_register(ADDR_D_LOW, low_mark);
+    info($sformatf("workload: %0d events, fragments %0d to %0d words", events, shortest, L_MAX));
+    add_events(events, shortest, L_MAX, 12);
+
+    // a long burst to one output after the window, which must stop the front ends and lose nothing
+    add_burst(TAIL_BURST, shortest, L_MAX, 12);
+
+    // measure after the first block of events, once the queues hold their working backlog, up to
+    // the first front end running dry
+    while (lane_source[0].pending.size() > events - 32) begin
+      wait_cycles(8);
+    end
+    window_start = cycle;
+    rate_window = 1;
+    foreach (lane_source[i]) begin
+      lane_source[i].slots_fragment = 0;
+      lane_source[i].slots_stopped = 0;
+      lane_source[i].slots_other = 0;
+    end
+    while (lane_source[0].pending.size() > TAIL_BURST) begin
+      wait_cycles(8);
+    end
+    window_end = cycle;
+    rate_window = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      info($sformatf("lane %0d: %0d throttle rises, %0d stops, %0d mid-fragment", lane, throttle_rises[lane],
+                     lane_source[lane].stops, lane_source[lane].stops_mid_fragment));
+      info($sformatf("lane %0d in the window: %0d fragment words, %0d stopped, %0d other; output %0d sent %0d words",
+                     lane, lane_source[lane].slots_fragment, lane_source[lane].slots_stopped,
+                     lane_source[lane].slots_other, lane, window_output_words[lane]));
+    end
+    drain(40000);
+    if (throttle_rises[0] + throttle_rises[1] + throttle_rises[2] + throttle_rises[3] == 0) begin
+      error("the burst after the window stopped no front end");
+    end
+  endtask
+
+  task automatic run_reset_core();
+    fragment late;
+    add_events(16, 8, L_MAX, 10);
+    write_register(ADDR_K_NORM, 1);
+    write_register(ADDR_QUANTUM + 1, 100);
+    wait_cycles(1500);
+    pulse_core_reset(40);
+
+    // the lanes rejoin at the first common release
+    wait_cycles((MARKER_PERIOD + 20) * WORD_CYCLES);
+    expect_register(ADDR_READ + ADDR_K_NORM, 2, "k_norm after the core reset");
+    expect_register(ADDR_READ + ADDR_QUANTUM + 1, 64, "quantum_1 after the core reset");
+    expect_register(ADDR_READ + ADDR_D_LOW, d_low_reset(DESCRIPTORS), "d_low after the core reset");
+    add_events(8, 8, L_MAX, 10);
+    drain(20000);
+    for (int lane = 0; lane < 4; lane++) check_counter(lane, COUNT_ABORT, model.counter[lane][COUNT_ABORT], 1);
+  endtask
+
+  task automatic run_reset_lane();
+    int order [4];
+    int late;
+    late = 0;
+    foreach (lane_source[i]) if (lane_source[i].skew > lane_source[late].skew) late = i;
+    order = '{(late + 1) % 4, (late + 2) % 4, (late + 3) % 4, late};
+    add_events(28, 8, L_MAX, 10);
+    wait_cycles(800);
+    foreach (order[k]) begin
+      info($sformatf("reset of lane %0d alone, marker skew %0d words", order[k], lane_source[order[k]].skew));
+      pulse_lane_reset(order[k], 24 + random.range(0, 7));
+      wait_cycles(3 * MARKER_PERIOD * WORD_CYCLES);
+      if (!model.live[order[k]]) error($sformatf("lane %0d has not rejoined in the model", order[k]));
+    end
+    drain(20000);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_counter(lane, COUNT_DESKEW, model.counter[lane][COUNT_DESKEW], 4);
+      check_counter(lane, COUNT_ABORT, model.counter[lane][COUNT_ABORT], 1);
+    end
+  endtask
+
+  task automatic run_reset_tx();
+    add_events(20, 8, L_MAX, 10);
+    wait_cycles(2000);
+    pulse_tx_reset(20);
+    wait_cycles(1000);
+    pulse_tx_reset(7);
+    drain(20000);
+    for (int d = 0; d < 4; d++) begin
+      int value;
+      read_register(ADDR_TX_DROP + d, value);
+      if (value < tx_drop_low[d] || value > tx_drop_high[d] + (tx_allowance[d] > 0 ? L_MAX : 0)) begin
+        error($sformatf("output %0d dropped %0d words in transmit resets, expected %0d to %0d", d, value,
+                        tx_drop_low[d], tx_drop_high[d] + L_MAX));
+      end else begin
+        info($sformatf("output %0d dropped %0d words in transmit resets", d, value));
+      end
+    end
+  endtask
+
+  task automatic run_deskew();
+    int stopped_lane;
+    int skipping_lane;
+    stopped_lane = 2;
+    skipping_lane = 1;
+    add_events(26, 8, L_MAX, 10);
+    wait_cycles(1200);
+
+    // stopped forwarded clock for a whole number of words
+    info($sformatf("lane %0d clock stopped", stopped_lane));
+    while (!(lane_tick[stopped_lane] % 4 == 3 && in_clk[stopped_lane] == 1'b0)) #(0.5);
+    lane_stopped[stopped_lane] = 1;
+    wait_cycles(int'(2.5 * MARKER_PERIOD * WORD_CYCLES));
+    while (lane_tick[stopped_lane] % 4 != 3) #(0.5);
+    lane_stopped[stopped_lane] = 0;
+    info($sformatf("lane %0d clock restarted", stopped_lane));
+    wait_cycles(3 * MARKER_PERIOD * WORD_CYCLES);
+    if (!model.live[stopped_lane]) error($sformatf("lane %0d has not rejoined in the model", stopped_lane));
+
+    // one missing frame marker
+    lane_source[skipping_lane].skip_marker_at = (lane_tick[skipping_lane] / 4 / MARKER_PERIOD + 1) * MARKER_PERIOD
+                                                + lane_source[skipping_lane].skew;
+    info($sformatf("lane %0d leaves out the marker of word %0d", skipping_lane,
+                   lane_source[skipping_lane].skip_marker_at));
+    wait_cycles(3 * MARKER_PERIOD * WORD_CYCLES);
+    if (!model.live[skipping_lane]) error($sformatf("lane %0d has not rejoined in the model", skipping_lane));
+    drain(20000);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_counter(lane, COUNT_DESKEW, model.counter[lane][COUNT_DESKEW], 4);
+    end
+  endtask
+
+  // time the rise of in0_throttle from the last byte of a watched word
+  task automatic timed_rise(string term, fragment frag, int index);
+    real bound;
+    int rises_before;
+    int deadline;
+    watch_fragment = frag;
+    watch_index = index;
+    watch_time = -1.0;
+    rises_before = throttle_rises[0];
+    deadline = cycle + 3000;
+    while (throttle_rises[0] == rises_before && cycle < deadline) wait_cycles(1);
+
+    // lane receiver, elastic and deskew latency, then six cycles from the write to the pin
+    bound = 3 * LANE_PERIOD + 16 * core_period;
+    if (throttle_rises[0] == rises_before || watch_time < 0.0) begin
+      error($sformatf("in0_throttle did not rise on the %s term", term));
+    end else if (throttle_rise[0] < watch_time || throttle_rise[0] - watch_time > bound) begin
+      error($sformatf("in0_throttle rose %0.1f ns after the word that raises the %s term, bound 0 to %0.1f ns",
+                      throttle_rise[0] - watch_time, term, bound));
+    end else begin
+      info($sformatf("in0_throttle rose %0.1f ns after the word that raises the %s term (bound %0.1f ns)",
+                     throttle_rise[0] - watch_time, term, bound));
+    end
+  endtask
+
+  task automatic hold_tx_reset();
+    tx_rst_n = 0;
+    disturb_cycle = cycle;
+    tx_reset_cycle = cycle;
+    model.transmit_reset();
+  endtask
+
+  // one word or head short of a throttle term, the pin must stay low
+  task automatic expect_no_rise(string term);
+    int rises_before;
+    rises_before = throttle_rises[0];
+    wait_sent(3000);
+    wait_cycles(150);
+    if (throttle_rises[0] != rises_before || throttle[0] !== 1'b0) begin
+      error($sformatf("in0_throttle rose one step short of the %s term", term));
+    end
+  endtask
+
+  task automatic run_throttle();
+    fragment frag;
+    fragment last;
+    int deadline;
+    int rises_before;
+
+    // Lane 0 alone, so that its deskew adds no wait, and the transmit reset held, so that
+    // no queue is read and the held words and descriptors are exact.
+    for (int lane = 1; lane < 4; lane++) begin
+      in_rst_n[lane] = 0;
+      model.lane_reset(lane, 1);
+    end
+    wait_cycles(2 * MARKER_PERIOD * WORD_CYCLES);
+    hold_tx_reset();
+
+    // watermark term on the head that makes 30 held words
+    write_register(ADDR_WM_LOW, 20);
+    write_register(ADDR_WM_HIGH, 30);
+    void'(add_fragment(0, 1, 0, 29));
+    expect_no_rise("watermark");
+    frag = add_fragment(0, 1, 0, L_MAX);
+    timed_rise("watermark", frag, 0);
+
+    // the front end stops mid-fragment and is let go when the watermarks return
+    deadline = cycle + 400;
+    while (!lane_source[0].stopped && cycle < deadline) wait_cycles(1);
+    if (!lane_source[0].stopped || lane_source[0].current != frag) error("lane 0 did not stop inside the fragment");
+    wait_cycles(60);
+    if (throttle[0] !== 1'b1) error("in0_throttle fell while the held words were above wm_high");
+
+    // no raising term is left, but the held words are still above wm_low
+    write_register(ADDR_WM_HIGH, 1024);
+    if (throttle[0] !== 1'b1) error("in0_throttle fell while the held words were above wm_low");
+    write_register(ADDR_WM_LOW, 768);
+    if (throttle[0] !== 1'b0) error("in0_throttle still high after the watermarks were restored");
+    tx_rst_n = 1;
+    wait_cycles(900);
+    if (!frag.complete) error($sformatf("%s not delivered after the throttle fell", frag.name()));
+    drain(3000);
+
+    // descriptor term on the head that leaves d_low - 1 descriptors free
+    hold_tx_reset();
+    wait_cycles(20);
+    for (int k = 0; k < DESCRIPTORS - d_low_reset(DESCRIPTORS); k++) begin
+      void'(add_fragment(0, 2, 0, min_length(DESCRIPTORS)));
+    end
+    expect_no_rise("descriptor");
+    last = add_fragment(0, 2, 0, min_length(DESCRIPTORS));
+    timed_rise("descriptor", last, 0);
+    wait_cycles(100);
+    tx_rst_n = 1;
+    drain(3000);
+    if (throttle[0] !== 1'b0) error("in0_throttle still high after the queue drained");
+
+    // fair-share term: with F >> 6 the 127th held word is the first over the share
+    hold_tx_reset();
+    write_register(ADDR_K_FAIR, 6);
+    void'(add_fragment(0, 1, 0, L_MAX));
+    void'(add_fragment(0, 1, 0, 126 - L_MAX));
+    expect_no_rise("fair-share");
+    last = add_fragment(0, 1, 0, 2);
+    timed_rise("fair-share", last, 0);
+    wait_cycles(100);
+    tx_rst_n = 1;
+    write_register(ADDR_K_FAIR, 2);
+    drain(3000);
+
+    // the other lanes rejoin
+    for (int lane = 1; lane < 4; lane++) begin
+      in_rst_n[lane] = 1;
+      model.lane_reset(lane, 0);
+    end
+    wait_cycles(3 * MARKER_PERIOD * WORD_CYCLES);
+
+    // mid-fragment stops with the reset settings, every source to one output
+    for (int k = 0; k < 3; k++) begin
+      for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, 0, 0, L_MAX));
+    end
+    drain(12000);
+    begin
+      int mid;
+      mid = 0;
+      foreach (lane_source[i]) mid += lane_source[i].stops_mid_fragment;
+      info($sformatf("%0d stops inside a fragment", mid));
+      if (mid == 0) error("no front end was stopped inside a fragment");
+    end
+
+    // descriptor term with the shortest fragments aimed at one queue, d_low raised to cover them
+    write_register(ADDR_D_LOW, d_low_for(min_length(DESCRIPTORS)));
+    rises_before = throttle_rises[0] + throttle_rises[1] + throttle_rises[2] + throttle_rises[3];
+    for (int k = 0; k < 30; k++) begin
+      for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, 2, 0, min_length(DESCRIPTORS)));
+    end
+    drain(12000);
+    if (throttle_rises[0] + throttle_rises[1] + throttle_rises[2] + throttle_rises[3] == rises_before) begin
+      error("no throttle rose for the shortest fragments");
+    end
+    for (int lane = 0; lane < 4; lane++) check_counter(lane, COUNT_DISCARD, 0, 0);
+    write_register(ADDR_D_LOW, d_low_reset(DESCRIPTORS));
+  endtask
+
+  task automatic run_admission();
+    int rises_before;
+    int total_refused;
+
+    // bank term alone: deep headroom, other terms out of reach
+    write_register(ADDR_D_LOW, 0);
+    write_register(ADDR_K_FAIR, 1);
+    write_register(ADDR_WM_HIGH, 2048);
+    write_register(ADDR_WM_LOW, 1536);
+    write_register(ADDR_Q_HEAD, 400);
+    rises_before = throttle_rises[0] + throttle_rises[1] + throttle_rises[2] + throttle_rises[3];
+    for (int k = 0; k < 3; k++) begin
+      for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, 0, 0, L_MAX));
+    end
+    drain(12000);
+    if (throttle_rises[0] + throttle_rises[1] + throttle_rises[2] + throttle_rises[3] == rises_before) begin
+      error("no throttle rose on the bank term");
+    end
+
+    // threshold term on k_mon with monitoring fragments to one queue
+    write_register(ADDR_Q_HEAD, 99);
+    write_register(ADDR_K_NORM, 4);
+    write_register(ADDR_K_MON, 5);
+    rises_before = throttle_rises[0] + throttle_rises[1] + throttle_rises[2] + throttle_rises[3];
+    for (int k = 0; k < 4; k++) begin
+      for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, 3, 1, 48));
+    end
+    drain(12000);
+    if (throttle_rises[0] + throttle_rises[1] + throttle_rises[2] + throttle_rises[3] == rises_before) begin
+      error("no throttle rose on the threshold term");
+    end
+    for (int lane = 0; lane < 4; lane++) check_counter(lane, COUNT_DISCARD, 0, 0);
+
+    // front ends that ignore the throttle: monitoring heads over F >> k_mon are refused
+    foreach (lane_source[i]) lane_source[i].obey_throttle = 0;
+    for (int k = 0; k < 10; k++) begin
+      for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, 1, k % 3 != 2, 40));
+    end
+    drain(16000);
+    total_refused = 0;
+    for (int lane = 0; lane < 4; lane++) begin
+      int refused;
+      refused = 0;
+      foreach (sent[lane][k]) begin
+        if (!sent[lane][k].complete) begin
+          refused++;
+          if (!sent[lane][k].monitoring) error($sformatf("%s refused under F >> k_norm", sent[lane][k].name()));
+        end
+      end
+      total_refused += refused;
+      info($sformatf("lane %0d: %0d fragments refused", lane, refused));
+      check_counter(lane, COUNT_DISCARD, refused, 0);
+    end
+    if (total_refused == 0) error("no monitoring head was refused over F >> k_mon");
+  endtask
+
+  // faults in a fragment
+  function fragment add_faulty(int lane, int dest, int stated, int sent_words, int tail_at);
+    fragment frag;
+    frag = add_fragment(lane, dest, 0, stated);
+    frag.data.delete();
+    frag.code.delete();
+    frag.data.push_back(frag.head_data());
+    frag.code.push_back(CODE_HEAD);
+    for (int index = 1; index < sent_words; index++) begin
+      frag.data.push_back(body_data(lane, frag.serial, index));
+      frag.code.push_back(index == tail_at ? CODE_TAIL : CODE_BODY);
+    end
+    return frag;
+  endfunction
+
+  task automatic run_abort();
+    fragment frag;
+    int lane;
+    lane = 1;
+    add_events(6, 8, 40, 0);
+    void'(add_faulty(lane, 0, 12, 11, 0));
+    void'(add_fragment(lane, 0, 0, 10));
+    void'(add_faulty(lane, 1, 16, 10, 9));
+    void'(add_fragment(lane, 1, 0, 10));
+    void'(add_faulty(lane, 2, 8, 12, 11));
+    void'(add_fragment(lane, 2, 0, 10));
+    void'(add_faulty(lane, 3, 1, 2, 1));
+    void'(add_faulty(lane, 3, 0, 2, 1));
+    void'(add_faulty(lane, 3, 65, 70, 69));
+    void'(add_faulty(lane, 3, 127, 4, 3));
+    void'(add_fragment(lane, 3, 0, 10));
+    void'(add_faulty(3, 0, 20, 30, 29));
+    void'(add_fragment(3, 0, 0, 12));
+
+    // a code error inside a fragment unaligns the lane
+    frag = add_fragment(2, 1, 0, 24);
+    frag.code[12] = 4'b0010;
+    void'(add_fragment(2, 1, 0, 12));
+    add_events(12, 8, 40, 0);
+    drain(16000);
+    for (int source = 0; source < 4; source++) begin
+      check_counter(source, COUNT_CODE, model.counter[source][COUNT_CODE], 0);
+      check_counter(source, COUNT_DISCARD, model.counter[source][COUNT_DISCARD], 0);
+      check_counter(source, COUNT_ABORT, model.counter[source][COUNT_ABORT], 0);
+    end
+  endtask
+
+  task automatic run_registers();
+    int value;
+    int rises_before;
+    register_set expected;
+    expected = new();
+    expected.reset(DESCRIPTORS);
+
+    // reset values
+    for (int address = 0; address <= 'h13; address++) begin
+      if (address > 'h08 && address < 'h10) continue;
+      expect_register(ADDR_READ + address, expected.read(address), $sformatf("reset value of %02h", address));
+    end
+    expect_register(ADDR_READ + 'h09, 0, "unlisted address");
+    expect_register('hE0, 0, "unlisted read address");
+
+    // writes and read back
+    write_register(ADDR_K_NORM, 1);
+    write_register(ADDR_K_MON, 4);
+    write_register(ADDR_K_FAIR, 3);
+    write_register(ADDR_WM_HIGH, 1500);
+    write_register(ADDR_WM_LOW, 700);
+    write_register(ADDR_Q_HEAD, 120);
+    write_register(ADDR_QUANTUM + 2, 200);
+    write_register('h09, 77);
+    write_register('h20, 55);
+    expect_register(ADDR_READ + ADDR_K_NORM, 1, "k_norm");
+    expect_register(ADDR_READ + ADDR_K_MON, 4, "k_mon");
+    expect_register(ADDR_READ + ADDR_K_FAIR, 3, "k_fair");
+    expect_register(ADDR_READ + ADDR_WM_HIGH, 1500, "wm_high");
+    expect_register(ADDR_READ + ADDR_WM_LOW, 700, "wm_low");
+    expect_register(ADDR_READ + ADDR_Q_HEAD, 120, "q_head");
+    expect_register(ADDR_READ + ADDR_QUANTUM + 2, 200, "quantum_2");
+    expect_register(ADDR_READ + 'h09, 0, "write to an unlisted address");
+
+    // configuration words on other lanes are ignored
+    write_register(ADDR_K_NORM, 3, 1);
+    write_register(ADDR_QUANTUM, 99, 3);
+    expect_register(ADDR_READ + ADDR_K_NORM, 1, "k_norm after a write on lane 1");
+    expect_register(ADDR_READ + ADDR_QUANTUM, 64, "quantum_0 after a write on lane 3");
+
+    // a second read while the first waits for the end of a fragment on output 0 is dropped
+    void'(add_fragment(1, 0, 0, L_MAX));
+    while (out_fragment[0] == null) wait_cycles(1);
+    status_words.delete();
+    lane_source[0].config_words.push_back(32'h8100_0000);
+    lane_source[0].config_words.push_back(32'h8200_0000);
+    wait_cycles(1500);
+    if (status_words.size() != 1 || status_words[0][31:24] != 8'h81) begin
+      error($sformatf("%0d status words for two reads in a row, expected only the first", status_words.size()));
+    end
+
+    // busy with a threshold that traffic reaches
+    write_register(ADDR_BUSY_OFF, 8150);
+    write_register(ADDR_BUSY_ON, 8100);
+    rises_before = busy_rises;
+
+    // configuration writes and reads in mid-traffic
+    add_events(16, 8, L_MAX, 20);
+    wait_cycles(600);
+    write_register(ADDR_K_NORM, 2);
+    write_register(ADDR_QUANTUM + 1, 80);
+    expect_register(ADDR_READ + ADDR_QUANTUM + 1, 80, "quantum_1 in mid-traffic");
+    write_register(ADDR_K_FAIR, 2);
+    expect_register(ADDR_READ + ADDR_BUSY_ON, 8100, "busy_on in mid-traffic");
+    for (int lane = 0; lane < 4; lane++) check_counter(lane, COUNT_DISCARD, model.counter[lane][COUNT_DISCARD], 0);
+    drain(20000);
+    if (busy_rises == rises_before) error("busy never rose with busy_on at 8100");
+    if (busy !== 1'b0) error("busy still high with the buffer empty");
+    for (int lane = 0; lane < 4; lane++) begin
+      check_counter(lane, COUNT_CODE, 0, 0);
+      check_counter(lane, COUNT_ABORT, 0, 0);
+    end
+  endtask
+
+  task automatic run_drr();
+    drr_model arbiter;
+    int lengths [4];
+    int total;
+    int deadline;
+    arbiter = new();
+
+    // shares of 1:2:3:4 fragments a turn, with d_low set for 16-word fragments
+    write_register(ADDR_D_LOW, 4);
+    for (int lane = 0; lane < 4; lane++) begin
+      arbiter.quantum[lane] = 16 * (lane + 1);
+      lengths[lane] = 16;
+      write_register(ADDR_QUANTUM + lane, arbiter.quantum[lane]);
+    end
+    arbiter.serve(lengths, 4 * 16);
+    for (int k = 0; k < 24; k++) begin
+      for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, 0, 0, 16));
+    end
+
+    // measure while every queue still has fragments waiting
+    deadline = cycle + 20000;
+    while (delivered[0][0] + delivered[1][0] + delivered[2][0] + delivered[3][0] < 12 && cycle < deadline) wait_cycles(4);
+    share_window = 1;
+    while (delivered[0][0] + delivered[1][0] + delivered[2][0] + delivered[3][0] < 52 && cycle < deadline) wait_cycles(4);
+    share_window = 0;
+    total = share_words[0] + share_words[1] + share_words[2] + share_words[3];
+    for (int lane = 0; lane < 4; lane++) begin
+      real share;
+      share = total == 0 ? 0.0 : real'(share_words[lane]) / real'(total);
+      info($sformatf("input %0d: quantum %0d, share %0.3f, model %0.3f", lane, arbiter.quantum[lane], share,
+                     arbiter.share(lane)));
+      if (share < arbiter.share(lane) - 0.05 || share > arbiter.share(lane) + 0.05) begin
+        error($sformatf("input %0d has %0.3f of output 0, the model gives %0.3f", lane, share, arbiter.share(lane)));
+      end
+    end
+    drain(30000);
+  endtask
+
+  // watchdog
+  initial begin
+    real limit_us;
+    if (!$value$plusargs("limit_us=%f", limit_us)) limit_us = 600.0;
+    #(limit_us * 1000.0);
+    error("watchdog: the run did not finish");
+    $display("BENCH FAIL watchdog after %0.0f us", limit_us);
+    $finish;
+  end
+
+  initial begin
+    int seed;
+    int skews [4];
+    $timeformat(-9, 1, "", 10);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($value$plusargs("trace_lane=%d", trace_lane));
+    random = new(seed);
+    model = new(DESCRIPTORS);
+
+    // marker skews of 0 to 12 words in random lane order, random clock phases
+    skews = '{0, 4, 8, 12};
+    for (int i = 3; i > 0; i--) begin
+      int j;
+      int keep;
+      j = random.range(0, i);
+      keep = skews[i];
+      skews[i] = skews[j];
+      skews[j] = keep;
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      lane_source[lane] = new(lane, skews[lane]);
+      lane_phase[lane] = real'(random.range(0, 12474)) / 1000.0;
+      input_delay[lane] = 5.0 + real'(random.range(0, 1800)) / 1000.0;
+    end
+    info($sformatf("test %s seed %0d, marker skews %0d %0d %0d %0d", test_name, seed, skews[0], skews[1], skews[2],
+                   skews[3]));
+
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "reset_core": run_reset_core();
+      "reset_lane": run_reset_lane();
+      "reset_tx": run_reset_tx();
+      "deskew": run_deskew();
+      "throttle": run_throttle();
+      "admission": run_admission();
+      "abort": run_abort();
+      "registers": run_registers();
+      "drr": run_drr();
+      default: error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
