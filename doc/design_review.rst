@@ -4,7 +4,8 @@ Design review
 The plan was reviewed twice before design work by working concrete cases
 through it. Findings R1 to R9 come from the first round and S1 to S5 from the
 second. Every finding had a failing case, every one is fixed in the design,
-and each is covered by a testbench run or a check. Testbench runs are named
+and each names the testbench run or check that covers it. Checks marked
+not yet run belong to later stages of the flow. Testbench runs are named
 by their ``+test=`` argument.
 
 .. list-table::
@@ -27,7 +28,8 @@ by their ``+test=`` argument.
        forwarded clock is delayed by about 2.3 ns at slow, which puts the
        change at 3.9 ns (slow) and 5.2 ns (fast).
      - ``func`` output setup and hold of ``out*_data*`` and ``out*_ctrl``
-       at both corners in sign-off
+       at both corners in sign-off (not yet run: it needs the transmit
+       clock tree)
    * - R2
      - one lane down stalls the deskew release of all four
      - ``in2_rst_n`` pulses in mid-traffic. The other lanes stop at their
@@ -37,7 +39,8 @@ by their ``+test=`` argument.
      - Release on the live lanes only, within a 14-word window. A lane that
        leaves discards up to its next marker and rejoins at a common
        release. Every drop is counted.
-     - ``+test=reset_lane``, ``+test=lane_fault``
+     - ``+test=reset_lane`` (each lane reset alone in mid-traffic),
+       ``+test=deskew`` (a stopped lane clock and a missing marker)
    * - R3
      - each FIFO pointer reset by its own domain only
      - A core reset alone with transmit write pointer 13 and read pointer 11
@@ -56,16 +59,20 @@ by their ``+test=`` argument.
      - high
      - Bank and threshold terms per queue with the headroom ``q_head`` of
        at least ``H + L_MAX``.
-     - ``+test=workload`` with event bursts to one output,
-       ``lost_fragments`` 0
+     - ``+test=workload``, whose last burst to one output stops the front
+       ends (``lost_fragments`` 0), and the bank and threshold terms timed at
+       the pins in ``+test=admission``
    * - R5
      - descriptors cannot cover the headroom for short fragments
      - About 35 words arrive after the pin rises. With 2-word fragments
        that is 17 heads into a queue of 8 descriptors.
      - high
-     - ``H`` = 35 and ``L_min`` = 6 at ``N_DESC`` = 8 are stated, with
-       ``d_low`` at least ``ceil(H / L_min) + 1`` = 7.
-     - ``+test=workload`` with bursts of ``L_min`` fragments into one queue
+     - ``H`` = 35 is stated, and ``d_low`` at least ``ceil(H / L_min) + 1``.
+       With ``N_DESC`` = 16 the reset value 7 covers 6-word fragments and
+       13 covers 3-word fragments.
+     - ``+test=throttle`` with 3-word fragments from every source into one
+       queue at ``d_low`` 13 (no discard), ``+test=workload`` with 6-word
+       fragments at the reset value
    * - R6
      - held words never fall below ``wm_low`` while a fragment is open
      - With ``wm_high`` 400, ``wm_low`` 300 and a 480-word fragment the
@@ -82,8 +89,10 @@ by their ``+test=`` argument.
      - medium
      - Two top registers and no pad-side register put the throttle
        register at edge 4 and the pin at 43.3 ns.
-     - assertion of at most four edges in ``+test=throttle``, for both
-       kinds of term, and the ``in*_throttle`` port budget in sign-off
+     - RTL assertions in every run (one edge for the watermark, bank,
+       threshold and descriptor terms in ``admission``, four for the fair
+       share in ``mauke_evb``), the pin timed in ``+test=throttle``, and the
+       ``in*_throttle`` port budget in sign-off (not yet run)
    * - R8
      - east and south pad rows overflow
      - East needs 21 signal pads and south 22, with 12 test pins and at
@@ -91,8 +100,8 @@ by their ``+test=`` argument.
      - medium
      - Scan inputs and outputs share lane and output data pads, and each
        output side has two I/O supply pairs.
-     - floorplan check script (pad sides and counts) and the scan shift
-       simulation through the shared pads
+     - the chip floorplan check (pad sides and counts per side) and the
+       scan shift simulation through the shared pads (not yet written)
    * - R9
      - TopMetal1 over the southern partitions too full for the northern
        wires
@@ -103,7 +112,7 @@ by their ``+test=`` argument.
        vertical channel on Metal2 and Metal4, and the top rebuilds word
        types from the length.
      - the top's global route with no overflow and the partition's ``ir``
-       check in sign-off
+       check in sign-off (neither run yet)
    * - S1
      - asynchronous clearing of both FIFO sides corrupts the domain not in
        reset
@@ -115,8 +124,10 @@ by their ``+test=`` argument.
        waits for the acknowledge. Pointer synchronizers have one stage more
        than the request's.
      - ``+test=reset_core``, ``+test=reset_lane``, ``+test=reset_tx`` with
-       a transfer in the first cycle after each release, and ``crossings`` in
-       sign-off
+       a transfer right after each release, and ``crossings`` in sign-off.
+       The race itself does not show in RTL simulation, so the structure
+       (no foreign reset on any flop's asynchronous pin) is what the
+       crossings check holds.
    * - S2
      - the throttle is told to rise and fall in one cycle
      - With the open fragment left out of the lowering terms only, both
@@ -126,16 +137,19 @@ by their ``+test=`` argument.
      - Raising wins, and every term counts the open words. ``L_MAX`` and
        the legal register ranges keep one open fragment per source below
        every raising term and ``wm_low``.
-     - ``+test=throttle``, ``+test=config``
+     - ``+test=throttle`` (a front end stopped inside a fragment is let go
+       and the fragment completes)
    * - S3
      - a late lane rejoins one frame off and expels the healthy lanes
      - A lane that returns late opens a window with its marker while the
        live lanes wait for the next frame, and they leave the live set at
        its end.
      - high
-     - The window waits for every aligned lane, live or not, and a marker
-       with no window open is dropped.
-     - ``+test=lane_fault``
+     - The window waits for every aligned lane, live or not. A marker that
+       finds no window waits 84 cycles for one and is then dropped, so a
+       leading lane still rejoins.
+     - ``+test=reset_lane``, which resets the latest lane last and checks
+       that it rejoins and that no other lane leaves the live set
    * - S4
      - a fragment whose tail is lost or whose length disagrees has no
        defined outcome
@@ -152,4 +166,5 @@ by their ``+test=`` argument.
        unthrottled.
      - high
      - The threshold term uses ``k_mon`` for every queue.
-     - ``+test=workload`` with monitoring fragments, ``+test=throttle``
+     - ``+test=admission`` (monitoring fragments into one queue at
+       ``k_mon`` 5), ``+test=workload`` with 12% monitoring fragments

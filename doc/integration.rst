@@ -45,7 +45,7 @@ two levels.
      - south, ``core_clk`` near the middle
      - Metal4
 
-There are 315 signal pins: 12 on the west edge and 303 on the south edge.
+There are 315 signal pins: 13 on the west edge and 302 on the south edge.
 The abstract gives their exact places, and the pin order file lists them.
 For ``u_port2`` and ``u_port3`` the west edge faces the vertical channel,
 where lanes 2 and 3 enter from the north pads.
@@ -117,8 +117,9 @@ moves every bit of a bus alike and does not change the spread.
 Abstract
 --------
 
-The LEF is written from the routed partition. It obstructs Metal1 to
-Metal5 over the whole partition. On TopMetal1 it shows only the supply
+The LEF is written from the placed partition until the routed one is
+released, and its pins and outline are taken as estimates until then. It
+obstructs Metal1 to Metal5 over the whole partition. On TopMetal1 it shows only the supply
 straps, as ``VDD`` and ``VSS`` pins. Every other TopMetal1 track over the
 partition is free for the top's feedthrough wires, about 292 tracks across
 its width.
@@ -179,5 +180,7 @@ Views
      - from sign-off of the partition
 
 The fast corner uses the SRAM's only fast view, at 1.32 V and -55 C, with
-the standard cells at -40 C. The Makefile builds every view from a clean
-checkout.
+the standard cells at -40 C. The Makefile builds the LEF and the Liberty
+views from a clean checkout (``make place-mauke_evb`` makes them first).
+GDS, SPEF, the pin order file and the final netlist follow the routed
+partition and are not built yet.
