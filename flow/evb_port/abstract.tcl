@@ -1,6 +1,5 @@
-# Views are written from the last layout stage. Until the partition is routed that is the
-# placed database, so the LEF's pins and outline hold but the Liberty's arcs rest on placement
-# wires and ideal clocks, and every figure at the top that uses them is an estimate.
+# Views are written from the last layout stage, the routed and filled partition. The Liberty
+# arcs carry the built clock tree and extracted wires, one corner per session.
 set design evb_port
 set view $::env(FLOW_VIEW)
 if {$view ne "lef"} {
@@ -37,9 +36,11 @@ close $source
 set target [open $views_sdc w]
 puts $target [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\s}] \n]
 close $target
+set ::clock_tree_built 1
 read_sdc $views_sdc
+set_propagated_clock [all_clocks]
 
 # timing view of the loaded corner
 source $kit_platform/setRC.tcl
-estimate_parasitics -placement
+extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
 write_timing_model -library_name ${design}_$kit_cell_corner -cell_name $design $::env(FLOW_OUTPUT)

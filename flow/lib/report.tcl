@@ -10,7 +10,7 @@ proc report_stage {stage seconds} {
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   }
   set placed [expr {[llength [$block getRows]] && [[lindex [$block getInsts] end] isPlaced]}]
-  if {$placed} {
+  if {$placed && ![info exists ::parasitics_extracted]} {
     estimate_parasitics -placement
   }
 
@@ -32,13 +32,14 @@ proc report_stage {stage seconds} {
     foreach path [find_timing_paths -path_group $name -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
       set total [expr {$total + [get_property $path slack]}]
     }
+    # with several modes each gives its own worst path
     set setup_wns none
     set hold_wns none
     if {[llength $worst]} {
-      set setup_wns [format %.3f [get_property $worst slack]]
+      set setup_wns [format %.3f [tcl::mathfunc::min {*}[lmap path $worst {get_property $path slack}]]]
     }
     if {[llength $early]} {
-      set hold_wns [format %.3f [get_property $early slack]]
+      set hold_wns [format %.3f [tcl::mathfunc::min {*}[lmap path $early {get_property $path slack}]]]
     }
     puts $summary [format "clock %s setup_wns %s setup_tns %.3f hold_wns %s" $name $setup_wns $total $hold_wns]
   }

@@ -11,3 +11,26 @@ set_dont_use {sg13g2_IOPad* sg13g2_lgcp_* sg13g2_slgcp_* sg13g2_sighold sg13g2_d
 # The gates in front of reset pins stay as synthesized, so that the netlist still pairs with
 # the RTL register by register.
 set_opt_config -keep_reset_gates 1
+
+# constraints of every mode, each timed at every corner
+# The first mode's file is FLOW_SDC, and the others lie beside it under their own mode names.
+# A mode after the first gets its scenes here, from the libraries that kit.tcl read.
+proc read_modes {modes} {
+  global sdc_file kit_corner kit_platform kit_sram kit_cell_corners kit_sram_corners block_macros
+  foreach mode $modes {
+    read_sdc -mode $mode [string map [list .[lindex $modes 0].sdc .$mode.sdc] $sdc_file]
+    if {$mode ne [lindex $modes 0] && ![info exists ::mode_scenes($mode)]} {
+      foreach corner $kit_corner {
+        set libraries [list $kit_platform/lib/sg13g2_stdcell_[dict get $kit_cell_corners $corner].lib]
+        foreach macro $block_macros {
+          lappend libraries $kit_sram/lib/${macro}_[dict get $kit_sram_corners $corner].lib
+        }
+        define_scene ${mode}_$corner -mode $mode -liberty $libraries
+      }
+      set ::mode_scenes($mode) 1
+    }
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode [lindex $modes 0]
+}
