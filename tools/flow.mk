@@ -3,7 +3,7 @@ SYNTHESIS ?= gatesyn
 LAYOUT ?= laypnr
 PICTURES ?= openroad
 
-LAYOUT_STAGES ?= floorplan scan pdn place cts route eco
+LAYOUT_STAGES ?= floorplan scan pdn place cts route eco finish
 
 design_json = $(firstword $(wildcard designs/$(1).json) design.json)
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)))
@@ -42,7 +42,7 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 endef
 
 define stage_rules
-$(BUILD)/$(1)/$(2).stamp: $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl)) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(SDC_$(1)) $(3) FORCE
+$(BUILD)/$(1)/$(2).stamp: $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl)) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(SDC_$(1)) $(wildcard constraints/$(1).*.sdc) $(3) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).stamp
@@ -95,6 +95,26 @@ $(BUILD)/%/placed.png: $(BUILD)/%/place.def flow/lib/picture.tcl
 	$(PICTURES) -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/$*/picture.log; exit 1)
 
+# layout picture of a finished block
+$(BUILD)/%/routed.png: $(BUILD)/%/finish.def flow/lib/picture.tcl
+	FLOW_BLOCK=$* FLOW_INPUT=$< FLOW_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	$(PICTURES) -no_splash -exit flow/lib/picture.tcl > $(BUILD)/$*/routed_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/$*/routed_picture.log; exit 1)
+
+# GDS of a finished block: the last stage's DEF with the kit's cell and SRAM layouts
+GDS_MERGE ?= klayout
+
+define gds_rules
+$(BUILD)/$(1)/$(1).gds: $(2) flow/$(1)/gds.py
+	$(GDS_MERGE) -zz -r flow/$(1)/gds.py -rd def_file=$(2) -rd gds_file=$$@ > $(BUILD)/$(1)/gds.log 2>&1 \
+	  || (tail -20 $(BUILD)/$(1)/gds.log; exit 1)
+
+gds-$(1): $(BUILD)/$(1)/$(1).gds
+.PHONY: gds-$(1)
+endef
+
+$(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/gds.py),$(eval $(call gds_rules,$(block),$(BUILD)/$(block)/$(lastword $(call block_stages,$(block))).def))))
+
 # floorplan and scan targets of a placed block; its bad case in tests/cases must fail them
 floorplan-check-%: $(BUILD)/%/place.def
 	@FLOW_BLOCK=$* FLOW_INPUT=$< $(LAYOUT) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/$*/floorplan_check.log 2>&1; \
@@ -107,6 +127,6 @@ floorplan-check-%: $(BUILD)/%/place.def
 	  fi; \
 	done
 
-.PRECIOUS: $(BUILD)/%/placed.png
+.PRECIOUS: $(BUILD)/%/placed.png $(BUILD)/%/routed.png
 .PHONY: FORCE
 FORCE:
