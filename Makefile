@@ -12,9 +12,14 @@ early-evb_port: $(BUILD)/evb_port/place.def
 
 floorplan-check: floorplan-check-evb_port floorplan-check-mauke_evb
 
-pictures: $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png)
+pictures: $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png) \
+  $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/finish.tcl),doc/figures/$(block)_routed.png))
 
 doc/figures/%_placed.png: $(BUILD)/%/placed.png
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+doc/figures/%_routed.png: $(BUILD)/%/routed.png
 	@mkdir -p $(dir $@)
 	cp $< $@
 
