@@ -1,0 +1,107 @@
+source scripts/routed_timing.tcl
+
+# insertion and skew targets by clock
+set targets {
+  core_clk {6.0 0.8}
+  lane_clk {3.5 0.5}
+  in*_clk {3.5 0.5}
+  tx_clk {3.5 0.5}
+}
+set macro_clock_pins {core_clk 16}
+if {$design eq $check_partition} {
+  puts "partition level: figures are the partition's own share, from its clock pins to its sinks"
+  set macro_clock_pins {core_clk 4}
+}
+
+proc clock_target {clock} {
+  foreach {pattern target} $::targets {
+    if {[string match $pattern $clock]} {
+      return $target
+    }
+  }
+  return {}
+}
+
+# Sinks are register and macro clock pins. Clock gates pass the clock on and are left out,
+# and so are forwarded clocks, which have no sinks.
+set rows {}
+set failures {}
+foreach clock [get_clocks *] {
+  set name [get_name $clock]
+  set target [clock_target $name]
+  if {$target eq ""} {
+    puts "clock $name: no target, not reported"
+    continue
+  }
+  set sinks {}
+  set macros 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set reference [get_property $cell ref_name]
+    if {[string match *lgcp* $reference]} {
+      continue
+    }
+    if {[string match RM_* $reference]} {
+      incr macros
+    }
+    lappend sinks $pin
+  }
+  if {![llength $sinks]} {
+    lappend failures "$name has no sinks"
+    continue
+  }
+  if {[dict exists $macro_clock_pins $name] && $macros != [dict get $macro_clock_pins $name]} {
+    lappend failures "$name reaches $macros SRAM clock pins, expected [dict get $macro_clock_pins $name]"
+  }
+
+  foreach corner $kit_corner {
+    set latest -1e9
+    set earliest 1e9
+    foreach pin $sinks {
+      set late [lindex [clock_edge_arrival $pin $name $corner] 1]
+      if {$late > $latest} {
+        set latest $late
+        set latest_pin [get_full_name $pin]
+      }
+      if {$late < $earliest} {
+        set earliest $late
+        set earliest_pin [get_full_name $pin]
+      }
+    }
+    lassign $target insertion_limit skew_limit
+    set skew [expr {$latest - $earliest}]
+    set result PASS
+    if {$latest > $insertion_limit} {
+      lappend failures [format "%s %s: insertion %.3f ns over %.1f ns at %s" $name $corner $latest $insertion_limit $latest_pin]
+      set result FAIL
+    }
+    if {$skew > $skew_limit} {
+      lappend failures [format "%s %s: skew %.3f ns over %.1f ns, %s to %s" $name $corner $skew $skew_limit $earliest_pin $latest_pin]
+      set result FAIL
+    }
+    lappend rows [list $name $corner [llength $sinks] $macros $earliest $latest $skew $insertion_limit $skew_limit $result]
+    lappend extremes [list $name $corner $earliest_pin $latest_pin]
+  }
+}
+
+# Late arrivals with derates, at each sink's own clock pin. The skew is the spread of these
+# over the clock's sinks, so it leaves out the derate between early and late.
+puts ""
+puts [format "%-10s %-6s %6s %6s %9s %9s %9s %9s %9s  %s" clock corner sinks srams min_ns insert_ns skew_ns limit_in limit_sk result]
+foreach row $rows {
+  puts [format "%-10s %-6s %6d %6d %9.3f %9.3f %9.3f %9.1f %9.1f  %s" {*}$row]
+}
+puts ""
+foreach extreme $extremes {
+  lassign $extreme name corner earliest_pin latest_pin
+  puts "$name $corner: earliest $earliest_pin, latest $latest_pin"
+}
+puts ""
+foreach failure $failures {
+  puts "FAIL $failure"
+}
+if {[llength $failures]} {
+  puts "CLOCKS FAIL: [llength $failures] items"
+  exit 1
+}
+puts "CLOCKS PASS: [llength $rows] clock and corner pairs within their insertion and skew targets"

@@ -1,0 +1,157 @@
+set design $::env(CHECK_BLOCK)
+set check_output $::env(CHECK_OUTPUT)
+set stage finish
+set corner_libraries {slow slow_1p08V_125C fast fast_1p32V_m40C}
+set check_partition evb_port
+file mkdir $check_output
+
+proc need_file {path} {
+  if {![file exists $path]} {
+    error "$path is missing: $::design is not routed"
+  }
+  return $path
+}
+
+# libraries of both corners
+# Pads and SRAMs get their views corner by corner here, because the flow's setup gives the chip
+# only the slow pad view.
+source flow/$design/setup.tcl
+if {$design ne $check_partition} {
+  set chip_lefs [lsearch -all -inline -not $block_lefs *$check_partition*]
+  source flow/$check_partition/setup.tcl
+  set block_lefs $chip_lefs
+}
+set kit_corner {slow fast}
+set block_libs {}
+source flow/lib/kit.tcl
+if {$design ne $check_partition} {
+  foreach corner $kit_corner {
+    read_liberty -corner $corner $kit_platform/lib/[dict get $io_corners $corner].lib
+  }
+}
+
+# routed design
+# The partition is read from its DEF. The chip is read from its netlist with each partition
+# instance as the partition's own routed netlist, so that timing runs flat through both.
+set design_def [need_file build/$design/finish.def]
+if {$design eq $check_partition} {
+  read_def $design_def
+} else {
+  read_verilog [need_file build/$check_partition/finish.v]
+  read_verilog [need_file build/$design/finish.v]
+  link_design -hier $design
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$design.func.sdc
+set_propagated_clock [all_clocks]
+
+# parasitics of each corner
+# A finished sign-off run leaves max RC at slow and min RC at fast. Without one newer than the
+# layout, the layout's own extraction with the kit's rules is used, its capacitance scaled by
+# 1.12 at slow and 0.88 at fast, which is the kit's spread from nominal.
+set signoff_runs build/signoff_full
+if {[info exists ::env(CHECK_SIGNOFF)]} {
+  set signoff_runs $::env(CHECK_SIGNOFF)
+}
+
+proc corner_parasitics {block} {
+  global corner_libraries check_output signoff_runs
+  set layout [need_file build/$block/finish.def]
+  set verdict $signoff_runs/$block/report.json
+  set signoff_files {}
+  foreach {corner library_corner} $corner_libraries {
+    set path $signoff_runs/$block/parasitics/$library_corner.spef
+    if {[file exists $path] && [file exists $verdict]
+        && [file mtime $path] > [file mtime $layout] && [file mtime $verdict] >= [file mtime $path]} {
+      dict set signoff_files $corner $path
+    }
+  }
+  if {[dict size $signoff_files] == 2} {
+    return [list "sign-off extraction" $signoff_files]
+  }
+
+  set nominal [need_file build/$block/finish.spef]
+  set scaled {}
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    set path $check_output/$block.$corner.spef
+    if {![file exists $path] || [file mtime $path] < [file mtime $nominal]} {
+      set source [open $nominal]
+      set text [read $source]
+      close $source
+      if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text]} {
+        error "$nominal has no '*C_UNIT 1 PF' line to scale"
+      }
+      set target [open $path.[pid] w]
+      puts -nonewline $target $text
+      close $target
+      file rename -force $path.[pid] $path
+    }
+    dict set scaled $corner $path
+  }
+  return [list "kit rules at nominal, capacitance x1.12 slow and x0.88 fast" $scaled]
+}
+
+lassign [corner_parasitics $design] parasitics_source design_spef
+foreach corner $kit_corner {
+  read_spef -corner $corner [dict get $design_spef $corner]
+}
+puts "parasitics $design: $parasitics_source ([join [dict values $design_spef] {, }])"
+
+if {$design ne $check_partition} {
+  lassign [corner_parasitics $check_partition] partition_source partition_spef
+  # hierarchical linking gives each instance its own copy of the module, as evb_port_u_port1
+  set instances [get_cells -filter "ref_name =~ ${check_partition}*" *]
+  if {![llength $instances]} {
+    error "no instance of $check_partition in $design"
+  }
+  foreach instance $instances {
+    foreach corner $kit_corner {
+      read_spef -corner $corner -path [get_full_name $instance] [dict get $partition_spef $corner]
+    }
+  }
+  puts "parasitics $check_partition: $partition_source ([join [dict values $partition_spef] {, }])"
+}
+
+# damage that a failing case puts on the routed timing
+if {[info exists ::env(CHECK_OVERLAY)] && $::env(CHECK_OVERLAY) ne ""} {
+  source [need_file $::env(CHECK_OVERLAY)]
+  puts "overlay: $::env(CHECK_OVERLAY)"
+}
+
+# every driver must carry parasitics, or the figures rest on ideal wires
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "cannot read the parasitic annotation report:\n$annotation"
+}
+if {$unannotated + $partial > 0} {
+  error "$unannotated drivers without parasitics and $partial only in part"
+}
+
+# Arrival of the rising edge of a clock at a pin, from the timer's arrival report, as
+# {early late}. A clock that reaches the pin inverted gives its falling arrival.
+proc clock_edge_arrival {pin clock corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  set pattern "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)\$"
+  if {![regexp -line $pattern $text -> rise_early rise_late fall_early fall_late]} {
+    error "no arrival of $clock at [get_full_name $pin] in $corner:\n$text"
+  }
+  if {[string is double -strict $rise_late]} {
+    return [list $rise_early $rise_late]
+  }
+  if {[string is double -strict $fall_late]} {
+    return [list $fall_early $fall_late]
+  }
+  error "arrival of $clock at [get_full_name $pin] in $corner cannot be read:\n$text"
+}
+
+# clocks that reach a register clock pin
+proc pin_clocks {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
+  set clocks {}
+  foreach {line clock} [regexp -all -line -inline {^\((\S+) \^\) r} $text] {
+    lappend clocks $clock
+  }
+  return [lsort -unique $clocks]
+}
