@@ -1,0 +1,98 @@
+# the project's own checks on routed levels and on the chip RTL, each with a failing case
+CHECKS := $(BUILD)/scripts
+CHECK_BLOCKS := evb_port mauke_evb
+CHECK_QUIET := grep -v -e '^\[INFO' -e '^read ' -e '^generated-by'
+
+CHECK_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+	$(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v
+
+.PHONY: checks-evb_port checks-mauke_evb checks-cases
+.PHONY: $(foreach check,gray clocks scan,$(addprefix $(check)-,$(CHECK_BLOCKS)))
+.PHONY: xprop xprop-bad xprop-case gray-evb_port-bad clocks-evb_port-bad scan-evb_port-bad
+
+checks-evb_port: gray-evb_port clocks-evb_port scan-evb_port
+checks-mauke_evb: gray-mauke_evb clocks-mauke_evb scan-mauke_evb xprop
+checks-cases: gray-evb_port-bad clocks-evb_port-bad scan-evb_port-bad xprop-bad
+
+# Gray buses and clock trees, timed on the routed layout at both corners
+# The layout is not rebuilt here: a level that has not been routed fails in the script.
+GRAY_BUSES_evb_port := 2
+GRAY_BUSES_mauke_evb := 16
+
+CHECK_OVERLAY ?=
+
+timing_check = @mkdir -p $(CHECKS)/$(1); \
+	CHECK_BLOCK=$(1) CHECK_OUTPUT=$(CHECKS)/$(1) CHECK_OVERLAY=$(CHECK_OVERLAY) GRAY_BUSES=$(GRAY_BUSES_$(1)) \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/$(2).tcl > $(CHECKS)/$(1)/$(3).log 2>&1; \
+	status=$$?; $(CHECK_QUIET) $(CHECKS)/$(1)/$(3).log; exit $$status
+
+$(addprefix gray-,$(CHECK_BLOCKS)): gray-%:
+	$(call timing_check,$*,gray_report,gray)
+
+$(addprefix clocks-,$(CHECK_BLOCKS)): clocks-%:
+	$(call timing_check,$*,clock_report,clocks)
+
+# a case passes only when the check fails on it, and for the reason it was made for
+check_case = mkdir -p $(dir $(2)); \
+	if $(1) > $(2).out 2>&1; then \
+	  echo "$(3) passed the check"; exit 1; \
+	elif grep -q "$(4)" $(2); then \
+	  echo "$(3) fails as it should:"; grep -E "^FAIL|$(4)" $(2) | head -5; \
+	else \
+	  echo "$(3) failed for another reason, see $(2)"; exit 1; \
+	fi
+
+gray-evb_port-bad:
+	@$(call check_case,$(MAKE) --no-print-directory gray-evb_port CHECKS=$(CHECKS)/case CHECK_OVERLAY=tests/cases/gray_slow_bit.tcl,$(CHECKS)/case/evb_port/gray.log,tests/cases/gray_slow_bit.tcl,GRAY FAIL)
+
+clocks-evb_port-bad:
+	@$(call check_case,$(MAKE) --no-print-directory clocks-evb_port CHECKS=$(CHECKS)/case CHECK_OVERLAY=tests/cases/clocks_late_sram.tcl,$(CHECKS)/case/evb_port/clocks.log,tests/cases/clocks_late_sram.tcl,CLOCKS FAIL)
+
+# scan shift through every chain of the final netlists, from X, cells without delays
+SCAN_NETLISTS_evb_port := $(BUILD)/evb_port/finish.v
+SCAN_NETLISTS_mauke_evb := $(BUILD)/evb_port/finish.v $(BUILD)/mauke_evb/finish.v
+SCAN_CHAINS_evb_port := scan_in:scan_out
+SCAN_CHAINS_mauke_evb := $(foreach lane,0 1 2 3,in$(lane)_data[0]:out$(lane)_data[0]) in0_data[1]:out0_data[1]
+SCAN_DEFINES_mauke_evb := -DSCAN_CHIP
+
+scan_check = @mkdir -p $(CHECKS)/$(1)/scan; \
+	for netlist in $(2); do \
+	  test -f $$netlist || { echo "$$netlist is missing: $(1) is not routed"; exit 1; }; \
+	done; \
+	python3 scripts/scan_chain.py --top $(1) $(foreach chain,$(SCAN_CHAINS_$(1)),--chain '$(chain)') \
+	  --plusargs $(CHECKS)/$(1)/scan/chains.args $(2) | tee $(CHECKS)/$(1)/scan/chains.log; \
+	test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	poppy sim --threads $(THREADS) --top scan_tb -nospecify -DFUNCTIONAL $(SCAN_DEFINES_$(1)) $(CHECK_MODELS) $(2) tests/scan_tb.sv \
+	  -f $(CHECKS)/$(1)/scan/chains.args > $(CHECKS)/$(1)/scan/sim.log 2>&1; \
+	status=$$?; grep -E "^chain|SCAN" $(CHECKS)/$(1)/scan/sim.log; \
+	test $$status -eq 0 && grep -q "SCAN PASS" $(CHECKS)/$(1)/scan/sim.log
+
+$(addprefix scan-,$(CHECK_BLOCKS)): SHELL := /bin/bash
+$(addprefix scan-,$(CHECK_BLOCKS)): scan-%:
+	$(call scan_check,$*,$(SCAN_NETLISTS_$*))
+
+scan-evb_port-bad: SHELL := /bin/bash
+scan-evb_port-bad:
+	@$(call check_case,$(MAKE) --no-print-directory scan-evb_port CHECKS=$(CHECKS)/case SCAN_NETLISTS_evb_port=tests/cases/scan_closed_gate_evb_port.v,$(CHECKS)/case/evb_port/scan/sim.log,tests/cases/scan_closed_gate_evb_port.v,SCAN FAIL)
+
+# four-state chip RTL with every reset pin pulsed, control pins watched in reset and after
+XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+xprop_check = @mkdir -p $(CHECKS)/xprop; \
+	poppy sim --threads $(THREADS) --top xprop_tb -DFUNCTIONAL $(CHECK_MODELS) $(XPROP_RTL) tests/xprop_tb.sv $(1) \
+	  > $(CHECKS)/xprop/$(2).log 2>&1; \
+	status=$$?; grep -E "XPROP|unknown|undriven" $(CHECKS)/xprop/$(2).log; \
+	test $$status -eq 0 && grep -q "XPROP PASS" $(CHECKS)/xprop/$(2).log
+
+xprop:
+	$(call xprop_check,,sim)
+
+xprop-bad:
+	@$(call check_case,$(MAKE) --no-print-directory xprop-case,$(CHECKS)/xprop/case.log,tests/cases/xprop_floating_tx_reset.args,XPROP FAIL)
+
+xprop-case:
+	$(call xprop_check,-f tests/cases/xprop_floating_tx_reset.args,case)
