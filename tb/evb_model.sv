@@ -87,6 +87,56 @@ package evb_model;
     return d_low_for(RESET_SHORTEST);
   endfunction
 
+  typedef int int_queue_t[$];
+
+  // Fragment lengths for one queue from its reset state, two fragments per descriptor. Each
+  // length is the shortest that gives the next descriptor a start address with the most
+  // address bit values that it has not held yet, over the low bits given.
+  function automatic int_queue_t spread_lengths(int descriptors, int bits);
+    int_queue_t lengths;
+    bit seen [2][32][9];
+    int address;
+    address = 0;
+    for (int b = 0; b < bits; b++) seen[0][0][b] = 1;
+    for (int n = 1; n < 2 * descriptors; n++) begin
+      int best;
+      int best_gain;
+      best = 2;
+      best_gain = -1;
+      for (int length = 2; length <= L_MAX; length++) begin
+        int start;
+        int gain;
+        start = (address + length) % BANK_WORDS;
+        gain = 0;
+        for (int b = 0; b < bits; b++) if (!seen[(start >> b) & 1][n % descriptors][b]) gain++;
+        if (gain > best_gain) begin
+          best_gain = gain;
+          best = length;
+        end
+      end
+      lengths.push_back(best);
+      address = (address + best) % BANK_WORDS;
+      for (int b = 0; b < bits; b++) seen[(address >> b) & 1][n % descriptors][b] = 1;
+    end
+    lengths.push_back(2);
+    return lengths;
+  endfunction
+
+  // start addresses that the lengths give every descriptor, checked for both values of each bit
+  function automatic bit spread_complete(int_queue_t lengths, int descriptors, int bits);
+    bit seen [2][32][9];
+    int address;
+    address = 0;
+    foreach (lengths[n]) begin
+      for (int b = 0; b < bits; b++) seen[(address >> b) & 1][n % descriptors][b] = 1;
+      address = (address + lengths[n]) % BANK_WORDS;
+    end
+    for (int k = 0; k < descriptors; k++) begin
+      for (int b = 0; b < bits; b++) if (!seen[0][k][b] || !seen[1][k][b]) return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic bit [31:0] body_data(int source, int serial, int index);
     bit [31:0] mixed;
     mixed = {source[1:0], serial[18:0], index[10:0]};
@@ -125,6 +175,11 @@ package evb_model;
     int stated_length;
     bit [31:0] data[$];
     bit [3:0] code[$];
+
+    // a configuration word sent before word config_at
+    int config_at = -1;
+    bit [31:0] config_word = 0;
+    bit config_sent = 0;
 
     // lane side
     int head_sent = -1;
@@ -264,6 +319,18 @@ package evb_model;
       endcase
     endfunction
 
+    function int field_mask(int address);
+      case (address)
+        ADDR_K_NORM, ADDR_K_MON, ADDR_K_FAIR: return 'h7;
+        ADDR_WM_HIGH, ADDR_WM_LOW: return 'hFFF;
+        ADDR_D_LOW: return 'h1F;
+        ADDR_Q_HEAD: return 'h1FF;
+        ADDR_BUSY_ON, ADDR_BUSY_OFF: return 'h3FFF;
+        ADDR_QUANTUM + 0, ADDR_QUANTUM + 1, ADDR_QUANTUM + 2, ADDR_QUANTUM + 3: return 'hFF;
+        default: return 0;
+      endcase
+    endfunction
+
     function register_set copy();
       register_set other;
       other = new();
@@ -289,33 +356,36 @@ package evb_model;
     int arrival;
   endclass
 
-  // deficit round-robin of one output over backlogged queues
+  // deficit round-robin of one output over queues that are full before it starts
   class drr_model;
     int quantum[N_LANES];
-    int deficit[N_LANES];
-    int words[N_LANES];
+    fragment waiting[N_LANES][$];
+    fragment served[$];
 
-    function void serve(int lengths[N_LANES], int turns);
-      foreach (deficit[i]) begin
-        deficit[i] = 0;
-        words[i] = 0;
-      end
-      for (int turn = 0; turn < turns; turn++) begin
-        int queue;
-        queue = turn % N_LANES;
-        deficit[queue] += quantum[queue];
-        while (lengths[queue] <= deficit[queue]) begin
-          deficit[queue] -= lengths[queue];
-          words[queue] += lengths[queue];
-        end
-      end
-    endfunction
-
-    function real share(int queue);
+    function void serve(int first);
+      fragment left[N_LANES][$];
+      int deficit[N_LANES];
       int total;
+      int turn;
+      served.delete();
       total = 0;
-      foreach (words[i]) total += words[i];
-      return total == 0 ? 0.0 : real'(words[queue]) / real'(total);
+      foreach (waiting[i]) begin
+        left[i] = waiting[i];
+        deficit[i] = 0;
+        total += waiting[i].size();
+      end
+      turn = first;
+      for (int turns = 0; served.size() < total && turns < 64 * total + 64; turns++) begin
+        if (left[turn].size() > 0) begin
+          deficit[turn] += quantum[turn];
+          while (left[turn].size() > 0 && left[turn][0].stated_length <= deficit[turn]) begin
+            deficit[turn] -= left[turn][0].stated_length;
+            served.push_back(left[turn].pop_front());
+          end
+        end
+        if (left[turn].size() == 0) deficit[turn] = 0;
+        turn = (turn + 1) % N_LANES;
+      end
     endfunction
   endclass
 

@@ -157,6 +157,15 @@ module tb_mauke_evb;
         return;
       end
 
+      if (index == current.config_at && !current.config_sent) begin
+        current.config_sent = 1;
+        slots_other++;
+        kind = WORD_CONFIG;
+        data = current.config_word;
+        code = CODE_CONFIG;
+        return;
+      end
+
       slots_fragment++;
       frag = current;
       frag_index = index;
@@ -203,13 +212,17 @@ module tb_mauke_evb;
     end
   end
 
+  real tx_edge_time = 0.0;
+
   initial begin
     tx_clk = 0;
     #(3.1);
     forever begin
       tx_clk = 1;
+      tx_edge_time = $realtime;
       #(6.237);
       tx_clk = 0;
+      tx_edge_time = $realtime;
       #(6.238);
     end
   end
@@ -299,8 +312,7 @@ module tb_mauke_evb;
   int core_release_cycle = -1;
   bit [31:0] status_words[$];
   int status_count = 0;
-  int share_words [4] = '{default: 0};
-  bit share_window = 0;
+  fragment out_order [4][$];
 
   for (genvar d = 0; d < 4; d++) begin : g_output
     always @(posedge out_clk[d]) output_byte(d, out_data[d], out_ctrl[d]);
@@ -407,6 +419,7 @@ module tb_mauke_evb;
         end
         frag.output_words = 1;
         frag.first_output = cycle;
+        out_order[d].push_back(frag);
         out_fragment[d] = frag;
         out_index[d] = 1;
         out_start[d] = cycle;
@@ -433,7 +446,6 @@ module tb_mauke_evb;
           frag.complete = 1;
           delivered[frag.source][d]++;
           delivered_words[frag.source][d] += frag.stated_length;
-          if (share_window && d == 0) share_words[frag.source] += frag.stated_length;
           out_fragment[d] = null;
         end
       end
@@ -459,10 +471,16 @@ module tb_mauke_evb;
     if (check_pins) busy_rises++;
   end
 
+  // The forwarded clocks lag tx_clk by under 2.4 ns, so a quarter period after a tx_clk edge
+  // they equal it. Core clock edges fall at three phases 2.08 ns apart in every tx_clk phase,
+  // so both levels are sampled within six phases.
   always @(posedge core_clk) begin
     cycle++;
     model.step(cycle);
     if (check_pins) pin_checks();
+    if (check_outputs && $realtime - tx_edge_time >= 3.1 && out_clk !== {4{tx_clk}}) begin
+      error($sformatf("forwarded clocks %b %0.1f ns after tx_clk went to %b", out_clk, $realtime - tx_edge_time, tx_clk));
+    end
   end
 
   int core_reset_cycles = 0;
@@ -625,6 +643,12 @@ module tb_mauke_evb;
 
   task automatic write_register(int address, int value, int lane = 0);
     lane_source[lane].config_words.push_back({address[7:0], 8'h00, value[15:0]});
+    while (lane_source[lane].config_words.size() > 0) wait_cycles(1);
+    wait_cycles(120);
+  endtask
+
+  task automatic write_registers(int addresses[$], int values[$], int lane = 0);
+    foreach (addresses[k]) lane_source[lane].config_words.push_back({addresses[k][7:0], 8'h00, values[k][15:0]});
     while (lane_source[lane].config_words.size() > 0) wait_cycles(1);
     wait_cycles(120);
   endtask
@@ -902,9 +926,29 @@ module tb_mauke_evb;
     expect_register(ADDR_READ + ADDR_K_NORM, 2, "k_norm after the core reset");
     expect_register(ADDR_READ + ADDR_QUANTUM + 1, 64, "quantum_1 after the core reset");
     expect_register(ADDR_READ + ADDR_D_LOW, d_low_reset(DESCRIPTORS), "d_low after the core reset");
+
+    // A core reset while every lane clock stands still. The core side of each elastic buffer
+    // must wait for its lane side to clear, which needs the lane clock.
+    for (int lane = 0; lane < 4; lane++) begin
+      while (!(lane_tick[lane] % 4 == 3 && in_clk[lane] == 1'b0)) #(0.5);
+      lane_stopped[lane] = 1;
+    end
+    info("lane clocks stopped");
+    pulse_core_reset(6);
+    wait_cycles(60);
+    for (int lane = 0; lane < 4; lane++) begin
+      while (lane_tick[lane] % 4 != 3) #(0.5);
+      lane_stopped[lane] = 0;
+    end
+    info("lane clocks restarted");
+    wait_cycles((MARKER_PERIOD + 20) * WORD_CYCLES);
     add_events(8, 8, L_MAX, 10);
     drain(20000);
-    for (int lane = 0; lane < 4; lane++) check_counter(lane, COUNT_ABORT, model.counter[lane][COUNT_ABORT], 1);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_counter(lane, COUNT_CODE, model.counter[lane][COUNT_CODE], 0);
+      check_counter(lane, COUNT_DESKEW, model.counter[lane][COUNT_DESKEW], 1);
+      check_counter(lane, COUNT_ABORT, model.counter[lane][COUNT_ABORT], 1);
+    end
   endtask
 
   task automatic run_reset_lane();
@@ -1199,6 +1243,16 @@ module tb_mauke_evb;
     int lane;
     lane = 1;
     add_events(6, 8, 40, 0);
+
+    // configuration words after the head and before the tail on every lane
+    for (int source = 0; source < 4; source++) begin
+      frag = add_fragment(source, source, 0, 12);
+      frag.config_at = 1;
+      frag.config_word = 32'h2000_0000 + source;
+      frag = add_fragment(source, 3 - source, 0, 9);
+      frag.config_at = 8;
+      frag.config_word = 32'h2100_0000 + source;
+    end
     void'(add_faulty(lane, 0, 12, 11, 0));
     void'(add_fragment(lane, 0, 0, 10));
     void'(add_faulty(lane, 1, 16, 10, 9));
@@ -1226,44 +1280,57 @@ module tb_mauke_evb;
     end
   endtask
 
+  task automatic expect_busy(bit level, string what);
+    if (busy !== level) error($sformatf("busy is %b %s, expected %0d", busy, what, level));
+  endtask
+
+  // Both thresholds one word either side of a known free space: busy rises only below busy_on
+  // and falls only at busy_off or above.
+  task automatic check_busy_thresholds(int free);
+    write_registers('{ADDR_BUSY_ON, ADDR_BUSY_OFF, ADDR_BUSY_OFF, ADDR_BUSY_ON}, '{0, 0, 'h3FFF, free});
+    expect_busy(0, $sformatf("with busy_on at the free space of %0d", free));
+    write_register(ADDR_BUSY_ON, free + 1);
+    expect_busy(1, $sformatf("with busy_on one above the free space of %0d", free));
+    write_registers('{ADDR_BUSY_ON, ADDR_BUSY_OFF}, '{free, free + 1});
+    expect_busy(1, $sformatf("with busy_off one above the free space of %0d", free));
+    write_register(ADDR_BUSY_OFF, free);
+    expect_busy(0, $sformatf("with busy_off at the free space of %0d", free));
+  endtask
+
   task automatic run_registers();
-    int value;
     int rises_before;
+    int addresses[$];
+    int values[$];
     register_set expected;
     expected = new();
     expected.reset(DESCRIPTORS);
+    addresses = '{ADDR_K_NORM, ADDR_K_MON, ADDR_K_FAIR, ADDR_WM_HIGH, ADDR_WM_LOW, ADDR_D_LOW, ADDR_Q_HEAD,
+                  ADDR_BUSY_ON, ADDR_BUSY_OFF, ADDR_QUANTUM, ADDR_QUANTUM + 1, ADDR_QUANTUM + 2, ADDR_QUANTUM + 3};
 
     // reset values
-    for (int address = 0; address <= 'h13; address++) begin
-      if (address > 'h08 && address < 'h10) continue;
-      expect_register(ADDR_READ + address, expected.read(address), $sformatf("reset value of %02h", address));
+    foreach (addresses[k]) begin
+      expect_register(ADDR_READ + addresses[k], expected.read(addresses[k]),
+                      $sformatf("reset value of %02h", addresses[k]));
     end
     expect_register(ADDR_READ + 'h09, 0, "unlisted address");
     expect_register('hE0, 0, "unlisted read address");
 
-    // writes and read back
-    write_register(ADDR_K_NORM, 1);
-    write_register(ADDR_K_MON, 4);
-    write_register(ADDR_K_FAIR, 3);
-    write_register(ADDR_WM_HIGH, 1500);
-    write_register(ADDR_WM_LOW, 700);
-    write_register(ADDR_Q_HEAD, 120);
-    write_register(ADDR_QUANTUM + 2, 200);
-    write_register('h09, 77);
-    write_register('h20, 55);
-    expect_register(ADDR_READ + ADDR_K_NORM, 1, "k_norm");
-    expect_register(ADDR_READ + ADDR_K_MON, 4, "k_mon");
-    expect_register(ADDR_READ + ADDR_K_FAIR, 3, "k_fair");
-    expect_register(ADDR_READ + ADDR_WM_HIGH, 1500, "wm_high");
-    expect_register(ADDR_READ + ADDR_WM_LOW, 700, "wm_low");
-    expect_register(ADDR_READ + ADDR_Q_HEAD, 120, "q_head");
-    expect_register(ADDR_READ + ADDR_QUANTUM + 2, 200, "quantum_2");
-    expect_register(ADDR_READ + 'h09, 0, "write to an unlisted address");
+    // every field bit inverted from its reset value, and back
+    foreach (addresses[k]) values.push_back(expected.read(addresses[k]) ^ expected.field_mask(addresses[k]));
+    write_registers(addresses, values);
+    foreach (addresses[k]) begin
+      expect_register(ADDR_READ + addresses[k], values[k], $sformatf("inverted value of %02h", addresses[k]));
+    end
+    values.delete();
+    foreach (addresses[k]) values.push_back(expected.read(addresses[k]));
+    write_registers(addresses, values);
 
-    // configuration words on other lanes are ignored
+    // unlisted addresses and other lanes are ignored
+    write_registers('{'h09, 'h20}, '{77, 55});
+    expect_register(ADDR_READ + 'h09, 0, "write to an unlisted address");
     write_register(ADDR_K_NORM, 3, 1);
     write_register(ADDR_QUANTUM, 99, 3);
-    expect_register(ADDR_READ + ADDR_K_NORM, 1, "k_norm after a write on lane 1");
+    expect_register(ADDR_READ + ADDR_K_NORM, 2, "k_norm after a write on lane 1");
     expect_register(ADDR_READ + ADDR_QUANTUM, 64, "quantum_0 after a write on lane 3");
 
     // a second read while the first waits for the end of a fragment on output 0 is dropped
@@ -1272,23 +1339,30 @@ module tb_mauke_evb;
     status_words.delete();
     lane_source[0].config_words.push_back(32'h8100_0000);
     lane_source[0].config_words.push_back(32'h8200_0000);
-    wait_cycles(1500);
+    wait_cycles(800);
     if (status_words.size() != 1 || status_words[0][31:24] != 8'h81) begin
       error($sformatf("%0d status words for two reads in a row, expected only the first", status_words.size()));
     end
 
-    // busy with a threshold that traffic reaches
-    write_register(ADDR_BUSY_OFF, 8150);
-    write_register(ADDR_BUSY_ON, 8100);
-    rises_before = busy_rises;
+    // busy thresholds with an empty buffer, then with 37 words held behind the transmit reset
+    check_busy_thresholds(evb_pkg::B);
+    hold_tx_reset();
+    for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, lane, 0, lane == 3 ? 10 : 9));
+    wait_sent(2000);
+    wait_cycles(200);
+    check_busy_thresholds(evb_pkg::B - 37);
+    write_registers('{ADDR_BUSY_ON, ADDR_BUSY_OFF}, '{8100, 8150});
+    tx_rst_n = 1;
+    drain(3000);
 
-    // configuration writes and reads in mid-traffic
-    add_events(16, 8, L_MAX, 20);
+    // busy from traffic, with configuration writes and reads in mid-traffic
+    rises_before = busy_rises;
+    add_events(8, 8, L_MAX, 20);
     wait_cycles(600);
-    write_register(ADDR_K_NORM, 2);
+    write_register(ADDR_K_NORM, 1);
     write_register(ADDR_QUANTUM + 1, 80);
     expect_register(ADDR_READ + ADDR_QUANTUM + 1, 80, "quantum_1 in mid-traffic");
-    write_register(ADDR_K_FAIR, 2);
+    write_register(ADDR_K_NORM, 2);
     expect_register(ADDR_READ + ADDR_BUSY_ON, 8100, "busy_on in mid-traffic");
     for (int lane = 0; lane < 4; lane++) check_counter(lane, COUNT_DISCARD, model.counter[lane][COUNT_DISCARD], 0);
     drain(20000);
@@ -1298,44 +1372,103 @@ module tb_mauke_evb;
       check_counter(lane, COUNT_CODE, 0, 0);
       check_counter(lane, COUNT_ABORT, 0, 0);
     end
+
+    // In test mode the core reset pin clears throttle and busy at once. Scan stays in capture
+    // and no scan output is read, so the check holds on a stitched netlist too.
+    write_registers('{ADDR_D_LOW, ADDR_BUSY_ON}, '{'h1F, 'h3FFF});
+    if (throttle !== 4'b1111 || busy !== 1'b1) error($sformatf("throttle %b busy %b before the test-mode reset", throttle, busy));
+    test_mode = 1;
+    wait_cycles(4);
+    #(1.0);
+    info("core reset asserted in test mode");
+    core_rst_n = 0;
+    core_reset_time = $realtime;
+    core_release_cycle = 1 << 30;
+    disturb_cycle = cycle;
+    model.core_reset(1);
+    @(posedge core_clk);
+    if (throttle !== 4'b0000 || busy !== 1'b0) begin
+      error($sformatf("throttle %b busy %b a cycle after core_rst_n fell in test mode", throttle, busy));
+    end
+    wait_cycles(4);
+    test_mode = 0;
+    wait_cycles(4);
+    #(1.0);
+    core_rst_n = 1;
+    core_release_cycle = cycle;
+    model.core_reset(0);
+    wait_cycles(20);
+  endtask
+
+  // sources in the order served, for messages
+  function string source_list(fragment order[$]);
+    string text;
+    text = "";
+    foreach (order[k]) text = {text, $sformatf("%0d", order[k].source)};
+    return text;
+  endfunction
+
+  function bit same_order(fragment expected[$], fragment seen[$]);
+    if (expected.size() != seen.size()) return 0;
+    foreach (expected[k]) if (expected[k] != seen[k]) return 0;
+    return 1;
+  endfunction
+
+  task automatic check_order(int d, drr_model arbiter);
+    int first;
+    bit match;
+    first = out_order[d].size() > 0 ? out_order[d][0].source : 0;
+    match = 0;
+    for (int start = 0; start < 4; start++) begin
+      arbiter.serve(start);
+      if (same_order(arbiter.served, out_order[d])) match = 1;
+    end
+    arbiter.serve(first);
+    if (!match) begin
+      error($sformatf("output %0d served sources %s, deficit round-robin from input %0d gives %s", d,
+                      source_list(out_order[d]), first, source_list(arbiter.served)));
+    end else begin
+      info($sformatf("output %0d served sources %s as deficit round-robin", d, source_list(out_order[d])));
+    end
   endtask
 
   task automatic run_drr();
-    drr_model arbiter;
-    int lengths [4];
-    int total;
-    int deadline;
-    arbiter = new();
+    drr_model arbiter [4];
+    int lengths[$];
+    int quanta [2][4];
 
-    // shares of 1:2:3:4 fragments a turn, with d_low set for 16-word fragments
-    write_register(ADDR_D_LOW, 4);
-    for (int lane = 0; lane < 4; lane++) begin
-      arbiter.quantum[lane] = 16 * (lane + 1);
-      lengths[lane] = 16;
-      write_register(ADDR_QUANTUM + lane, arbiter.quantum[lane]);
-    end
-    arbiter.serve(lengths, 4 * 16);
-    for (int k = 0; k < 24; k++) begin
-      for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, 0, 0, 16));
-    end
+    // Every queue starts from its reset state, and its lengths walk each descriptor through both
+    // values of the low address bits of its start.
+    lengths = spread_lengths(DESCRIPTORS, 3);
+    if (!spread_complete(lengths, DESCRIPTORS, 3)) error("fragment lengths leave descriptor start bits unvisited");
+    quanta = '{'{5, 13, 20, 33}, '{70, 5, 13, 20}};
+    write_register(ADDR_D_LOW, 0);
 
-    // measure while every queue still has fragments waiting
-    deadline = cycle + 20000;
-    while (delivered[0][0] + delivered[1][0] + delivered[2][0] + delivered[3][0] < 12 && cycle < deadline) wait_cycles(4);
-    share_window = 1;
-    while (delivered[0][0] + delivered[1][0] + delivered[2][0] + delivered[3][0] < 52 && cycle < deadline) wait_cycles(4);
-    share_window = 0;
-    total = share_words[0] + share_words[1] + share_words[2] + share_words[3];
-    for (int lane = 0; lane < 4; lane++) begin
-      real share;
-      share = total == 0 ? 0.0 : real'(share_words[lane]) / real'(total);
-      info($sformatf("input %0d: quantum %0d, share %0.3f, model %0.3f", lane, arbiter.quantum[lane], share,
-                     arbiter.share(lane)));
-      if (share < arbiter.share(lane) - 0.05 || share > arbiter.share(lane) + 0.05) begin
-        error($sformatf("input %0d has %0.3f of output 0, the model gives %0.3f", lane, share, arbiter.share(lane)));
+    // every queue full behind the transmit reset, then each output in exact turn order
+    for (int round = 0; round < 2; round++) begin
+      hold_tx_reset();
+      write_registers('{ADDR_QUANTUM, ADDR_QUANTUM + 1, ADDR_QUANTUM + 2, ADDR_QUANTUM + 3},
+                      '{quanta[round][0], quanta[round][1], quanta[round][2], quanta[round][3]});
+      foreach (arbiter[d]) begin
+        arbiter[d] = new();
+        arbiter[d].quantum = quanta[round];
       end
+      for (int k = 0; k < DESCRIPTORS; k++) begin
+        for (int d = 0; d < 4; d++) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            arbiter[d].waiting[lane].push_back(add_fragment(lane, d, 0, lengths[round * DESCRIPTORS + k]));
+          end
+        end
+      end
+      wait_sent(20000);
+      wait_cycles(200);
+      foreach (out_order[d]) out_order[d].delete();
+      tx_rst_n = 1;
+      drain(20000);
+      foreach (arbiter[d]) check_order(d, arbiter[d]);
     end
-    drain(30000);
+    write_registers('{ADDR_D_LOW, ADDR_QUANTUM, ADDR_QUANTUM + 1, ADDR_QUANTUM + 2, ADDR_QUANTUM + 3},
+                    '{d_low_reset(DESCRIPTORS), 64, 64, 64, 64});
   endtask
 
   // watchdog
