@@ -1267,9 +1267,12 @@ module tb_mauke_evb;
     void'(add_faulty(3, 0, 20, 30, 29));
     void'(add_fragment(3, 0, 0, 12));
 
-    // a code error inside a fragment unaligns the lane
+    // a code error inside a fragment unaligns the lane, which ends the open fragment at once
     frag = add_fragment(2, 1, 0, 24);
     frag.code[12] = 4'b0010;
+    wait_sent(20000);
+    wait_cycles(200);
+    check_counter(2, COUNT_ABORT, model.counter[2][COUNT_ABORT], 0);
     void'(add_fragment(2, 1, 0, 12));
     add_events(12, 8, 40, 0);
     drain(16000);
