@@ -6,7 +6,8 @@ partition_views = "build/evb_port/abstract"
 
 [files]
 synth = "build/mauke_evb/synth.v"
-def = "build/mauke_evb/place.def"
+def = "build/mauke_evb/finish.def"
+gds = "build/mauke_evb/mauke_evb_filled.gds"
 
 # the kit's views with the pads and their bond pads
 [platform]

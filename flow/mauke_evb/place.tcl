@@ -96,6 +96,18 @@ read_sdc $sdc_file
 # buffers. Pads and clock gates stay as instantiated.
 set_dont_touch [get_cells -hierarchical {*u_clock_forward.u_delay* *u_cell}]
 
+# channel keep-outs
+# The channels between the partitions carry the northern partitions' buses. Cells placed there, such as
+# repeaters on those buses, pin the buses to the channels' lower layers and leave TopMetal1 over the
+# southern partitions unused, so only the band, the east strip and the outer strips take cells.
+set partitions [lmap name {u_port0 u_port1 u_port2 u_port3} { [$block findInst $name] getBBox }]
+lassign $partitions south_west north_west north_east south_east
+set halo [ord::microns_to_dbu 10.0]
+create_blockage -region [lmap value [list [expr {[$south_west xMax] - $halo}] [expr {[$south_west yMin] - $halo}] \
+    [expr {[$south_east xMin] + $halo}] [expr {[$north_east yMax] + $halo}]] { ord::dbu_to_microns $value }]
+create_blockage -region [lmap value [list [expr {[$south_west xMin] - $halo}] [expr {[$south_west yMax] - $halo}] \
+    [expr {[$south_east xMax] + $halo}] [expr {[$north_west yMin] + $halo}]] { ord::dbu_to_microns $value }]
+
 # global placement
 global_placement -timing_driven -density 0.55
 estimate_parasitics -placement
