@@ -29,6 +29,15 @@ $(BUILD)/mauke_evb/pdn.def: export STAGE_HOOK := check_run {}
 $(BUILD)/mauke_evb/place.def: export STAGE_HOOK := check_run {placement}; \
   report_failing_paths -format tsv -max_count 200 -file $$reports/place.failing.tsv
 
+# Setup in shift mode and the pads' own slew limits fail by constraint, not by layout, so clock tree,
+# routing and finish are judged on placement and wiring here, and their timing by sign-off.
+$(BUILD)/mauke_evb/cts.def: export STAGE_HOOK := check_run {placement}; \
+  report_failing_paths -format tsv -max_count 200 -file $$reports/cts.failing.tsv
+$(BUILD)/mauke_evb/route.def: export STAGE_HOOK := check_run {placement routed route_violations antennas}; \
+  report_failing_paths -format tsv -max_count 200 -file $$reports/route.failing.tsv
+$(BUILD)/mauke_evb/finish.def: export STAGE_HOOK := check_run {placement routed route_violations antennas}; \
+  report_failing_paths -format tsv -max_count 200 -file $$reports/finish.failing.tsv
+
 # layout picture with the placement density of the top's own cells
 doc/figures/mauke_evb_placed.png: $(BUILD)/mauke_evb/place.def flow/mauke_evb/picture.tcl flow/mauke_evb/setup.tcl
 	@mkdir -p $(dir $@)
@@ -41,3 +50,34 @@ early-mauke_evb: $(BUILD)/mauke_evb/place.def
 	signoff run signoff/mauke_evb.toml --early $< --out $(BUILD)/mauke_evb/early
 
 .PHONY: early-mauke_evb
+
+# seal ring from the kit's own generator, at the die size of the floorplan
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+kit_klayout = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
+$(BUILD)/mauke_evb/sealring.gds: $(BUILD)/mauke_evb/floorplan.def
+	die=$$(awk '/^UNITS DISTANCE/ { units = $$4 } /^DIEAREA/ { print ($$7 - $$3) / units, ($$8 - $$4) / units }' $<); \
+	test -n "$$die" || { echo "no die area in $<"; exit 1; }; \
+	set -- $$die; \
+	$(kit_klayout) -r $(KIT_KLAYOUT)/tech/scripts/sealring.py -rd width=$$1 -rd height=$$2 -rd output=$@ \
+	  > $(BUILD)/mauke_evb/sealring.log 2>&1 || (tail -20 $(BUILD)/mauke_evb/sealring.log; exit 1)
+	@test -s $@ || (echo "$@ was not written"; exit 1)
+
+# the merged layout takes the routed partition and the seal ring
+$(BUILD)/mauke_evb/mauke_evb.gds: $(BUILD)/mauke_evb/sealring.gds $(BUILD)/evb_port/evb_port.gds $(MAUKE_PARTITION_LEF)
+
+# metal fill by the kit's filler inside the seal ring
+# Its Activ and poly step is left out for its run time on a die of this size, so Activ and poly density
+# rest on the cells alone.
+$(BUILD)/mauke_evb/mauke_evb_filled.gds: $(BUILD)/mauke_evb/mauke_evb.gds
+	$(kit_klayout) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
+	  > $(BUILD)/mauke_evb/fill.log 2>&1 || (tail -20 $(BUILD)/mauke_evb/fill.log; exit 1)
+	@test -s $@ || (echo "$@ was not written"; exit 1)
+
+fill-mauke_evb: $(BUILD)/mauke_evb/mauke_evb_filled.gds
+.PHONY: fill-mauke_evb
+
+# layout picture of the routed chip
+doc/figures/mauke_evb_routed.png: $(BUILD)/mauke_evb/routed.png
+	@mkdir -p $(dir $@)
+	cp $< $@
