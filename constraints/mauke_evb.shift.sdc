@@ -37,11 +37,20 @@ set scan_outputs [get_ports {out0_data[0] out1_data[0] out2_data[0] out3_data[0]
 set_output_delay -clock core_clk -max [expr {0.4 * $shift_period}] $scan_outputs
 set_output_delay -clock core_clk -min 0.0 $scan_outputs
 
-# the other output pads, strobed by the tester against the transmit clock
-# The top's chain ends on a rising-edge transmit flop, so its output out0_data[1] is among them.
-set lane_outputs [get_ports {out*_data[1] out*_data[2] out*_data[3] out*_data[4] out*_data[5] out*_data[6] out*_data[7] out*_ctrl}]
-set_output_delay -clock tx_clk -max [expr {0.4 * $shift_period}] $lane_outputs
-set_output_delay -clock tx_clk -min 0.0 $lane_outputs
+# scan output of the top's chain, which ends on a rising-edge transmit flop
+set top_scan_output [get_ports {out0_data[1]}]
+set_output_delay -clock tx_clk -max [expr {0.4 * $shift_period}] $top_scan_output
+set_output_delay -clock tx_clk -min 0.0 $top_scan_output
+
+# the other output pads, strobed against the falling transmit edge
+# Their registers launch on the falling edge of tx_clk, as in functional mode, so the tester
+# strobes them a shift cycle after that edge, with the same 16 ns budget.
+set lane_outputs [get_ports {out0_data[2] out0_data[3] out0_data[4] out0_data[5] out0_data[6] out0_data[7] out0_ctrl \
+    out1_data[1] out1_data[2] out1_data[3] out1_data[4] out1_data[5] out1_data[6] out1_data[7] out1_ctrl \
+    out2_data[1] out2_data[2] out2_data[3] out2_data[4] out2_data[5] out2_data[6] out2_data[7] out2_ctrl \
+    out3_data[1] out3_data[2] out3_data[3] out3_data[4] out3_data[5] out3_data[6] out3_data[7] out3_ctrl}]
+set_output_delay -clock tx_clk -clock_fall -max [expr {0.4 * $shift_period}] $lane_outputs
+set_output_delay -clock tx_clk -clock_fall -min 0.0 $lane_outputs
 set_output_delay -clock core_clk -max [expr {0.4 * $shift_period}] [get_ports {in*_throttle busy}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {in*_throttle busy}]
 
