@@ -28,8 +28,8 @@ by their ``+test=`` argument.
        forwarded clock is delayed by about 2.3 ns at slow, which puts the
        change at 3.9 ns (slow) and 5.2 ns (fast).
      - ``func`` output setup and hold of ``out*_data*`` and ``out*_ctrl``
-       at both corners in sign-off (not yet run: it needs the transmit
-       clock tree)
+       at both corners in sign-off's slack check on the routed chip (pass;
+       output hold +2.08 ns at slow)
    * - R2
      - one lane down stalls the deskew release of all four
      - ``in2_rst_n`` pulses in mid-traffic. The other lanes stop at their
@@ -92,7 +92,7 @@ by their ``+test=`` argument.
      - RTL assertions in every run (one edge for the watermark, bank,
        threshold and descriptor terms in ``admission``, four for the fair
        share in ``mauke_evb``), the pin timed in ``+test=throttle``, and the
-       ``in*_throttle`` port budget in sign-off (not yet run)
+       ``in*_throttle`` port budget in sign-off on the routed chip (+0.45 ns)
    * - R8
      - east and south pad rows overflow
      - East needs 21 signal pads and south 22, with 12 test pins and at
@@ -101,7 +101,8 @@ by their ``+test=`` argument.
      - Scan inputs and outputs share lane and output data pads, and each
        output side has two I/O supply pairs.
      - the chip floorplan check (pad sides and counts per side) and the
-       scan shift simulation through the shared pads (not yet written)
+       scan shift simulation through the five chains and the shared pads
+       (``make scan-mauke_evb``), both passing
    * - R9
      - TopMetal1 over the southern partitions too full for the northern
        wires
@@ -111,8 +112,9 @@ by their ``+test=`` argument.
      - The wires are split between the TopMetal1 feedthrough and the
        vertical channel on Metal2 and Metal4, and the top rebuilds word
        types from the length.
-     - the top's global route with no overflow and the partition's ``ir``
-       check in sign-off (neither run yet)
+     - the top's global route (no edge short of real tracks, 140 mm of
+       TopMetal1 over the partitions) and the partition's ``ir`` check in
+       sign-off (pass)
    * - S1
      - asynchronous clearing of both FIFO sides corrupts the domain not in
        reset

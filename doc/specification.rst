@@ -735,6 +735,14 @@ The core limits the die, and the pad ring has 32 slots a side. The die
 follows the partition abstract, so it is recomputed once the partition is
 placed.
 
+As built, the floorplan script sizes the partition from its synthesized
+cell area with scan flops at 52%, which gives 1068.96 x 1092.42 um and a
+placed utilization of 53.5%. The SRAM pair sets the width less than the
+estimate assumed, so the partition is narrower and taller. The chip die is
+then 3330 um square, with a 303 um south band and a 372 um east strip
+(run records ``runs/evb_port-placement.rst`` and
+``runs/mauke_evb-placement.rst``).
+
 Pad ring
 ~~~~~~~~
 

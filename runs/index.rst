@@ -1,0 +1,101 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup and hold at the slow
+and fast corners with 5% OCV and the locked uncertainties. Before the clock
+tree, clocks are ideal. Area is the placed standard-cell area or the
+utilization of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - first synthesis, ``N_DESC`` 4 to 16 (first-synthesis.rst)
+     - ``b40591b``
+     - partition
+     - synthesis
+     - +0.81 at 16
+     - 0
+     -
+     -
+     -
+     - 9,386 cells
+   * - first placement (evb_port-placement.rst)
+     - ``f980556``
+     - partition
+     - placement
+     - +0.919 core
+     - 0
+     - -0.383
+     -
+     -
+     - 53.5%
+   * - throttle pin west (evb_port-placement.rst)
+     - ``0c43244``
+     - partition
+     - placement
+     - +0.660 core
+     - 0
+     - -0.329
+     -
+     -
+     - 53.5%
+   * - free-space fence (mauke_evb-placement.rst)
+     - ``d6d4b26``
+     - chip
+     - placement
+     - +2.0 core
+     - 0
+     -
+     -
+     -
+     -
+   * - real abstract and scan (mauke_evb-placement.rst)
+     - ``186aca9``
+     - chip
+     - placement
+     - +0.866 core, -4.95 out (ideal clocks)
+     - -43 per out clock
+     - +0.480
+     -
+     -
+     -
+   * - route and whole sign-off (evb_port-route.rst)
+     - ``3dac091``
+     - partition
+     - sign-off
+     - +0.897
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 306,130 um2
+   * - chip route (mauke_evb-route.rst)
+     - ``147814f``
+     - chip
+     - routed, sign-off timing and layout groups
+     - +0.311
+     - 0
+     - +0.081
+     - none short of real tracks
+     - 0
+     -
+   * - shift strobe on the falling edge (mauke_evb-route.rst)
+     - this landing
+     - chip
+     - sign-off slack
+     - +0.311, shift outputs met
+     - 0
+     - +0.081
+     -
+     -
+     -
