@@ -90,7 +90,7 @@ utilization of the core.
      - 0
      -
    * - shift strobe on the falling edge (mauke_evb-route.rst)
-     - this landing
+     - ``ea15b3e``
      - chip
      - sign-off slack
      - +0.311, shift outputs met
