@@ -1,6 +1,9 @@
 include = "signoff/mauke_evb.limits.toml"
 design = "design.json"
 
+# a 3.3 mm die with 132,000 instances, filled
+patience = 3
+
 [vars]
 partition_views = "build/evb_port/abstract"
 
