@@ -16,7 +16,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 checks-evb_port: gray-evb_port clocks-evb_port scan-evb_port
 checks-mauke_evb: gray-mauke_evb clocks-mauke_evb scan-mauke_evb xprop
-checks-cases: gray-evb_port-bad clocks-evb_port-bad scan-evb_port-bad xprop-bad
+checks-cases: gray-evb_port-bad clocks-evb_port-bad scan-evb_port-bad xprop-bad flat-timing-bad ir-sum-bad
 
 # Gray buses and clock trees, timed on the routed layout at both corners
 # The layout is not rebuilt here: a level that has not been routed fails in the script.
@@ -96,3 +96,31 @@ xprop-bad:
 
 xprop-case:
 	$(call xprop_check,-f tests/cases/xprop_floating_tx_reset.args,case)
+
+# flat timing of the chip with every partition copy as its own netlist, both modes at both corners,
+# and the static drop of both levels added per rail, from the sign-off runs
+FLAT := $(BUILD)/flat
+SIGNOFF_REPORTS ?= $(BUILD)/signoff_full
+IR_PARTITION ?= $(SIGNOFF_REPORTS)/evb_port/report.json
+IR_CHIP ?= $(SIGNOFF_REPORTS)/mauke_evb/report.json
+
+.PHONY: flat-timing flat-timing-bad ir-sum ir-sum-bad
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	@CHECK_OUTPUT=$(FLAT) CHECK_OVERLAY=$(CHECK_OVERLAY) CHECK_SIGNOFF=$(SIGNOFF_REPORTS) \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/flat_timing.log 2>&1; \
+	status=$$?; $(CHECK_QUIET) -e '^wrote ' -e '^\[WARNING' $(FLAT)/flat_timing.log; \
+	test $$status -eq 0 && grep -q "^FLAT PASS" $(FLAT)/flat_timing.log
+
+flat-timing-bad:
+	@$(call check_case,$(MAKE) --no-print-directory flat-timing FLAT=$(FLAT)/case CHECK_OVERLAY=tests/cases/flat_short_core_clock.tcl,$(FLAT)/case/flat_timing.log,tests/cases/flat_short_core_clock.tcl,FAIL func slow setup: WNS -[2-9])
+
+ir-sum: SHELL := /bin/bash
+ir-sum:
+	@mkdir -p $(FLAT)
+	@python3 scripts/ir_sum.py --partition $(IR_PARTITION) --chip $(IR_CHIP) | tee $(FLAT)/ir_sum.log; \
+	exit $${PIPESTATUS[0]}
+
+ir-sum-bad:
+	@$(call check_case,$(MAKE) --no-print-directory ir-sum FLAT=$(FLAT)/case IR_PARTITION=tests/cases/ir_sum_partition.json IR_CHIP=tests/cases/ir_sum_chip_over.json,$(FLAT)/case/ir_sum.log,tests/cases/ir_sum_chip_over.json,FAIL VDD chip: .* over its)
