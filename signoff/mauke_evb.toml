@@ -95,8 +95,8 @@ reason = "in test mode the reset pins bypass the synchronizers and the tester ho
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
-reason = "scan flops and chains are added after synthesis"
+hold = { scan_en = 0, test_mode = 0 }
+reason = "scan flops and chains are added after synthesis; the chip's own chain ends on the scan mux of out0_data[1], whose test-mode input the RTL ties to the chain's scan input, so test mode is compared only in the project's scan shift simulation"
 stage = "layout"
 
 [[allow]]
