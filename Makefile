@@ -28,7 +28,7 @@ clean:
 
 .PHONY: early-evb_port floorplan-check pictures clean
 
-# continuous integration: sources against the limits, the testbench and its mutants at both levels, the partition
+# continuous integration: sources against the limits, the testbench with its coverage and mutants at both levels, the partition
 # and the chip through placement with their floorplan checks, equivalence of the placed partition
 # and the early sign-off of both levels
 CI_OUT := $(BUILD)/ci
@@ -36,8 +36,8 @@ CI_OUT := $(BUILD)/ci
 ci: ci-function ci-layout ci-early
 
 ci-function:
-	signoff run signoff/evb_port.toml --only lock,design,bench,mutants --out $(CI_OUT)/evb_port
-	signoff run signoff/mauke_evb.toml --only lock,design,bench,mutants --out $(CI_OUT)/mauke_evb
+	signoff run signoff/evb_port.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/evb_port
+	signoff run signoff/mauke_evb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mauke_evb
 
 ci-layout: place-evb_port place-mauke_evb floorplan-check eqcheck-evb_port eqcheck-evb_port-bad
 

@@ -187,7 +187,8 @@ Each output has a deficit round-robin arbiter over the four inputs' queues
 for that output, with the quantum of input *i* in register ``quantum_i``. On
 its turn, a queue with a complete fragment adds its quantum to its deficit
 and sends whole fragments while the next one's length is within the deficit.
-An empty queue's deficit is cleared. A quantum at least ``L_MAX`` guarantees
+An empty queue's deficit is cleared when its turn comes. A quantum at least
+``L_MAX`` guarantees
 a fragment per turn.
 
 Registers
@@ -280,7 +281,9 @@ dropped.
    * - ``0xC0 + 4*i + n``
      - counter *n* of input *i*, below
    * - ``0xD0 + d``
-     - words of output *d* dropped during a transmit reset
+     - words of output *d* that the crossbar dropped during a transmit
+       reset (words already in the transmit buffer when it is cleared are
+       not counted)
    * - others
      - 0
 

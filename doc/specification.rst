@@ -892,8 +892,9 @@ Levels and sign-off
      - Metal1 to TopMetal1, supply TopMetal2
 
 The cell settings of the sign-off configurations leave room for ``N_DESC``
-up to 16. About 74,000 cells are placed in all: four partitions of 15,000,
-the top's 14,000 and the tree and repair buffers. The chip is filled,
+up to 16. The plan expected about 74,000 placed cells. The synthesized
+partition has 8,857 cells and the top's own logic 9,809 without buffers, so
+the design is smaller than planned (see Sizing). The chip is filled,
 checked for density and carries a seal ring.
 
 The targets apply at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
@@ -938,3 +939,13 @@ words of skew and front ends that stop 1 us after the throttle rises. The
 output rate is the words sent on all outputs in the measured window as a
 percentage of four outputs at one word per six core cycles. It falls below
 100% only while throttled sources leave an output's queues empty.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c3d098b``. The sign-off runs of both levels
+on that RTL called for no RTL change: their misses lie in tests, constraints,
+fill and the layout. From the freeze on, an RTL change needs a reason from
+a report, a review or a failing test, and is recorded in ``runs/``.
+Coverage (90% of lines and branches) runs in CI at both levels.
+

@@ -51,6 +51,9 @@ figure in [signoff/pending](signoff/pending).
 | mutants caught, partition draw | 26 of 30, 14 of 20 | 23 of 30 (open), pass | partition sign-off |
 | partition cells | 30,000 ceiling | 8,857 | partition sign-off `size` |
 
+The RTL is frozen at commit `c3d098b`: from there on an RTL change needs
+a reason from a report, a review or a failing test.
+
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference model;
@@ -58,15 +61,17 @@ the RTL of both levels with 16 descriptors per queue; the testbench with ten
 runs; constraints for both modes at both levels; synthesis, scan insertion,
 floorplans, power grids, placement, clock trees, routing and GDS of both
 levels; the partition's abstract and timing views per corner; the
-floorplan checks, the Gray-bus report, the clock report, the four-state
-reset simulation and the scan shift simulation through all five chains;
-the equivalence of the placed partition with its RTL.
+floorplan checks, the Gray-bus report, the clock report, flat timing, the
+IR-drop sum, the four-state reset simulation and the scan shift simulation
+through all five chains; the equivalence of the placed partition with its
+RTL; coverage in CI; `make signoff` and `make handoff`.
 
 Open: the partition's mutant bar; the chip's density fill (Activ and poly)
 and its whole sign-off run; the transmit clock skew as the project's clock
 report reads it; flat timing across the hierarchy as a project script; the
-IR-drop sum of the two levels; coverage in CI, RTL freeze, `make signoff`
-and the remaining hand-off views (SPEF and pin order per level).
+IR-drop sum of the two levels as the script reads it; the chip's shift-mode
+constraints as flat timing reads them; a whole `make signoff` run from a clean
+checkout.
 
 ## Building
 
@@ -76,7 +81,7 @@ the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every generated file.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources, testbench and mutants at both levels, both levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, early sign-off of both levels |
+| `make ci` | the test command: sources, testbench, coverage and mutants at both levels, both levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, early sign-off of both levels |
 | `make place-evb_port`, `make place-mauke_evb` | synthesis and layout through placement |
 | `make finish-evb_port`, `make finish-mauke_evb` | clock trees, routing, fill and the final netlist and parasitics |
 | `make gds-evb_port`, `make fill-mauke_evb` | the partition's GDS, and the chip's GDS with seal ring and metal fill |
