@@ -10,30 +10,8 @@ proc flat_fail {message} {
 }
 
 # chip and partition netlists, linked hierarchically, with functional constraints and parasitics
-# The chip's sign-off extraction leaves out the nets from the ports through the bond pads to the
-# pad cells, which the shared loader rejects as its last step. Those nets alone are let pass,
-# because each is an abutted pad connection and the board load is set on the port.
 if {[catch {source scripts/routed_timing.tcl} message]} {
-  if {![regexp {^\d+ drivers without parasitics and 0 only in part$} $message]} {
-    flat_fail $message
-  }
-  with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
-  set pad_drivers 0
-  foreach line [split $listing \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} {
-      continue
-    }
-    set pin [get_pins -quiet $name]
-    if {[llength [get_ports -quiet $name]]
-        || ([llength $pin] == 1 && [string match */pad $name]
-            && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]])} {
-      incr pad_drivers
-      continue
-    }
-    flat_fail "$name has no parasitics"
-  }
-  puts "parasitics: $pad_drivers pad connections without parasitics"
+  flat_fail $message
 }
 if {![file exists $shift_sdc]} {
   flat_fail "$shift_sdc is missing"

@@ -120,13 +120,35 @@ if {[info exists ::env(CHECK_OVERLAY)] && $::env(CHECK_OVERLAY) ne ""} {
 }
 
 # every driver must carry parasitics, or the figures rest on ideal wires
+# The chip's sign-off extraction leaves out the nets from the ports through the bond pads to the
+# pad cells. Those alone may go without, because each is an abutted pad connection and the board
+# load is set on the port.
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   error "cannot read the parasitic annotation report:\n$annotation"
 }
-if {$unannotated + $partial > 0} {
-  error "$unannotated drivers without parasitics and $partial only in part"
+if {$partial > 0} {
+  error "$partial drivers with parasitics only in part"
+}
+if {$unannotated > 0} {
+  with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
+  set pad_drivers 0
+  foreach line [split $listing \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength [get_ports -quiet $name]]
+        || ([llength $pin] == 1 && [string match */pad $name]
+            && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]])} {
+      incr pad_drivers
+      continue
+    }
+    error "$name has no parasitics"
+  }
+  puts "parasitics: $pad_drivers pad connections without parasitics"
 }
 
 # Arrival of the rising edge of a clock at a pin, from the timer's arrival report, as
