@@ -99,3 +99,13 @@ utilization of the core.
      -
      -
      -
+   * - chip whole sign-off (mauke_evb-signoff.rst)
+     - ``ea15b3e``
+     - chip
+     - sign-off, DRC not finished
+     - +0.311
+     - 0
+     - +0.081
+     - none short of real tracks
+     - density open
+     - 325,680 um2

@@ -22,9 +22,10 @@ notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
 The design is **not signed off**. The partition has been through a whole
 sign-off run on its routed layout: 27 checks pass, and the mutant bar
-(23 of 30 caught, 26 needed) and the record of figures are open. The chip is
+(23 of 30 caught, 26 needed) is open. The chip is
 routed with its clock trees, and its timing and layout groups of sign-off
-pass. Its density fill and a whole sign-off run are open. Partition figures
+pass, and its first whole sign-off run passes every check it finished but
+equivalence (since mended), levels and the density rules. Partition figures
 come from the build of commit `3dac091`, chip figures from commit `ea15b3e`
 (no source of either level changed after them, the testbench aside). The run
 records are in [runs/](runs/index.rst), and every open item is listed with its
@@ -46,7 +47,7 @@ figure in [signoff/pending](signoff/pending).
 | partition DRC, LVS, antennas, IR drop (1.0%) | clean, within limit | pass | partition sign-off |
 | chip routing, antennas, grid, electrical | clean | pass | chip sign-off groups |
 | chip density | the kit's rules | Activ 29.1% (35%), gate poly 14.7% (15%) | kit density deck, open |
-| static IR drop, sum of both levels | 3% | partition within 1.0%, chip not run | |
+| static IR drop, sum of both levels | 3% | VDD 0.51%, VSS 0.45% (partition 0.21%, chip 0.30%) | both sign-off runs, added by hand |
 | mutants caught, chip draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | chip mutant check |
 | mutants caught, partition draw | 26 of 30, 14 of 20 | 23 of 30 (open), pass | partition sign-off |
 | partition cells | 30,000 ceiling | 8,857 | partition sign-off `size` |
@@ -60,18 +61,20 @@ Closed: the specification, interface and review table; the reference model;
 the RTL of both levels with 16 descriptors per queue; the testbench with ten
 runs; constraints for both modes at both levels; synthesis, scan insertion,
 floorplans, power grids, placement, clock trees, routing and GDS of both
-levels; the partition's abstract and timing views per corner; the
-floorplan checks, the Gray-bus report, the clock report, flat timing, the
-IR-drop sum, the four-state reset simulation and the scan shift simulation
-through all five chains; the equivalence of the placed partition with its
-RTL; coverage in CI; `make signoff` and `make handoff`.
+levels; the partition's abstract and timing views per corner; whole
+sign-off runs of both levels; the project's own checks (floorplan, Gray
+buses, clocks, flat timing, IR-drop sum, four-state reset simulation, scan
+shift through all five chains), each with a failing case; the equivalence
+of the placed partition with its RTL in CI; coverage in CI; RTL freeze;
+`make signoff` and `make handoff`.
 
-Open: the partition's mutant bar; the chip's density fill (Activ and poly)
-and its whole sign-off run; the transmit clock skew as the project's clock
-report reads it; flat timing across the hierarchy as a project script; the
-IR-drop sum of the two levels as the script reads it; the chip's shift-mode
-constraints as flat timing reads them; a whole `make signoff` run from a clean
-checkout.
+Open, each in `signoff/pending` with its figure: the partition's mutant bar;
+the chip's density fill (Activ and poly) and its DRC; the chip's levels
+check; the transmit clock skew as the project's clock report reads it; the
+chip's shift-mode constraints, which flat timing finds at odds with the
+partition's (resets and lane-to-core crossings); the testbench's own
+weaknesses. A whole `make signoff` from a clean checkout has not yet run to
+its end.
 
 ## Building
 
