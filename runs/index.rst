@@ -102,10 +102,10 @@ utilization of the core.
    * - chip whole sign-off (mauke_evb-signoff.rst)
      - ``ea15b3e``
      - chip
-     - sign-off, DRC not finished
+     - sign-off
      - +0.311
      - 0
      - +0.081
      - none short of real tracks
-     - density open
+     - density rules only (7 items)
      - 325,680 um2

@@ -3,8 +3,8 @@ Chip sign-off
 
 The first whole sign-off run of the chip was made on the routed, filled
 chip of commit ``ea15b3e`` with ``patience = 3``
-(``signoff run signoff/mauke_evb.toml``, started on the build of that
-commit).
+(``signoff run signoff/mauke_evb.toml``). It took 82 minutes, 68 of them in
+DRC with the density rules.
 
 .. code-block:: text
 
@@ -23,6 +23,12 @@ commit).
    PASS  ir           2 of 2 items passed
    PASS  mutants      2 of 2 items passed
    PASS  lvs          23 of 23 items passed
+   FAIL  drc          3 of 10 items passed
+           fail rule/AFil.g: Min. global Activ density [%]: 35.00
+           fail rule/GFil.g: Min. global GatPoly density [%]: 15.00
+           fail rule/M2Fil.h: 11 windows of 800 x 800 um under 25% Metal2 coverage
+   FAIL  levels       0 of 1 items passed
+   SIGNOFF FAIL mauke_evb (not signed off): 26 passed; failed: equiv, rtl, drc, levels
 
 Equivalence failed on ``out0_data[1]`` only. The chip's own scan chain,
 stitched after synthesis, ends on the scan mux of that pad, whose test-mode
@@ -39,7 +45,15 @@ The main figures were recorded with ``--record`` in ``runs/signoff.csv``:
 setup +0.311 ns, hold +0.081 ns, power 152.19 mW (pads included), cell area
 325,680 um2 at this level.
 
-Open: the levels check cannot pass while the partition's run is open on its
-mutant bar. DRC with the density rules had not finished when this record
-was written; the flow's own run of the kit's density deck fails on Activ,
-gate poly and 26 windows of Metal1 to Metal5 (``runs/mauke_evb-route.rst``).
+DRC failed on the density rules alone: the global Activ and gate poly
+densities, and the 800 um window coverage of Metal1 (1 window), Metal2 (11),
+Metal3 (8), Metal4 (4) and Metal5 (2). The fill runs the kit's filler
+without its Activ and poly step, whose full run had not ended in half an
+hour on a die of this size. An own fill in tiles, as the kit's notes
+suggest, is the next step. The 1,469 markers where a bond pad meets its I/O
+cell are not counted by sign-off.
+
+The levels check fails while the partition's whole run is open on its mutant
+bar. The record check found the main figures of the partial ``--record`` run
+within 2%, and lacks the bench and exception figures until a whole run
+records them.

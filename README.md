@@ -46,7 +46,7 @@ figure in [signoff/pending](signoff/pending).
 | Gray buses, all sixteen, both corners | 4.0 ns a bit, 1.0 ns spread | 2.05 ns, 0.353 ns | `make gray-mauke_evb` |
 | partition DRC, LVS, antennas, IR drop (1.0%) | clean, within limit | pass | partition sign-off |
 | chip routing, antennas, grid, electrical | clean | pass | chip sign-off groups |
-| chip density | the kit's rules | Activ 29.1% (35%), gate poly 14.7% (15%) | kit density deck, open |
+| chip DRC | the kit's rules, density included | density only: Activ 29.1% (35%), gate poly 14.7% (15%), 26 windows on Metal1 to Metal5 | chip sign-off `drc`, open |
 | static IR drop, sum of both levels | 3% | VDD 0.51%, VSS 0.45% (partition 0.21%, chip 0.30%) | both sign-off runs, added by hand |
 | mutants caught, chip draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | chip mutant check |
 | mutants caught, partition draw | 26 of 30, 14 of 20 | 23 of 30 (open), pass | partition sign-off |
