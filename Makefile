@@ -39,7 +39,7 @@ ci-function:
 	signoff run signoff/evb_port.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/evb_port
 	signoff run signoff/mauke_evb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mauke_evb
 
-ci-layout: place-evb_port place-mauke_evb floorplan-check eqcheck-evb_port eqcheck-evb_port-bad
+ci-layout: place-evb_port place-mauke_evb floorplan-check equivalence-evb_port equivalence-evb_port-bad
 
 ci-early: early-evb_port early-mauke_evb
 
