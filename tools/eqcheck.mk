@@ -42,7 +42,7 @@ $(BUILD)/eqcheck/%/job.yaml: $(BUILD)/%/$(EQCHECK_STAGE).def tools/eqcheck_netli
 	  -e 's|@CONSTANTS@|$(EQCHECK_CONSTANTS)|' -e 's|@THREADS@|$(THREADS)|' tools/eqcheck.yaml > $@
 
 # placed netlist against the RTL; only exit 0 is a proof
-eqcheck-%: $(BUILD)/eqcheck/%/job.yaml
+equivalence-%: $(BUILD)/eqcheck/%/job.yaml
 	@cd -P $(dir $<) && start=$$(date +%s) && status=0 && \
 	  { $(EQCHECK) --config job.yaml > run.log 2>&1 || status=$$?; } && \
 	  grep -h "Verdict:" run.log; echo "eqcheck $* exit $$status in $$(( $$(date +%s) - start )) s"; \
@@ -50,7 +50,7 @@ eqcheck-%: $(BUILD)/eqcheck/%/job.yaml
 
 # The damaged copy has the input buffer of one port turned into an inverter. It must end
 # in a difference (exit 1): no answer, a refusal or a tool fault does not count.
-eqcheck-%-bad: $(BUILD)/eqcheck/%/job.yaml
+equivalence-%-bad: $(BUILD)/eqcheck/%/job.yaml
 	rm -rf $(BUILD)/eqcheck/$*-bad
 	mkdir -p $(BUILD)/eqcheck/$*-bad/in
 	cp $< $(BUILD)/eqcheck/$*-bad/
