@@ -44,6 +44,30 @@ set_input_delay {*}$core_at -min 0.3 $core_inputs
 set_output_delay {*}$core_at -max [expr {0.6 * $shift_period}] $core_outputs
 set_output_delay {*}$core_at -min 0.0 $core_outputs
 
+# elastic buffer crossings
+# The same bounds as in functional mode, because the lane and core clocks come from separate
+# tester channels with no phase relation that the synchronizers could rely on.
+# Each Gray pointer bit is bounded to its first synchronizer stage, so that the bits of one
+# pointer change within one period of the capturing clock.
+set gray_pointers [get_cells -hierarchical {*wr_gray_q* *rd_gray_q*}]
+set first_stages [get_pins -hierarchical *meta_q*/D]
+set_max_delay 4.0 -ignore_clock_latency -from $gray_pointers -to $first_stages
+# the synchronizer takes the metastable window, so hold has no meaning here
+set_false_path -hold -from $gray_pointers -to $first_stages
+
+# reset handshake and alignment flags, one synchronizer each
+set status_flags [get_cells -hierarchical {*request_q* *acknowledge_q* *aligned_q*}]
+set_max_delay 4.0 -ignore_clock_latency -from $status_flags -to $first_stages
+# each flag is held for many cycles on both sides, so only its skew to the next edge matters
+set_false_path -hold -from $status_flags -to $first_stages
+
+# The entry words are read through a mux that the synchronized write pointer selects. The same
+# bound keeps each word stable before the pointer that announces it.
+set fifo_words [get_cells -hierarchical *u_elastic*mem_q*]
+set_max_delay 4.0 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+# a word is read only after its pointer has passed the synchronizer, so hold cannot fail
+set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
+
 # resets held released
 # The tester keeps both reset pins high while it shifts. With test mode on they would reach every
 # flop past the bypassed synchronizers, a tree that this mode never switches.

@@ -54,10 +54,24 @@ set_output_delay -clock tx_clk -clock_fall -min 0.0 $lane_outputs
 set_output_delay -clock core_clk -max [expr {0.4 * $shift_period}] [get_ports {in*_throttle busy}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {in*_throttle busy}]
 
-# asynchronous resets
-# In test mode the raw pins reach every flop past the bypassed synchronizers. The tester releases them
-# with no clock relation, so they keep the functional bound and no hold check.
-set resets [get_ports {core_rst_n tx_rst_n in*_rst_n}]
-set_max_delay 4.0 -ignore_clock_latency -from $resets
-# a raw reset pin has no launching clock, so no hold relation exists
-set_false_path -hold -from $resets
+# transmit buffer crossings
+# The same bounds as in functional mode. Shift runs every clock at one period, but the core and
+# transmit clocks still come from separate tester channels with no phase relation that the
+# synchronizers could rely on.
+set core_flags [get_cells -hierarchical {*u_tx_buffer*wr_gray_q* *u_tx_buffer*u_wr_handshake*request_q* *u_tx_buffer*u_wr_handshake*acknowledge_q*}]
+set tx_flags [get_cells -hierarchical {*u_tx_buffer*rd_gray_q* *u_tx_buffer*u_rd_handshake*request_q* *u_tx_buffer*u_rd_handshake*acknowledge_q*}]
+set_max_delay 4.0 -ignore_clock_latency -from $core_flags -to [get_clocks tx_clk]
+# a first synchronizer stage has no hold relation to the other clock
+set_false_path -hold -from $core_flags -to [get_clocks tx_clk]
+set_max_delay 4.0 -ignore_clock_latency -from $tx_flags -to [get_clocks core_clk]
+# no hold relation across the crossing
+set_false_path -hold -from $tx_flags -to [get_clocks core_clk]
+set buffer_words [get_cells -hierarchical *u_tx_buffer*mem_q*]
+set_max_delay 4.0 -ignore_clock_latency -from $buffer_words -to [get_clocks tx_clk]
+# a word is read only after its pointer has passed the synchronizer, so hold cannot fail
+set_false_path -hold -from $buffer_words -to [get_clocks tx_clk]
+
+# resets held released
+# The tester keeps every reset pin high while it shifts, as for the partition. With test mode on
+# the pins would reach every flop past the bypassed synchronizers, a tree that this mode never switches.
+set_case_analysis 1 [get_ports {core_rst_n tx_rst_n in*_rst_n}]

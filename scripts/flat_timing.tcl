@@ -48,37 +48,44 @@ puts "linked: $leaf_cells cells, [llength $instances] copies of $check_partition
 
 # crossings inside each partition copy
 # The chip constraints leave these to the partition's timing view, so the partition's own bounds
-# are put on each copy here. Without them the elastic buffers are timed as synchronous paths.
-foreach instance $instances {
-  set name [get_full_name $instance]
-  set inside "full_name =~ $name/*"
-  set gray_pointers [get_cells -hierarchical -filter $inside {*wr_gray_q* *rd_gray_q*}]
-  set status_flags [get_cells -hierarchical -filter $inside {*request_q* *acknowledge_q* *aligned_q*}]
-  set fifo_words [get_cells -hierarchical -filter $inside *u_elastic*mem_q*]
-  set first_stages [get_pins -hierarchical -filter $inside *meta_q*/D]
-  set lockup [get_cells -quiet $name/scan_lockup]
-  foreach {group objects} [list "Gray pointers" $gray_pointers "status flags" $status_flags \
-      "elastic buffer words" $fifo_words "first synchronizer stages" $first_stages "lockup latch" $lockup] {
-    if {![llength $objects]} {
-      flat_fail "no $group found in $name"
+# are put on each copy here, in both modes. Without them the elastic buffers are timed as
+# synchronous paths. The lockup latch hop is bounded in func only, since scan data crosses it in shift.
+proc bound_partition_crossings {mode} {
+  global instances
+  foreach instance $instances {
+    set name [get_full_name $instance]
+    set inside "full_name =~ $name/*"
+    set gray_pointers [get_cells -hierarchical -filter $inside {*wr_gray_q* *rd_gray_q*}]
+    set status_flags [get_cells -hierarchical -filter $inside {*request_q* *acknowledge_q* *aligned_q*}]
+    set fifo_words [get_cells -hierarchical -filter $inside *u_elastic*mem_q*]
+    set first_stages [get_pins -hierarchical -filter $inside *meta_q*/D]
+    set lockup [get_cells -quiet $name/scan_lockup]
+    foreach {group objects} [list "Gray pointers" $gray_pointers "status flags" $status_flags \
+        "elastic buffer words" $fifo_words "first synchronizer stages" $first_stages "lockup latch" $lockup] {
+      if {![llength $objects]} {
+        flat_fail "no $group found in $name"
+      }
+    }
+
+    # pointer bits and flags to their first synchronizer stage, with no hold relation
+    set_max_delay 4.0 -ignore_clock_latency -from $gray_pointers -to $first_stages
+    set_false_path -hold -from $gray_pointers -to $first_stages
+    set_max_delay 4.0 -ignore_clock_latency -from $status_flags -to $first_stages
+    set_false_path -hold -from $status_flags -to $first_stages
+
+    # words read behind the synchronized write pointer
+    set_max_delay 4.0 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
+    set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
+
+    # lane-side scan data into the first core flop, ignored while scan_en is low
+    if {$mode eq "func"} {
+      set_max_delay 4.0 -ignore_clock_latency -from $lockup -to [get_clocks core_clk]
+      set_false_path -hold -from $lockup -to [get_clocks core_clk]
     }
   }
-
-  # pointer bits and flags to their first synchronizer stage, with no hold relation
-  set_max_delay 4.0 -ignore_clock_latency -from $gray_pointers -to $first_stages
-  set_false_path -hold -from $gray_pointers -to $first_stages
-  set_max_delay 4.0 -ignore_clock_latency -from $status_flags -to $first_stages
-  set_false_path -hold -from $status_flags -to $first_stages
-
-  # words read behind the synchronized write pointer
-  set_max_delay 4.0 -ignore_clock_latency -from $fifo_words -to [get_clocks core_clk]
-  set_false_path -hold -from $fifo_words -to [get_clocks core_clk]
-
-  # lane-side scan data into the first core flop, ignored while scan_en is low
-  set_max_delay 4.0 -ignore_clock_latency -from $lockup -to [get_clocks core_clk]
-  set_false_path -hold -from $lockup -to [get_clocks core_clk]
+  puts "partition crossings bounded in [llength $instances] copies for $mode"
 }
-puts "partition crossings bounded in [llength $instances] copies"
+bound_partition_crossings func
 
 set boundary_pins [get_pins -of_objects $instances]
 if {![llength $boundary_pins]} {
@@ -158,6 +165,7 @@ if {[catch {read_sdc -mode shift $shift_sdc} message]} {
 if {[get_property [get_clocks core_clk] period] == $func_period} {
   flat_fail "the shift constraints did not replace the functional ones"
 }
+bound_partition_crossings shift
 set_propagated_clock [all_clocks]
 foreach corner $kit_corner {
   time_scene shift $corner
