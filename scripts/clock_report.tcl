@@ -25,6 +25,7 @@ proc clock_target {clock} {
 # Sinks are register and macro clock pins. Clock gates pass the clock on and are left out,
 # and so are forwarded clocks, which have no sinks.
 set rows {}
+set edge_pairs {}
 set failures {}
 foreach clock [get_clocks *] {
   set name [get_name $clock]
@@ -35,6 +36,11 @@ foreach clock [get_clocks *] {
   }
   set sinks {}
   set macros 0
+  set falling {}
+  foreach pin [all_registers -clock $clock -fall_clock $clock -edge_triggered -clock_pins] {
+    dict set falling [get_full_name $pin] 1
+  }
+  set half_period [expr {[get_property $clock period] / 2.0}]
   foreach pin [all_registers -clock $clock -clock_pins] {
     set cell [get_cells -of_objects $pin]
     set reference [get_property $cell ref_name]
@@ -57,8 +63,14 @@ foreach clock [get_clocks *] {
   foreach corner $kit_corner {
     set latest -1e9
     set earliest 1e9
+    set arrivals {}
     foreach pin $sinks {
-      set late [lindex [clock_edge_arrival $pin $name $corner] 1]
+      if {[dict exists $falling [get_full_name $pin]]} {
+        set late [expr {[lindex [clock_edge_arrival $pin $name $corner fall] 1] - $half_period}]
+      } else {
+        set late [lindex [clock_edge_arrival $pin $name $corner] 1]
+      }
+      dict set arrivals [get_full_name [get_cells -of_objects $pin]] $late
       if {$late > $latest} {
         set latest $late
         set latest_pin [get_full_name $pin]
@@ -81,15 +93,59 @@ foreach clock [get_clocks *] {
     }
     lappend rows [list $name $corner [llength $sinks] $macros $earliest $latest $skew $insertion_limit $skew_limit $result]
     lappend extremes [list $name $corner $earliest_pin $latest_pin]
+
+    # register pairs that pass data from one edge to the other, each against the same limit
+    if {[dict size $falling]} {
+      set launch_cells {}
+      set capture_cells {}
+      foreach pin $sinks {
+        if {[dict exists $falling [get_full_name $pin]]} {
+          lappend capture_cells [get_cells -of_objects $pin]
+        } else {
+          lappend launch_cells [get_cells -of_objects $pin]
+        }
+      }
+      set pair_skew -1
+      set pairs 0
+      foreach {from to} [list $launch_cells $capture_cells $capture_cells $launch_cells] {
+        foreach path [find_timing_paths -from $from -to $to -scenes $corner -path_delay max \
+            -group_path_count 100000 -endpoint_path_count 100] {
+          set start [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+          set end [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+          if {![dict exists $arrivals $start] || ![dict exists $arrivals $end]} continue
+          incr pairs
+          set difference [expr {abs([dict get $arrivals $end] - [dict get $arrivals $start])}]
+          if {$difference > $pair_skew} {
+            set pair_skew $difference
+            set pair "$start to $end"
+          }
+        }
+      }
+      if {!$pairs} {
+        lappend failures "$name $corner: no register pair passes data between the two edges"
+      } else {
+        set result [expr {$pair_skew > $skew_limit ? "FAIL" : "PASS"}]
+        if {$result eq "FAIL"} {
+          lappend failures [format "%s %s: skew %.3f ns over %.1f ns between the two edges, %s" $name $corner $pair_skew $skew_limit $pair]
+        }
+        lappend edge_pairs [format "%-10s %-6s %6d pairs between the edges, worst skew %.3f ns (%s)  %s" $name $corner $pairs $pair_skew $pair $result]
+      }
+    }
   }
 }
 
-# Late arrivals with derates, at each sink's own clock pin. The skew is the spread of these
-# over the clock's sinks, so it leaves out the derate between early and late.
+# Late arrivals with derates, at each sink's own clock pin, of the edge that triggers it. A
+# falling-edge flop counts from the falling edge, half a period after the rising one, and a lockup
+# latch from its closing edge. The skew
+# is the spread of these over the clock's sinks, so it leaves out the derate between early and late.
 puts ""
 puts [format "%-10s %-6s %6s %6s %9s %9s %9s %9s %9s  %s" clock corner sinks srams min_ns insert_ns skew_ns limit_in limit_sk result]
 foreach row $rows {
   puts [format "%-10s %-6s %6d %6d %9.3f %9.3f %9.3f %9.1f %9.1f  %s" {*}$row]
+}
+puts ""
+foreach line $edge_pairs {
+  puts $line
 }
 puts ""
 foreach extreme $extremes {

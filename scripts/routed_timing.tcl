@@ -151,13 +151,14 @@ if {$unannotated > 0} {
   puts "parasitics: $pad_drivers pad connections without parasitics"
 }
 
-# Arrival of the rising edge of a clock at a pin, from the timer's arrival report, as
-# {early late}. A clock that reaches the pin inverted gives its falling arrival.
-proc clock_edge_arrival {pin clock corner} {
+# Arrival of one edge of a clock at a pin, from the timer's arrival report, as {early late}.
+# A clock that reaches the pin inverted gives its falling arrival.
+proc clock_edge_arrival {pin clock corner {edge rise}} {
   with_output_to_variable text {report_arrival -scene $corner -digits 4 $pin}
-  set pattern "^\\($clock \\^\\) r (\\S+):(\\S+) f (\\S+):(\\S+)\$"
+  set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
+  set pattern "^\\($clock $mark\\) r (\\S+):(\\S+) f (\\S+):(\\S+)\$"
   if {![regexp -line $pattern $text -> rise_early rise_late fall_early fall_late]} {
-    error "no arrival of $clock at [get_full_name $pin] in $corner:\n$text"
+    error "no $edge arrival of $clock at [get_full_name $pin] in $corner:\n$text"
   }
   if {[string is double -strict $rise_late]} {
     return [list $rise_early $rise_late]

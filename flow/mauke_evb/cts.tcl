@@ -14,8 +14,9 @@ foreach blockage [$block getBlockages] {
 # Leaves drive at most 8 sinks for the kit's fanout limit. The partitions' clock pins are sinks with the
 # insertion delay of their timing views, so the top's registers are balanced against the registers
 # inside the partitions. A skew bound of 0.05 ns took the estimated chip-wide core skew from 0.68 to
-# 0.23 ns and the transmit skew from 0.70 to 0.47 ns after routing, against 0.15 ns.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.05 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# 0.23 ns and the transmit skew from 0.70 to 0.47 ns after routing, against 0.15 ns. No skew is spent on
+# purpose, because the transmit registers must stay within 0.5 ns of each other on both edges.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.05 -useful_skew 0 -may_skew 0 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_propagated_clock [all_clocks]
 
 # falling-edge branch of the transmit clock
@@ -67,6 +68,88 @@ dict for {name inverter} $inverters {
 }
 [driver_of $root_net] swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
 puts "[dict size $inverters] falling-edge inverters of tx_clk moved to [$root_net getName]"
+
+# Tree buffers that drove only the moved inverters are left without loads, and are taken out.
+set removed 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm X]
+        set net [$output getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+        set found 1
+    }
+}
+puts "$removed clock buffers without loads removed"
+
+# transmit leaves evened out
+# Moving the inverters leaves the falling-edge branch and the shallow leaves of the rising-edge tree
+# up to 0.6 ns early at the slow corner, while sign-off measures the two edges as one domain. The
+# falling branch gains less than the rising tree from slow to fast, so a leaf net gets one more buffer
+# only where it is more than 0.12 ns early at slow and at least 0.08 ns early at fast. The arrivals
+# are estimated again after each of at most six rounds. The lockup latch counts at its closing edge.
+estimate_parasitics -placement
+set tx_clock [get_clocks tx_clk]
+set half_period [expr {[get_property $tx_clock period] / 2.0}]
+proc active_arrival {pin edge scene} {
+    with_output_to_variable text {report_arrival -scene $scene -digits 4 $pin}
+    set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
+    if {![regexp -line "^\\(tx_clk $mark\\) r \\S+:(\\S+)" $text -> late] || ![string is double -strict $late]} {
+        error "no $edge arrival of tx_clk at [get_full_name $pin] in $scene:\n$text"
+    }
+    return $late
+}
+
+set added 0
+for {set round 1} {$round <= 6} {incr round} {
+    set early_nets {}
+    foreach scene {slow fast} {
+        set leaf_arrivals {}
+        foreach {edge kind} {rise -edge_triggered fall -edge_triggered rise -level_sensitive} {
+            foreach pin [all_registers -clock $tx_clock -${edge}_clock $tx_clock $kind -clock_pins] {
+                set arrival [active_arrival $pin $edge $scene]
+                if {$edge eq "fall"} {
+                    set arrival [expr {$arrival - $half_period}]
+                }
+                set net [get_full_name [get_nets -of_objects $pin]]
+                if {![dict exists $leaf_arrivals $net] || $arrival > [dict get $leaf_arrivals $net]} {
+                    dict set leaf_arrivals $net $arrival
+                }
+            }
+        }
+        set latest [tcl::mathfunc::max {*}[dict values $leaf_arrivals]]
+        set earliest [tcl::mathfunc::min {*}[dict values $leaf_arrivals]]
+        puts [format "transmit leaves, round %d, %s: %d nets, %.3f to %.3f ns" $round $scene [dict size $leaf_arrivals] $earliest $latest]
+        set margin [expr {$scene eq "slow" ? 0.12 : 0.08}]
+        set early {}
+        dict for {net arrival} $leaf_arrivals {
+            if {$arrival < $latest - $margin} {
+                lappend early $net
+            }
+        }
+        if {$scene eq "slow"} {
+            set early_nets $early
+        } else {
+            set early_nets [lmap net $early_nets {if {$net ni $early} continue; set net}]
+        }
+    }
+    if {![llength $early_nets]} break
+    foreach net $early_nets {
+        set driver [driver_of [$block findNet $net]]
+        set location [$driver getLocation]
+        insert_buffer -load_pins [get_pins -of_objects [get_nets $net] -filter "direction == input"] -buffer_cell sg13g2_buf_8 \
+            -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]] \
+            -buffer_name tx_even_buffer -net_name tx_even_net
+        incr added
+    }
+    estimate_parasitics -placement
+}
+puts "transmit leaves: $added buffers added"
 
 # port budgets against the built tree, in both modes
 set ::clock_tree_built 1
