@@ -1,59 +1,190 @@
 Integration
 ===========
 
-The input port partition ``evb_port`` is hardened once and placed four times
-in ``mauke_evb`` as ``u_port0`` (southwest), ``u_port1`` (northwest),
-``u_port2`` (northeast) and ``u_port3`` (southeast), all in orientation R0.
-It is 1180.32 x 1028.16 um *(estimate, see the floorplan in
-doc/specification.rst)* and holds four SRAMs
-``RM_IHPSG13_1P_512x32_c2_bm_bist``. Its pins, their widths and their
-protocol are listed in ``doc/interface.rst``.
+The chip ``mauke_evb`` is a square die of 3330 um with a seal ring, a pad
+ring of 123 pads and a core of 2589.6 x 2589.3 um. The input port partition
+``evb_port`` is hardened once and placed four times at the north of the
+core, all in orientation R0, with 60 um channels between the copies. The
+top's own logic fills the band along the south edge of the core and the
+strip east of the partitions.
 
-Pins
-----
+.. list-table:: Partition placement (lower left corner)
+   :header-rows: 1
 
-Every partition output comes from a register, and every input other than
-the clocks, the resets, scan and the static ``cfg_`` settings goes straight
-into a register. Each path across the boundary is therefore a
-register-to-register path with only the top's wire and buffers between the
-two levels.
+   * - instance
+     - lane
+     - position
+     - x (um)
+     - y (um)
+   * - ``u_port0``
+     - 0
+     - southwest
+     - 390.24
+     - 673.32
+   * - ``u_port1``
+     - 1
+     - northwest
+     - 390.24
+     - 1825.74
+   * - ``u_port2``
+     - 2
+     - northeast
+     - 1519.20
+     - 1825.74
+   * - ``u_port3``
+     - 3
+     - southeast
+     - 1519.20
+     - 673.32
+
+Measured figures in this chapter come from the whole sign-off run of
+2026-12-20, whose folders are ``build/signoff_full/evb_port`` and
+``build/signoff_full/mauke_evb``. Each table names its source, which is
+either the run's ``report.json`` or the hand-off timing reports that
+``make handoff SIGNOFF_RUNS=build/signoff_full`` writes from that run's
+netlists and parasitics. Each measured figure appears once, so that a later
+run replaces it in one place.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of both levels in ``build/handoff/evb_port``
+and ``build/handoff/mauke_evb`` from the databases of one ``make signoff``
+run. It rebuilds no layout. The run is read from ``SIGNOFF_RUNS``
+(``build/signoff`` by default). The GDS, the abstract and the constraints
+are copied from the project only when their checksums are the ones that the
+run's ``report.json`` lists, so the views are exactly the files that were
+signed off. ``HANDOFF_INPUTS=current`` takes the present files with a note
+instead, which serves to try the target on an older run and gives views
+that were not signed off. A file that is missing, a section of a report
+that cannot be written and a port or clock without a timed path all fail
+the target, and a level's folder appears only when all of its files were
+written.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - pins
-     - edge
+   * - file
+     - contents
+   * - ``evb_port.gds``, ``mauke_evb.gds``
+     - layout, merged with the kit's cell, pad and SRAM layouts, and for the
+       chip with its seal ring and metal fill
+   * - ``evb_port.lef``
+     - abstract of the partition, pins and obstructions
+   * - ``evb_port_slow.lib``, ``evb_port_typ.lib``, ``evb_port_fast.lib``
+     - timing views of the partition, one per corner
+   * - ``NAME.v``
+     - final netlist with the scan chains stitched
+   * - ``NAME.slow.spef``, ``NAME.typ.spef``, ``NAME.fast.spef``
+     - parasitics of sign-off's extraction, maximum, nominal and minimum RC
+   * - ``NAME.func.sdc``, ``NAME.shift.sdc``
+     - constraints of each mode
+   * - ``evb_port.pins.csv``
+     - signal pins of the partition with edge, order along it, direction,
+       layer and place
+   * - ``mauke_evb.pads.csv``
+     - pads of the chip with cell, side, order along it, place, signal,
+       direction and the clock that the functional constraints time the
+       signal against (``-`` for clocks, resets, test pins and supplies)
+   * - ``timing/NAME.MODE.CORNER.rpt``
+     - timing report of each mode and corner, described below
+   * - ``NAME.signoff.json``
+     - the sign-off run's report
+   * - ``SHA256SUMS``
+     - checksums of the files above
+
+Order along a side runs from south to north on the west and east sides and
+from west to east on the north and south sides. The constraints take the
+mean clock arrival from ``at_mean_arrival``, which they source from the
+sign-off command's ``sdc.tcl``. A user of the views needs that file, or the
+``effective.sdc`` that sign-off writes for each mode and corner in
+``timing/MODE/CORNER`` of its run.
+
+Each timing report is written by the layout tool from the level's final
+netlist, the SPEF and the cell, pad and SRAM Liberty of its corner, and, for
+the chip, the partition's Liberty of that corner. It contains the worst
+paths of every clock group (the check with its launch and capture clocks),
+with the full path of the worst one, the port timing of the lanes, of
+throttle and of busy, the forwarded clocks at their pins, and the insertion
+and skew of every clock. The layout tool's timer takes a different register
+than sign-off as the reference for the mean core clock arrival, and times
+it with early derates, so its slack on throttle and busy is up to 0.18 ns
+lower than sign-off's. Sign-off's figure is the one that counts.
+
+Partition boundary
+------------------
+
+The partition is 1068.96 x 1092.42 um. Its 315 signal pins are on two
+edges. On ``u_port0`` and ``u_port1`` the lane pins face the west pads of
+lanes 0 and 1. For ``u_port2``
+and ``u_port3`` the west edge faces the vertical channel, where lanes 2 and
+3 enter from the north pads.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - edge
      - layer
-   * - lane
-     - ``lane_clk``, ``lane_rst_n``, ``lane_data[7:0]``, ``lane_ctrl``,
-       ``throttle``
-     - west, near the northwest corner
+     - pins
+     - count
+   * - west, from south to north
      - Metal3
-   * - crossbar
-     - ``xbar_ready``, ``xbar_len``, ``xbar_pop``, ``xbar_valid``,
-       ``xbar_data``, grouped by destination
-     - south
-     - Metal4
-   * - free space, deskew, configuration
-     - ``fs_``, ``dsk_``, ``cfg_``
-     - south
-     - Metal4
-   * - clock, reset and test
-     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``,
-       ``test_mode``
-     - south, ``core_clk`` near the middle
-     - Metal4
+     - ``scan_in``, ``lane_ctrl``, ``lane_clk``, ``lane_rst_n``,
+       ``lane_data[7:0]``, ``throttle``
+     - 13
+   * - south
+     - Metal2 and Metal4
+     - ``xbar_``, ``fs_``, ``dsk_``, ``cfg_``, ``core_clk``,
+       ``core_rst_n``, ``scan_en``, ``scan_out``, ``test_mode``
+     - 302 (255 on Metal2, 47 on Metal4)
 
-There are 315 signal pins: 13 on the west edge and 302 on the south edge.
-The abstract gives their exact places, and the pin order file lists them.
-For ``u_port2`` and ``u_port3`` the west edge faces the vertical channel,
-where lanes 2 and 3 enter from the north pads.
+Every partition output comes from a register. Every input other than the
+clocks, the resets, scan and the static ``cfg_`` settings goes straight into
+a register. The static settings feed logic without a register, so they get
+a smaller share of the period. Core-side budgets are taken against the mean
+core clock arrival at the partition's own registers, and the top must meet
+them on its side of the pins. Every input is driven by ``sg13g2_buf_4`` and
+every output is loaded with 20 fF.
 
-Connections in the top
-----------------------
+.. list-table:: Port budgets of the partition, functional mode
+   :header-rows: 1
 
-.. list-table::
+   * - pins
+     - clock
+     - max (ns)
+     - min (ns)
+   * - ``lane_data``, ``lane_ctrl``
+     - ``lane_clk`` at the pin
+     - 6.8
+     - 5.0
+   * - ``xbar_pop``, ``fs_free``, ``dsk_live``, ``dsk_release``,
+       ``dsk_drop``
+     - ``core_clk``
+     - 4.990 (0.6 of the period)
+     - 0.3
+   * - static ``cfg_`` settings, ``cfg_count_sel``
+     - ``core_clk``
+     - 3.326 (0.4 of the period)
+     - 0.3
+   * - every output but ``scan_out``
+     - ``core_clk``
+     - 4.990 (0.6 of the period)
+     - 0.0
+   * - ``scan_in``
+     - ``lane_clk``
+     - 7.485 (0.6 of the period)
+     - 0.3
+   * - ``scan_out``
+     - ``core_clk``
+     - 4.990
+     - 0.0
+
+The top takes 60% of the core period because its wires from the northern
+partitions run about 1.3 mm. In scan shift every budget is 24 ns maximum
+and 0.3 ns minimum for inputs and 24 ns and 0 ns for outputs, against the
+40 ns shift clock.
+
+.. list-table:: Connections in the top
    :header-rows: 1
 
    * - partition pins
@@ -65,10 +196,7 @@ Connections in the top
    * - ``core_clk``
      - core clock tree from the pad at the southwest corner
    * - ``core_rst_n``
-     - the raw ``core_rst_n`` pad. Each partition synchronizes the release
-       itself, so the partitions and the top may leave reset one core cycle
-       apart. Nothing depends on this, because every lane starts outside the
-       live set.
+     - the raw ``core_rst_n`` pad
    * - ``xbar_``
      - the arbiter and crossbar of each destination
    * - ``fs_held``, ``fs_free``
@@ -86,101 +214,549 @@ Connections in the top
    * - ``scan_en``, ``test_mode``
      - their pads, ``scan_en`` through a buffer tree
    * - ``scan_in``, ``scan_out``
-     - ``in{i}_data[0]`` and ``out{i}_data[0]`` in test mode
+     - ``in{i}_data[0]`` and ``out{i}_data[0]``, used in test mode
 
-The static ``cfg_`` settings are timed as ordinary single-cycle core paths.
-They are called static only because the partition does not register them
-at its pins.
+Each partition synchronizes the release of ``core_rst_n`` itself, so the
+partitions and the top may leave reset one core cycle apart. Nothing
+depends on this, because every lane starts outside the live set.
 
-Clocks and timing
------------------
+Abstract and supply of the partition
+-------------------------------------
 
-The partition's core tree starts at its ``core_clk`` pin and has about
-2.5 ns of insertion, SRAM clock pins included *(estimate)*. The top
-balances its own core sinks to the partition sinks. Its latency from the pad
-to each partition pin is about 3.0 ns, so that the pad, the top and the
-partition stay within the 6.0 ns insertion target, and it is matched within
-0.2 ns over the four pins. The lane clock enters at ``lane_clk``, and its
-3.5 ns insertion is counted from the chip pin, the top's route included.
+The LEF is written from the routed partition. It obstructs Metal1 over the
+whole outline and Metal2 to Metal5 where the partition has shapes, and it
+carries the antenna areas of every pin. The top still places an
+``sg13g2_antennanp`` beside each partition input and beside each gate that
+a partition output drives, because the router judges a net that crosses
+the partition edge by the abstract alone.
 
-The top is timed with the partition's Liberty, which leaves out the paths
-inside the partition. A flat timing script reads the final netlists of both
-levels, links the top, and reads each level's SPEF per corner, the
-partition's once for every instance. It checks the chip-wide core skew and
-the paths across the boundary.
+The supply pins are the TopMetal1 straps, 10 for ``VDD`` and 10 for
+``VSS``. Each is 4 um wide and runs from y = 7.34 to 1085.08 um, and the
+straps of one net are 65.6 um apart. They stand in two groups of ten,
+between x = 32 and 331 um and between x = 738 and 1037 um. The band of
+about 400 um between the groups, and every track between straps, is free
+for the top's TopMetal1 feedthrough from the northern partitions. The top's
+TopMetal2 grid crosses the straps and joins them by vias at every crossing.
+The SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside the
+partition.
 
-The elastic buffers' Gray buses lie inside the partition, and both of their
-clocks enter it through pins, so their 4.0 ns bound and 1.0 ns spread are
-checked at the partition level. The top's latency to the two clock pins
-moves every bit of a bus alike and does not change the spread.
+Coupling between the top's TopMetal1 wires and the partition's Metal5 is
+extracted at neither level and is not checked.
 
-Abstract
+Pad ring
 --------
 
-The LEF is written from the placed partition until the routed one is
-released, and its pins and outline are taken as estimates until then. It
-obstructs Metal1 to Metal5 over the whole partition. On TopMetal1 it shows only the supply
-straps, as ``VDD`` and ``VSS`` pins. Every other TopMetal1 track over the
-partition is free for the top's feedthrough wires, about 292 tracks across
-its width.
+Every pad stands 140 um in from the die edge, with its 70 um bond pad
+outside it. Each lane clock pad sits in the middle of its lane's data pads
+and each throttle pad beside its lane. The pad order file lists every pad
+with its place.
 
-The abstract carries no antenna areas. The top therefore places an
-``sg13g2_antennanp`` beside each partition input and beside each gate that
-a partition output drives, before its global route.
+.. list-table:: Pads per side
+   :header-rows: 1
 
-Coupling between the top's TopMetal1 wires and the partition's Metal5
-stripes is extracted at neither level. It is not checked.
+   * - side
+     - signals
+     - signal pads
+     - supply pads
+   * - west
+     - ``core_clk`` and ``core_rst_n`` at the southwest corner, lanes 0
+       and 1 with ``in0_throttle`` and ``in1_throttle``
+     - 26
+     - 2 ``VDD``/``VSS`` pairs, 1 ``IOVDD``/``IOVSS`` pair
+   * - north
+     - lanes 3 and 2 with ``in3_throttle`` and ``in2_throttle``
+     - 24
+     - 2 ``VDD``/``VSS`` pairs, 1 ``IOVDD``/``IOVSS`` pair
+   * - east
+     - outputs 0 and 1, ``busy``, ``scan_en``
+     - 22
+     - 2 ``VDD``/``VSS`` pairs, 2 ``IOVDD``/``IOVSS`` pairs
+   * - south
+     - ``test_mode``, outputs 2 and 3, ``tx_clk`` and ``tx_rst_n`` at the
+       southeast corner
+     - 23
+     - 2 ``VDD``/``VSS`` pairs, 2 ``IOVDD``/``IOVSS`` pairs
 
-Supply
+The ring holds 50 input pads (``sg13g2_IOPadIn``), 45 output pads
+(``sg13g2_IOPadOut16mA``), 8 ``VDD`` and 8 ``VSS`` core supply pads and 6
+``IOVDD`` and 6 ``IOVSS`` pad supply pads. Every output pad drives 10 pF on
+the board.
+
+Board-level timing
+------------------
+
+Input lanes
+~~~~~~~~~~~
+
+The front end changes ``in{i}_data`` and ``in{i}_ctrl`` 5.0 to 6.8 ns after
+the rising edge of ``in{i}_clk`` at the pin, and the chip captures them on
+the next rising edge. The chip needs each pin to hold still only within
+the window below, given against the capturing edge at the pin (negative
+before it). The window lies well inside what the front end delivers, which
+is from 5.675 ns before the edge to 5.0 ns after it.
+
+.. list-table:: Input lanes, functional mode, hand-off timing reports of
+   the whole sign-off run of 2026-12-20 (build/signoff_full/mauke_evb)
+   :header-rows: 1
+
+   * - corner
+     - window, worst lane (ns)
+     - worst setup slack (ns)
+     - worst hold slack (ns)
+   * - slow
+     - -2.667 to +0.001 (lane 3)
+     - 3.008 (``in3_data[7]``)
+     - 4.999 (``in3_data[5]``)
+   * - typical
+     - -1.673 to +0.062 (lane 3)
+     - 4.002 (lane 3)
+     - 4.938 (lane 3)
+   * - fast
+     - -1.132 to +0.105 (lane 3)
+     - 4.543 (lane 3)
+     - 4.895 (lane 3)
+
+Lane 3, which runs about 1.5 mm from its north pads down the vertical
+channel to ``u_port3``, has the widest window.
+
+Output lanes
+~~~~~~~~~~~~
+
+Output data leave on the falling edge of ``tx_clk``, and each forwarded
+clock ``out{d}_clk`` is delayed before its pad, so that data change in the
+high phase of the forwarded clock at the pin. The budgets are 5.6 ns
+maximum and -1.2 ns minimum against the forwarded clock at its pin, with
+10 pF on every pin, so a change must come between 1.25 and 6.5 ns after a
+forwarded rising edge.
+
+.. list-table:: Output lanes, functional mode, hand-off timing reports of
+   the whole sign-off run of 2026-12-20 (build/signoff_full/mauke_evb)
+   :header-rows: 1
+
+   * - corner
+     - forwarded clock at its pin after ``tx_clk`` at its pin, late (ns)
+     - latest change (ns)
+     - earliest change (ns)
+     - worst setup slack (ns)
+     - worst hold slack (ns)
+   * - slow
+     - 8.648 to 9.034
+     - 5.592 (``out1_data[0]``)
+     - 3.284 (``out0_data[3]``)
+     - 0.951
+     - 2.076
+   * - typical
+     - 5.338 to 5.598
+     - 5.979 (output 1)
+     - 4.323 (output 0)
+     - 0.546
+     - 3.098
+   * - fast
+     - 3.662 to 3.845
+     - 6.203 (output 1)
+     - 4.954 (output 0)
+     - 0.312
+     - 3.719
+
+Setup at the fast corner has the least margin, so the clock delay must not
+grow there.
+
+Throttle and busy
+~~~~~~~~~~~~~~~~~
+
+Both pins are driven from a core register (``busy`` from the top,
+``in{i}_throttle`` from partition *i*) and are synchronized by the far end.
+The specification allows 10 ns from the register to the pin with 10 pF,
+which is an output delay of 8.316 - 10 = -1.684 ns against the mean core
+clock arrival.
+
+Throttle and busy are timed 1.8 ns tighter than specified on the setup
+side. Their maximum output delay is +0.1 ns against the mean clock arrival
+instead of -1.684 ns, because sign-off takes no negative maximum output
+delay there. With the specified figure sign-off fails its ``sdc`` check
+with::
+
+   output_delay/func: busy, in0_throttle, in1_throttle and 2 more: [-1.684, -1.684] ns against the mean clock arrival at slow_1p08V_125C (max above 0)
+
+The hold side keeps the specified -1.684 ns.
+
+.. list-table:: Throttle and busy, functional mode
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+     - source
+   * - setup slack against +0.1 ns, worst pin (ns)
+     - 0.450 (``in2_throttle``)
+     -
+     -
+     - ``report.json`` of build/signoff_full/mauke_evb, the whole sign-off
+       run of 2026-12-20
+   * - setup slack against the specified -1.684 ns, worst pin (ns)
+     - 2.234 (0.450 + 1.784)
+     -
+     -
+     - derived from the row above
+   * - latest change after the mean core clock edge (ns)
+     - 7.760 (``in2_throttle``)
+     - 4.779
+     - 3.251
+     - hand-off timing reports of the same run
+   * - earliest change after the mean core clock edge (ns)
+     - 5.995 (``busy``)
+     - 3.473 (``busy``)
+     - 2.281 (``busy``)
+     - hand-off timing reports of the same run
+   * - hold slack against -1.684 ns, worst pin (ns)
+     -
+     - 1.894 (``busy``)
+     - 0.652 (``busy``)
+     - ``report.json`` of build/signoff_full/mauke_evb, the whole sign-off
+       run of 2026-12-20
+
+Sign-off's report names only the worst pin of
+the chip for each check and corner, so it has no throttle or busy figure
+where an output lane is worse. The hand-off reports list every pin.
+
+Clocks
 ------
 
-The partition has one supply, ``VDD`` and ``VSS``. Its supply pins are
-TopMetal1 straps 2.2 um wide over the full height of the partition, VDD and
-VSS each at a pitch of 75.6 um, 31 in all. The SRAM array supply
-``VDDARRAY!`` is joined to ``VDD`` inside the partition. The top's TopMetal2
-grid runs horizontally across the straps and joins them by TopMetal2 to
-TopMetal1 vias at every crossing.
+.. list-table:: Clock insertion and skew at the slow corner, hand-off timing
+   reports of the whole sign-off run of 2026-12-20
+   :header-rows: 1
 
-The partition's static drop from its straps to its cells is limited to
-1.0%, and the top's from the pads to the straps and its own cells to 2.0%.
+   * - clock
+     - sinks
+     - insertion (ns)
+     - skew (ns)
+     - target
+   * - ``core_clk``, partition registers from ``core_clk`` pin
+     - 2598
+     - 1.113 to 1.224
+     - 0.111
+     -
+   * - ``core_clk``, partition SRAM clock pins from ``core_clk`` pin
+     - 4
+     - 1.110 to 1.142
+     - 0.032
+     -
+   * - ``lane_clk``, partition registers from ``lane_clk`` pin
+     - 717
+     - 0.977 to 1.090
+     - 0.113
+     -
+   * - ``core_clk``, top registers from the pad
+     - 2792
+     - 2.377 to 2.694
+     - 0.317
+     -
+   * - ``core_clk``, partition pins from the pad
+     - 4
+     - 1.460 to 1.515
+     - 0.055
+     -
+   * - ``core_clk``, chip-wide, sum of the two levels' ranges
+     - 13,184 and 16 SRAMs
+     - 2.377 to 2.739
+     - 0.362
+     - 6.0 ns and 0.8 ns
+   * - ``in0_clk`` to ``in3_clk``, partition pins from the pad
+     - 1 each
+     - 0.472 to 0.681
+     -
+     -
+   * - ``in0_clk`` to ``in3_clk``, chip-wide, sum of the two levels' ranges
+     - 717 each
+     - 1.449 to 1.771
+     - 0.113 per lane
+     - 3.5 ns and 0.5 ns
+   * - ``tx_clk``, top registers from the pad
+     - 439
+     - 1.632 to 2.129
+     - 0.497
+     - 3.5 ns and 0.5 ns
 
-Views
------
+Insertion is the late arrival of the edge that clocks each sink, and the
+skew is the spread of these arrivals. Clock gates are no sinks. The
+chip-wide rows add the partition's own range to the range of its pins, so
+their skew is an upper bound. For ``tx_clk`` the project's clock report
+(``make clocks-mauke_evb``) reads 0.977 ns on the same layout, from a
+falling-edge serializer register to a rising-edge transmit buffer register.
+The two readings are not reconciled, and the item is open in
+``signoff/pending``.
+
+Resets
+------
+
+Each clock domain has its own active-low reset pin: ``core_rst_n``,
+``in0_rst_n`` to ``in3_rst_n`` and ``tx_rst_n``. Assertion is asynchronous.
+Release passes a two-stage synchronizer in its domain, so it takes effect
+on the second rising edge of that domain's clock. Each of the eight
+crossing buffers is cleared on both sides by a reset of either side, through
+a handshake that runs on both clocks.
+
+The board must follow this sequence at power-up:
+
+1. Hold every reset pin low, with ``scan_en`` and ``test_mode`` low, until
+   every clock runs.
+2. Keep the resets low for at least 6 core cycles, 8 lane cycles and 7
+   transmit cycles, with every clock running. These are the shortest pulses
+   the testbench applies. Shorter pulses, and pulses with a clock stopped,
+   are not verified.
+3. Release the resets. The order is free, because each crossing buffer is
+   cleared by a reset of either side. Every clock must keep running, since
+   the handshake of a crossing buffer completes only on both of its clocks.
+4. Send idle words or frame markers on every lane. A lane aligns on the
+   first of them and joins the live set at a frame marker.
+
+Any reset may later be pulsed alone during traffic. Its effect at the
+ports is specified in ``doc/interface.rst``. Throttle and busy are low
+while ``core_rst_n`` is low.
+
+Test mode
+---------
+
+In test mode the reset synchronizers are bypassed, so every reset pin
+drives its flops directly, and the clock gates are held open. The five
+scan chains share lane pads with the functional signals.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - chain
+     - scan input
+     - contents, in shift order
+     - scan output
+     - output strobed against
+   * - 0 to 3
+     - ``in{i}_data[0]``
+     - lane flops of ``u_port{i}``, a lockup latch, its core flops
+     - ``out{i}_data[0]``
+     - ``core_clk``
+   * - 4
+     - ``in0_data[1]``
+     - core flops of the top, a lockup latch, its transmit flops
+     - ``out0_data[1]``
+     - ``tx_clk``
+
+The tester must follow this sequence:
+
+1. Drive ``test_mode`` and ``scan_en`` high, and hold every reset pin
+   high (released) for the whole shift.
+2. Drive every clock pad (``core_clk``, ``in0_clk`` to ``in3_clk`` and
+   ``tx_clk``) at 40 ns.
+3. Drive each scan input at most 24 ns and at least 0.3 ns after the rising
+   edge of its lane's clock.
+4. Strobe each scan output 16 ns after the rising edge of the clock in the
+   table above. The other output pads launch on the falling edge of
+   ``tx_clk`` and are strobed 16 ns after it. Throttle and busy are strobed
+   16 ns after the rising edge of ``core_clk``.
+5. After the test, drive ``scan_en`` and ``test_mode`` low and apply the
+   power-up reset sequence, because the flops, the reset synchronizers
+   among them, hold scan data.
+
+No mode with ``test_mode`` high and ``scan_en`` low is constrained, so
+capture cycles are not timed by sign-off.
+
+.. list-table:: Shift mode at the pins, ``report.json`` of
+   build/signoff_full/mauke_evb, the whole sign-off run of 2026-12-20
+   :header-rows: 1
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - hold slack of the scan and lane inputs (ns)
+     - 0.081 (``in3_data[5]``)
+     - 0.100 (``in3_data[6]``)
+     - 0.106 (``in3_data[5]``)
+   * - setup slack of the outputs (ns)
+     - 12.35 (``out0_data[0]``)
+     - 16.83 (``out0_data[0]``)
+     - 19.14 (``out0_data[0]``)
+
+Power and IR drop
+-----------------
+
+Power is computed for the sustained workload of the testbench
+(``+test=workload``) in functional mode at the typical corner. The static
+IR drop is computed from that power with ideal supplies at the level's
+supply pins: the partition's TopMetal1 straps and the chip's ``VDD`` and
+``VSS`` pads. The drops of the two levels add, against 1.0% for the
+partition, 2.0% for the top and 3% together.
+
+.. list-table:: Power and IR drop, ``report.json`` of
+   build/signoff_full/evb_port and build/signoff_full/mauke_evb, the whole
+   sign-off run of 2026-12-20
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - chip
+   * - total power (mW)
+     - 10.66
+     - 152.19
+   * - of which pads (mW)
+     -
+     - 92.40
+   * - of which partitions (mW)
+     -
+     - 42.64 (4 x 10.66)
+   * - of which clock network (mW)
+     - 3.34
+     - 6.04
+   * - of which SRAMs (mW)
+     - 1.18
+     -
+   * - leakage (mW)
+     - 0.005
+     - 0.004
+   * - static drop ``VDD``
+     - 0.210% (2.52 mV)
+     - 0.297% (3.57 mV)
+   * - static drop ``VSS``
+     - 0.171% (2.06 mV)
+     - 0.281% (3.37 mV)
+   * - both levels added, ``VDD`` and ``VSS``
+     -
+     - 0.51% and 0.45%
+
+The pads' own current is left out of the chip's drop, and ``IOVDD`` and
+``IOVSS`` feed no core logic and are not analysed.
+
+Models behind the figures
+-------------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - view
-     - corners or modes
-     - notes
-   * - GDS
-     -
-     - merged with the kit's cell and SRAM layouts
-   * - LEF
-     -
-     - abstract as above
-   * - Liberty
-     - slow (1.08 V, 125 C, maximum RC), fast (1.32 V, -40 C, minimum RC)
-     - one corner loaded per session, written from an SDC without driving
-       cells
-   * - netlist
-     -
-     - final Verilog with scan chains stitched
-   * - SPEF
-     - slow, fast
-     - from the routed partition
-   * - SDC
-     - ``func``, ``shift``
-     - the partition's constraints by mode
-   * - pin order
-     -
-     - pin names, edges, layers and places
-   * - timing reports
-     - every mode and corner
-     - from sign-off of the partition
+   * - figures
+     - rest on
+   * - power and IR drop of both levels
+     - the typical corner only, with activity from a simulation without
+       cell delays, so glitch power is left out
+   * - SRAM power in the partition
+     - the kit's typical Liberty of ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
+       its table power and leakage, with no view inside the macro
+   * - partition power in the chip
+     - the partition's own run, once per copy, not the chip's activity
+   * - chip timing through a partition
+     - the partition's Liberty views, which fold the SRAM read paths and
+       the partition's clock tree into arcs at its pins
+   * - fast-corner timing of the SRAM paths
+     - the SRAM's only fast view, at 1.32 V and -55 C, with the cells at
+       -40 C
+   * - minimum and maximum RC at every level
+     - the kit's nominal extraction rules, with capacitance scaled by 0.88
+       and 1.12
 
-The fast corner uses the SRAM's only fast view, at 1.32 V and -55 C, with
-the standard cells at -40 C. The Makefile builds the LEF and the Liberty
-views from a clean checkout (``make place-mauke_evb`` makes them first).
-GDS, SPEF, the pin order file and the final netlist follow the routed
-partition and are not built yet.
+Timing exceptions
+-----------------
+
+Every exception below is written in the constraint file of its level and
+mode, with its reason beside it. The whole sign-off run of 2026-12-20
+counted 15 exceptions at the partition and 16 at the chip, before the
+shift constraints took the crossing bounds and held the reset pins.
+
+.. list-table:: Partition, ``constraints/evb_port.func.sdc`` and
+   ``constraints/evb_port.shift.sdc``
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_case_analysis`` 0 on ``scan_en`` and ``test_mode``
+     - func
+     - scan shift and the test bypasses are off in functional mode
+   * - ``set_case_analysis`` 1 on ``scan_en`` and ``test_mode``
+     - shift
+     - every scan flop takes its scan input, the synchronizers are
+       bypassed and the clock gates held open
+   * - 4.0 ns maximum delay without clock latency, no hold, from
+       ``core_rst_n`` and ``lane_rst_n``
+     - func
+     - assertion is asynchronous and release is synchronized in each
+       domain, so the raw pin is bounded like a crossing, and it has no
+       launching clock for a hold check
+   * - ``set_case_analysis`` 1 on ``core_rst_n`` and ``lane_rst_n``
+     - shift
+     - the tester holds every reset pin high while it shifts, and with the
+       synchronizers bypassed the pins would reach every flop through a tree
+       that this mode never switches
+   * - 4.0 ns maximum delay without clock latency, no hold, from the Gray
+       pointer bits (``wr_gray_q``, ``rd_gray_q``) to the first
+       synchronizer stages
+     - func, shift
+     - the bits of one pointer must change within one period of the
+       capturing clock, and the synchronizer takes the metastable window
+   * - the same bound from the reset handshake and alignment flags
+       (``request_q``, ``acknowledge_q``, ``aligned_q``) to the first
+       stages
+     - func, shift
+     - each flag is held for many cycles on both sides, so only its skew
+       to the next edge matters
+   * - the same bound from the elastic buffer words (``u_elastic`` ...
+       ``mem_q``) to ``core_clk``
+     - func, shift
+     - a word is read through a mux that the synchronized write pointer
+       selects, only after that pointer has passed the synchronizer
+   * - the same bound from ``scan_lockup`` to ``core_clk``
+     - func
+     - the latch passes lane-side scan data to the first core flop, which
+       ignores it while ``scan_en`` is low
+
+.. list-table:: Chip, ``constraints/mauke_evb.func.sdc`` and
+   ``constraints/mauke_evb.shift.sdc``
+   :header-rows: 1
+
+   * - exception
+     - modes
+     - reason
+   * - ``set_case_analysis`` 0 on ``scan_en`` and ``test_mode``
+     - func
+     - scan shift is off, and the reset synchronizers and clock gates work
+       normally
+   * - ``set_case_analysis`` 1 on ``scan_en`` and ``test_mode``
+     - shift
+     - every scan flop takes its scan input, the synchronizers are
+       bypassed, the clock gates held open and the scan pads shared with
+       the lanes
+   * - 4.0 ns maximum delay without clock latency, no hold, from
+       ``core_rst_n``, ``tx_rst_n`` and ``in0_rst_n`` to ``in3_rst_n``
+     - func
+     - assertion is asynchronous and release is synchronized in each
+       domain, so the raw pins get the crossing bound, and they have no
+       launching clock for a hold check
+   * - ``set_case_analysis`` 1 on every reset pin
+     - shift
+     - as for the partition
+   * - 4.0 ns maximum delay without clock latency, no hold, from the
+       transmit buffers' core-side Gray pointers and handshake flags to
+       ``tx_clk``, and from their transmit-side ones to ``core_clk``
+     - func, shift
+     - each bit is bounded from its register to the first stage of its
+       synchronizer, which keeps the bits of one pointer within a fraction
+       of either period, and a first stage has no hold relation to the
+       other clock
+   * - the same bound from the transmit buffer words (``u_tx_buffer`` ...
+       ``mem_q``) to ``tx_clk``
+     - func, shift
+     - a word is read through a mux that the synchronized write pointer
+       qualifies, only after that pointer has passed the synchronizer
+   * - the same bound from ``scan_lockup_core`` to ``tx_clk``
+     - func
+     - the latch passes core-side scan data to the first transmit flop,
+       which ignores it while ``scan_en`` is low
+   * - +0.1 ns maximum output delay on ``in*_throttle`` and ``busy``
+     - func
+     - a budget, not a path exception, 1.8 ns tighter than specified (see
+       Throttle and busy)
+
+Both levels keep the crossing bounds in shift, because the tester drives
+the clocks from separate channels with no phase relation that the
+synchronizers could rely on. The crossings inside the partitions have no
+constraint at the chip, because the chip is timed with the partition's
+Liberty views, in which no path inside the partition remains. They are
+signed off with the partition.
