@@ -87,6 +87,30 @@ while {$found} {
 }
 puts "$removed clock buffers without loads removed"
 
+# The kit's fanout limit of 8 holds at the root too, so the inverters hang on buffers of their own,
+# up to seven each, in order of their place across the die.
+set inverter_pins {}
+dict for {name inverter} $inverters {
+    lappend inverter_pins [list [lindex [$inverter getLocation] 0] [lindex [$inverter getLocation] 1] "$name/A"]
+}
+set inverter_pins [lsort -integer -index 0 $inverter_pins]
+set groups [expr {([llength $inverter_pins] + 6) / 7}]
+set per_group [expr {([llength $inverter_pins] + $groups - 1) / $groups}]
+for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $inverter_pins [expr {$group * $per_group}] [expr {($group + 1) * $per_group - 1}]]
+    set x 0
+    set y 0
+    foreach member $members {
+        incr x [lindex $member 0]
+        incr y [lindex $member 1]
+    }
+    set count [llength $members]
+    insert_buffer -load_pins [get_pins [lmap member $members {lindex $member 2}]] -buffer_cell sg13g2_buf_16 \
+        -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+        -buffer_name tx_falling_buffer -net_name tx_falling_net
+}
+puts "[dict size $inverters] inverters on $groups buffers below the root"
+
 # transmit leaves evened out
 # Moving the inverters leaves the falling-edge branch and the shallow leaves of the rising-edge tree
 # up to 0.6 ns early at the slow corner, while sign-off measures the two edges as one domain. The
@@ -110,8 +134,8 @@ for {set round 1} {$round <= 6} {incr round} {
     set early_nets {}
     foreach scene {slow fast} {
         set leaf_arrivals {}
-        foreach {edge kind} {rise -edge_triggered fall -edge_triggered rise -level_sensitive} {
-            foreach pin [all_registers -clock $tx_clock -${edge}_clock $tx_clock $kind -clock_pins] {
+        foreach {edge kind} {rise {-rise_clock tx_clk -edge_triggered} fall {-fall_clock tx_clk -edge_triggered} rise -level_sensitive} {
+            foreach pin [all_registers -clock $tx_clock {*}$kind -clock_pins] {
                 set arrival [active_arrival $pin $edge $scene]
                 if {$edge eq "fall"} {
                     set arrival [expr {$arrival - $half_period}]
