@@ -87,12 +87,6 @@ from = ["core_rst_n", "tx_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through a 2-stage synchronizer in each domain"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "tx_rst_n"]
-modes = ["shift"]
-reason = "in test mode the reset pins bypass the synchronizers and the tester holds them released during shift"
-
 # scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
