@@ -171,6 +171,12 @@ are at most four core clock edges apart (one for the watermark, bank,
 threshold and descriptor terms, four for the fair-share term), and the pin
 follows the register within 10 ns.
 
+A body or tail word is written to its bank 8 to 9 core cycles after the
+fourth rising edge of the lane clock that follows the edge capturing its last
+byte, when its lane is live, its deskew buffer holds nothing ahead of it and
+admission is idle. A head that finds no open fragment is written two core
+cycles later.
+
 A fragment is aborted, its words removed, its descriptor freed and the abort
 counted, when any of these happens while it is open: a new head arrives; a
 tail arrives before the stated length; the word at the stated length is not a
@@ -282,8 +288,8 @@ dropped.
      - counter *n* of input *i*, below
    * - ``0xD0 + d``
      - words of output *d* that the crossbar dropped during a transmit
-       reset (words already in the transmit buffer when it is cleared are
-       not counted)
+       reset; the words that the reset clears from the transmit buffer,
+       its read register and the serializer (at most ten) are not counted
    * - others
      - 0
 
@@ -359,6 +365,11 @@ after the other side has acknowledged the clear.
 After each release, a word written to the lane in the first cycle is handled
 as any other: the receiver must first align, and a transmit buffer accepts
 its first word in the first core cycle after the handshake ends.
+
+After a transmit reset, an output launches its first byte on the falling
+edge of ``tx_clk`` that follows the 19th rising edge after the release of
+``tx_rst_n``, or later. It launches it on exactly that edge when a complete
+fragment waits for the output and the reset caught no fragment granted to it.
 
 Chip pins
 ---------

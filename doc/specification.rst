@@ -330,6 +330,10 @@ returned. Eight entries cover the round trip from a word leaving the buffer
 to the next word arriving, about three cycles through the read-pointer
 synchronizer and up to five from pop to data, so an output with a queued
 fragment never runs dry.
+Between its queues and its pins an output holds at most 12 words that have
+left a queue: two popped or waiting in the crossbar's two skid entries,
+eight in the transmit buffer, one in the buffer's read register and one in
+the serializer.
 
 Clocks
 ------

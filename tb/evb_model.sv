@@ -15,7 +15,7 @@ package evb_model;
   localparam int LANE_LATENCY = 12;
 
   // words of one output that can sit between its queue and the pins
-  localparam int IN_FLIGHT_WORDS = 16;
+  localparam int IN_FLIGHT_WORDS = 12;
 
   // The deskew buffer may drain a backlog slower than the model, which forwards a word a cycle,
   // so lower bounds count only words the model stored this many cycles ago.

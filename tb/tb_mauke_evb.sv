@@ -14,6 +14,12 @@ module tb_mauke_evb;
   // uncertainty band around a lane state change, in core cycles
   localparam int BAND_CYCLES = 18;
 
+  // after a transmit reset the first byte is sampled with this rising edge of tx_clk
+  localparam int FIRST_BYTE_EDGE = 20;
+
+  // words of a cut fragment cleared uncounted: buffer entries, its read register and the serializer
+  localparam int TX_CLEARED_WORDS = evb_pkg::TX_DEPTH + 2;
+
   // pins
   logic core_clk;
   logic core_rst_n;
@@ -213,11 +219,13 @@ module tb_mauke_evb;
   end
 
   real tx_edge_time = 0.0;
+  int tx_rises = 0;
 
   initial begin
     tx_clk = 0;
     #(3.1);
     forever begin
+      tx_rises++;
       tx_clk = 1;
       tx_edge_time = $realtime;
       #(6.237);
@@ -314,6 +322,47 @@ module tb_mauke_evb;
   int status_count = 0;
   fragment out_order [4][$];
 
+  // first transfer after a transmit reset
+  bit release_exact = 0;
+  int release_rise = 0;
+  bit first_byte_pending [4] = '{default: 0};
+  bit first_byte_exact [4] = '{default: 0};
+
+  always @(posedge tx_rst_n) begin
+    release_rise = tx_rises;
+    for (int d = 0; d < 4; d++) begin
+      first_byte_pending[d] = 1;
+      first_byte_exact[d] = release_exact && fragment_waits(d);
+    end
+    release_exact = 0;
+  end
+
+  // a complete fragment for output d that has been stored for a while
+  function bit fragment_waits(int d);
+    for (int i = 0; i < 4; i++) begin
+      foreach (model.stored[i][d][k]) begin
+        fragment frag;
+        frag = model.stored[i][d][k];
+        if (frag.verdict == EXPECT_DELIVER && frag.output_words == 0 && frag.arrivals.size() == frag.stated_length
+            && frag.arrivals[frag.arrivals.size() - 1] < cycle - 40) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  function void first_byte(int d);
+    int edge_number;
+    edge_number = tx_rises - release_rise;
+    first_byte_pending[d] = 0;
+    if (first_byte_exact[d] && edge_number != FIRST_BYTE_EDGE) begin
+      error($sformatf("output %0d sends its first byte after the transmit reset with tx_clk edge %0d, expected %0d", d,
+                      edge_number, FIRST_BYTE_EDGE));
+    end else if (edge_number < FIRST_BYTE_EDGE) begin
+      error($sformatf("output %0d sends its first byte after the transmit reset with tx_clk edge %0d, expected at least %0d",
+                      d, edge_number, FIRST_BYTE_EDGE));
+    end
+  endfunction
+
   for (genvar d = 0; d < 4; d++) begin : g_output
     always @(posedge out_clk[d]) output_byte(d, out_data[d], out_ctrl[d]);
   end
@@ -333,6 +382,7 @@ module tb_mauke_evb;
     end
     if (!out_locked[d]) begin
       if (ctrl && data == 8'hBC) return;
+      if (first_byte_pending[d]) first_byte(d);
       out_locked[d] = 1;
       out_bytes[d] = 0;
     end
@@ -641,6 +691,25 @@ module tb_mauke_evb;
     end
   endtask
 
+  // wait for fragments that the model left open either way, until no output word comes for a while
+  task automatic wait_outputs_idle(int limit);
+    int deadline;
+    int last_count;
+    int quiet_since;
+    deadline = cycle + limit;
+    last_count = -1;
+    quiet_since = cycle;
+    while (cycle < deadline && cycle - quiet_since < 200) begin
+      int count;
+      wait_cycles(16);
+      count = output_word_count[0] + output_word_count[1] + output_word_count[2] + output_word_count[3];
+      if (count != last_count) begin
+        last_count = count;
+        quiet_since = cycle;
+      end
+    end
+  endtask
+
   task automatic write_register(int address, int value, int lane = 0);
     lane_source[lane].config_words.push_back({address[7:0], 8'h00, value[15:0]});
     while (lane_source[lane].config_words.size() > 0) wait_cycles(1);
@@ -743,7 +812,7 @@ module tb_mauke_evb;
       tx_allowance[d]++;
       if (cut[d] != null) begin
         tx_drop_high[d] += cut[d].stated_length - seen[d];
-        tx_drop_low[d] += cut[d].stated_length - seen[d] - 10;
+        tx_drop_low[d] += cut[d].stated_length - seen[d] - TX_CLEARED_WORDS;
       end
     end
     repeat (tx_cycles) @(posedge tx_clk);
@@ -982,13 +1051,21 @@ module tb_mauke_evb;
     for (int d = 0; d < 4; d++) begin
       int value;
       read_register(ADDR_TX_DROP + d, value);
-      if (value < tx_drop_low[d] || value > tx_drop_high[d] + (tx_allowance[d] > 0 ? L_MAX : 0)) begin
+      if (value < tx_drop_low[d] || value > tx_drop_high[d] + tx_allowance[d] * L_MAX) begin
         error($sformatf("output %0d dropped %0d words in transmit resets, expected %0d to %0d", d, value,
-                        tx_drop_low[d], tx_drop_high[d] + L_MAX));
+                        tx_drop_low[d], tx_drop_high[d] + tx_allowance[d] * L_MAX));
       end else begin
         info($sformatf("output %0d dropped %0d words in transmit resets", d, value));
       end
     end
+
+    // a reset that catches no fragment granted, so each output starts on its first word slot
+    hold_tx_reset();
+    add_events(2, 8, 20, 0);
+    wait_sent(4000);
+    wait_cycles(200);
+    release_tx_reset();
+    drain(4000);
   endtask
 
   task automatic run_deskew();
@@ -1025,7 +1102,9 @@ module tb_mauke_evb;
 
   // time the rise of in0_throttle from the last byte of a watched word
   task automatic timed_rise(string term, fragment frag, int index);
-    real bound;
+    real capture;
+    real earliest;
+    real latest;
     int rises_before;
     int deadline;
     watch_fragment = frag;
@@ -1035,17 +1114,26 @@ module tb_mauke_evb;
     deadline = cycle + 3000;
     while (throttle_rises[0] == rises_before && cycle < deadline) wait_cycles(1);
 
-    // lane receiver, elastic and deskew latency, then six cycles from the write to the pin
-    bound = 3 * LANE_PERIOD + 16 * core_period;
+    // The head is written 10 to 11 core cycles after the fourth lane clock edge that follows the
+    // capture of its last byte. A pin within six cycles of the earliest write is within six of any.
+    capture = watch_time - input_delay[0] + LANE_PERIOD;
+    earliest = capture + 4 * LANE_PERIOD + 11 * core_period - 0.01;
+    latest = capture + 4 * LANE_PERIOD + 16 * core_period;
     if (throttle_rises[0] == rises_before || watch_time < 0.0) begin
       error($sformatf("in0_throttle did not rise on the %s term", term));
-    end else if (throttle_rise[0] < watch_time || throttle_rise[0] - watch_time > bound) begin
-      error($sformatf("in0_throttle rose %0.1f ns after the word that raises the %s term, bound 0 to %0.1f ns",
-                      throttle_rise[0] - watch_time, term, bound));
+    end else if (throttle_rise[0] < earliest || throttle_rise[0] > latest) begin
+      error($sformatf("in0_throttle rose %0.1f ns after the capture of the word that raises the %s term, bound %0.1f to %0.1f ns",
+                      throttle_rise[0] - capture, term, earliest - capture, latest - capture));
     end else begin
-      info($sformatf("in0_throttle rose %0.1f ns after the word that raises the %s term (bound %0.1f ns)",
-                     throttle_rise[0] - watch_time, term, bound));
+      info($sformatf("in0_throttle rose %0.1f ns after the capture of the word that raises the %s term (bound %0.1f to %0.1f ns)",
+                     throttle_rise[0] - capture, term, earliest - capture, latest - capture));
     end
+  endtask
+
+  // release after a reset that caught no fragment granted
+  task automatic release_tx_reset();
+    release_exact = 1;
+    tx_rst_n = 1;
   endtask
 
   task automatic hold_tx_reset();
@@ -1056,13 +1144,13 @@ module tb_mauke_evb;
   endtask
 
   // one word or head short of a throttle term, the pin must stay low
-  task automatic expect_no_rise(string term);
+  task automatic expect_no_rise(string what);
     int rises_before;
     rises_before = throttle_rises[0];
     wait_sent(3000);
     wait_cycles(150);
     if (throttle_rises[0] != rises_before || throttle[0] !== 1'b0) begin
-      error($sformatf("in0_throttle rose one step short of the %s term", term));
+      error($sformatf("in0_throttle rose %s", what));
     end
   endtask
 
@@ -1084,8 +1172,13 @@ module tb_mauke_evb;
     // watermark term on the head that makes 30 held words
     write_register(ADDR_WM_LOW, 20);
     write_register(ADDR_WM_HIGH, 30);
+
+    // a body word where the tail belongs ends the fragment, so no more than 29 words are ever held
+    void'(add_faulty(0, 1, 30, 40, 39));
+    expect_no_rise("on a fragment with no tail at its stated length of 30");
+
     void'(add_fragment(0, 1, 0, 29));
-    expect_no_rise("watermark");
+    expect_no_rise("one word short of the watermark term");
     frag = add_fragment(0, 1, 0, L_MAX);
     timed_rise("watermark", frag, 0);
 
@@ -1101,10 +1194,26 @@ module tb_mauke_evb;
     if (throttle[0] !== 1'b1) error("in0_throttle fell while the held words were above wm_low");
     write_register(ADDR_WM_LOW, 768);
     if (throttle[0] !== 1'b0) error("in0_throttle still high after the watermarks were restored");
-    tx_rst_n = 1;
+    release_tx_reset();
     wait_cycles(900);
     if (!frag.complete) error($sformatf("%s not delivered after the throttle fell", frag.name()));
     drain(3000);
+
+    // a lane reset aborts the open fragment at once, which lets the throttle fall with nothing more sent
+    hold_tx_reset();
+    write_registers('{ADDR_WM_LOW, ADDR_WM_HIGH}, '{20, 30});
+    frag = add_fragment(0, 1, 0, L_MAX);
+    deadline = cycle + 1000;
+    while (!lane_source[0].stopped && cycle < deadline) wait_cycles(1);
+    if (!lane_source[0].stopped || lane_source[0].current != frag) error("lane 0 did not stop inside the fragment");
+    lane_source[0].current = null;
+    pulse_lane_reset(0, 8);
+    wait_cycles(2 * MARKER_PERIOD * WORD_CYCLES);
+    if (throttle[0] !== 1'b0) error("in0_throttle still high after a lane reset ended the open fragment");
+    write_registers('{ADDR_WM_HIGH, ADDR_WM_LOW}, '{1024, 768});
+    release_tx_reset();
+    drain(3000);
+    check_counter(0, COUNT_ABORT, model.counter[0][COUNT_ABORT], 0);
 
     // descriptor term on the head that leaves d_low - 1 descriptors free
     hold_tx_reset();
@@ -1112,11 +1221,11 @@ module tb_mauke_evb;
     for (int k = 0; k < DESCRIPTORS - d_low_reset(DESCRIPTORS); k++) begin
       void'(add_fragment(0, 2, 0, min_length(DESCRIPTORS)));
     end
-    expect_no_rise("descriptor");
+    expect_no_rise("one head short of the descriptor term");
     last = add_fragment(0, 2, 0, min_length(DESCRIPTORS));
     timed_rise("descriptor", last, 0);
     wait_cycles(100);
-    tx_rst_n = 1;
+    release_tx_reset();
     drain(3000);
     if (throttle[0] !== 1'b0) error("in0_throttle still high after the queue drained");
 
@@ -1125,11 +1234,11 @@ module tb_mauke_evb;
     write_register(ADDR_K_FAIR, 6);
     void'(add_fragment(0, 1, 0, L_MAX));
     void'(add_fragment(0, 1, 0, 126 - L_MAX));
-    expect_no_rise("fair-share");
+    expect_no_rise("one word short of the fair-share term");
     last = add_fragment(0, 1, 0, 2);
     timed_rise("fair-share", last, 0);
     wait_cycles(100);
-    tx_rst_n = 1;
+    release_tx_reset();
     write_register(ADDR_K_FAIR, 2);
     drain(3000);
 
@@ -1355,7 +1464,7 @@ module tb_mauke_evb;
     wait_cycles(200);
     check_busy_thresholds(evb_pkg::B - 37);
     write_registers('{ADDR_BUSY_ON, ADDR_BUSY_OFF}, '{8100, 8150});
-    tx_rst_n = 1;
+    release_tx_reset();
     drain(3000);
 
     // busy from traffic, with configuration writes and reads in mid-traffic
@@ -1466,10 +1575,22 @@ module tb_mauke_evb;
       wait_sent(20000);
       wait_cycles(200);
       foreach (out_order[d]) out_order[d].delete();
-      tx_rst_n = 1;
+      release_tx_reset();
       drain(20000);
       foreach (arbiter[d]) check_order(d, arbiter[d]);
     end
+
+    // Every ring held full while its head goes round: each output takes one two-word fragment
+    // of an input a turn, and the input sends four in that time.
+    write_registers('{ADDR_QUANTUM, ADDR_QUANTUM + 1, ADDR_QUANTUM + 2, ADDR_QUANTUM + 3}, '{2, 2, 2, 2});
+    for (int d = 0; d < 4; d++) begin
+      for (int k = 0; k < 88; k++) begin
+        for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, d, 0, 2));
+      end
+      wait_sent(20000);
+    end
+    drain(20000);
+    wait_outputs_idle(4000);
     write_registers('{ADDR_D_LOW, ADDR_QUANTUM, ADDR_QUANTUM + 1, ADDR_QUANTUM + 2, ADDR_QUANTUM + 3},
                     '{d_low_reset(DESCRIPTORS), 64, 64, 64, 64});
   endtask
