@@ -109,3 +109,33 @@ utilization of the core.
      - none short of real tracks
      - density rules only (7 items)
      - 325,680 um2
+   * - shift constraints across the hierarchy (shift-constraints.rst)
+     - ``ebe64b8``
+     - both
+     - flat timing, sign-off parasitics
+     - shift +0.630 slow, +2.829 fast
+     - 0
+     - +0.074
+     -
+     -
+     -
+   * - transmit clock skew (mauke_evb-tx-clock.rst)
+     - ``aa58b15``
+     - chip
+     - routed, sign-off timing groups
+     - tx skew 0.343 slow, 0.283 fast
+     - 0
+     -
+     -
+     -
+     -
+   * - partition mutants (evb_port-mutants.rst)
+     - ``0d3f475``
+     - partition
+     - bench and mutants
+     - 26 of 30 caught
+     -
+     -
+     -
+     -
+     -
