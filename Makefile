@@ -52,7 +52,7 @@ ci-early: early-evb_port early-mauke_evb
 SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-signoff: gds-evb_port fill-mauke_evb
+signoff: fill-evb_port fill-mauke_evb
 	@status=0; \
 	signoff run signoff/evb_port.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/evb_port || status=1; \
 	signoff run signoff/mauke_evb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/mauke_evb || status=1; \
@@ -67,7 +67,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_INPUTS ?= signed
 HANDOFF_CONSTRAINTS ?= constraints
 HANDOFF_ABSTRACT ?= $(BUILD)/evb_port/abstract
-HANDOFF_GDS_evb_port ?= $(BUILD)/evb_port/evb_port.gds
+HANDOFF_GDS_evb_port ?= $(BUILD)/evb_port/evb_port_filled.gds
 HANDOFF_GDS_mauke_evb ?= $(BUILD)/mauke_evb/mauke_evb_filled.gds
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typ fast

@@ -4,7 +4,7 @@ design = "designs/evb_port.json"
 [files]
 synth = "build/evb_port/synth.v"
 def = "build/evb_port/finish.def"
-gds = "build/evb_port/evb_port.gds"
+gds = "build/evb_port/evb_port_filled.gds"
 
 [[mode]]
 name = "func"

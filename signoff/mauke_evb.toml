@@ -35,7 +35,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "evb_port"
 lef = "$partition_views/evb_port.lef"
-gds = "build/evb_port/evb_port.gds"
+gds = "build/evb_port/evb_port_filled.gds"
 lib = { slow = "$partition_views/evb_port_slow.lib", typical = "$partition_views/evb_port_typ.lib", fast = "$partition_views/evb_port_fast.lib" }
 
 # pads at each corner

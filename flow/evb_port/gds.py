@@ -36,9 +36,12 @@ for path in (os.path.join(platform, "gds", "sg13g2_stdcell.gds"), os.path.join(s
     for cell in library.each_cell():
         drawn.setdefault(cell.name, (library, cell.cell_index()))
 
+# The DEF's metal fill comes in as a cell of its own, on the fill datatype of the layer map.
+fill_cell = design + "_DEF_FILL"
+
 missing = []
 for cell in list(layout.each_cell()):
-    if cell.cell_index() == top.cell_index():
+    if cell.cell_index() == top.cell_index() or cell.name == fill_cell:
         continue
     if cell.name not in drawn:
         if cell.parent_cells() and not cell.name.startswith("VIA"):

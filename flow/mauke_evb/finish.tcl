@@ -28,6 +28,44 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# metal fill
+# The seal ring is only in the GDS. It ends 36.4 um in from the die edge, but further in at its
+# chamfered corners, so fill keeps the floorplan's 70 um for it.
+set die [$block getDieArea]
+set fill_margin 70.0
+density_fill -rules flow/lib/fill_rules_chip.json -area [list \
+  [expr {[ord::dbu_to_microns [$die xMin]] + $fill_margin}] [expr {[ord::dbu_to_microns [$die yMin]] + $fill_margin}] \
+  [expr {[ord::dbu_to_microns [$die xMax]] - $fill_margin}] [expr {[ord::dbu_to_microns [$die yMax]] - $fill_margin}]]
+# The area is in microns, as the layout tool reads it. In other units it fills nothing.
+if {![llength [$block getFills]]} {
+  error "metal fill placed no shapes"
+}
+
+# The partition's abstract leaves out its vias in the 2 um edge band, so fill is taken off
+# everything within 1 um of a partition.
+set partition_space [ord::microns_to_dbu 1.0]
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend partition_boxes [list [expr {[$box xMin] - $partition_space}] [expr {[$box yMin] - $partition_space}] \
+      [expr {[$box xMax] + $partition_space}] [expr {[$box yMax] + $partition_space}]]
+  }
+}
+set removed 0
+foreach fill [$block getFills] {
+  set rect [$fill getRect]
+  foreach box $partition_boxes {
+    lassign $box x0 y0 x1 y1
+    if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+      odb::dbFill_destroy $fill
+      incr removed
+      break
+    }
+  }
+}
+puts "metal fill: [llength [$block getFills]] shapes, $removed taken off the partitions"
+
 # final checks
 detailed_route -check_only -output_drc $reports/finish.drc.rpt
 check_antennas -report_file $reports/finish.antenna.rpt

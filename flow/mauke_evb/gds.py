@@ -5,8 +5,11 @@ import klayout.db as db
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2")
 design = "mauke_evb"
 partition = "evb_port"
-partition_gds = os.path.abspath(os.path.join("build", partition, partition + ".gds"))
-partition_lef = os.path.abspath(os.path.join("build", partition, "abstract", partition + ".lef"))
+# The make rule names the filled partition and its abstract. Without them both are taken from the
+# build folder that holds the chip's own output.
+build = os.path.dirname(os.path.dirname(os.path.abspath(gds_file)))
+partition_gds = os.path.abspath(os.environ.get("PARTITION_GDS") or os.path.join(build, partition, partition + "_filled.gds"))
+partition_lef = os.path.abspath(os.environ.get("PARTITION_LEF") or os.path.join(build, partition, "abstract", partition + ".lef"))
 seal_ring_gds = os.path.join(os.path.dirname(gds_file), "sealring.gds")
 
 # routed chip from its DEF, with LEF views of cells, pads and partitions
@@ -69,6 +72,8 @@ ring.copy_tree(seal_top)
 top.insert(db.CellInstArray(ring.cell_index(), db.Trans()))
 
 # Every placed cell needs a drawn layout, because its LEF view would stand in the GDS unnoticed.
+# The DEF's metal fill comes in as a cell of its own, on the fill datatype of the layer map.
+drawn.add(design + "_DEF_FILL")
 missing = sorted(name for name in placed if name not in drawn and not name.lower().startswith("via"))
 if missing:
     raise RuntimeError("no drawn layout for: " + " ".join(missing))
