@@ -63,16 +63,17 @@ $(BUILD)/mauke_evb/sealring.gds: $(BUILD)/mauke_evb/floorplan.def
 	  > $(BUILD)/mauke_evb/sealring.log 2>&1 || (tail -20 $(BUILD)/mauke_evb/sealring.log; exit 1)
 	@test -s $@ || (echo "$@ was not written"; exit 1)
 
-# the merged layout takes the routed partition and the seal ring
-$(BUILD)/mauke_evb/mauke_evb.gds: $(BUILD)/mauke_evb/sealring.gds $(BUILD)/evb_port/evb_port.gds $(MAUKE_PARTITION_LEF)
+# the merged layout takes the routed and filled partition and the seal ring
+$(BUILD)/mauke_evb/mauke_evb.gds: export PARTITION_GDS := $(BUILD)/evb_port/evb_port_filled.gds
+$(BUILD)/mauke_evb/mauke_evb.gds: $(BUILD)/mauke_evb/sealring.gds $(BUILD)/evb_port/evb_port_filled.gds $(MAUKE_PARTITION_LEF)
 
-# metal fill by the kit's filler inside the seal ring
-# Its Activ and poly step is left out for its run time on a die of this size, so Activ and poly density
-# rest on the cells alone.
-$(BUILD)/mauke_evb/mauke_evb_filled.gds: $(BUILD)/mauke_evb/mauke_evb.gds
-	$(kit_klayout) -r $(KIT_KLAYOUT)/tech/scripts/filler.py -rd output_file=$@ -rd no_activ $< \
-	  > $(BUILD)/mauke_evb/fill.log 2>&1 || (tail -20 $(BUILD)/mauke_evb/fill.log; exit 1)
-	@test -s $@ || (echo "$@ was not written"; exit 1)
+# metal fill in the finish stage, Activ and GatPoly fill on the merged layout
+$(BUILD)/mauke_evb/finish.stamp: flow/lib/fill_rules_chip.json
+
+$(BUILD)/mauke_evb/mauke_evb_filled.gds: $(BUILD)/mauke_evb/mauke_evb.gds flow/lib/fill.py
+	$(FILL_PYTHON) flow/lib/fill.py $< $@ --threads $(THREADS) > $(BUILD)/mauke_evb/fill.log 2>&1 \
+	  || (tail -20 $(BUILD)/mauke_evb/fill.log; exit 1)
+	@tail -3 $(BUILD)/mauke_evb/fill.log
 
 fill-mauke_evb: $(BUILD)/mauke_evb/mauke_evb_filled.gds
 .PHONY: fill-mauke_evb
