@@ -47,49 +47,29 @@ read_sdc constraints/$design.func.sdc
 set_propagated_clock [all_clocks]
 
 # parasitics of each corner
-# A finished sign-off run leaves max RC at slow and min RC at fast. Without one newer than the
-# layout, the layout's own extraction with the kit's rules is used, its capacitance scaled by
-# 1.12 at slow and 0.88 at fast, which is the kit's spread from nominal.
-set signoff_runs build/signoff_full
+# Only a finished sign-off run newer than the layout counts: max RC at slow and min RC at fast.
+# The layout's own extraction is an estimate, so without such a run the check fails.
+set signoff_runs build/signoff
 if {[info exists ::env(CHECK_SIGNOFF)]} {
   set signoff_runs $::env(CHECK_SIGNOFF)
 }
 
 proc corner_parasitics {block} {
-  global corner_libraries check_output signoff_runs
+  global corner_libraries signoff_runs
   set layout [need_file build/$block/finish.def]
   set verdict $signoff_runs/$block/report.json
   set signoff_files {}
   foreach {corner library_corner} $corner_libraries {
     set path $signoff_runs/$block/parasitics/$library_corner.spef
-    if {[file exists $path] && [file exists $verdict]
-        && [file mtime $path] > [file mtime $layout] && [file mtime $verdict] >= [file mtime $path]} {
-      dict set signoff_files $corner $path
+    if {![file exists $path] || ![file exists $verdict]} {
+      error "$path or $verdict is missing: no finished sign-off run of $block in $signoff_runs"
     }
-  }
-  if {[dict size $signoff_files] == 2} {
-    return [list "sign-off extraction" $signoff_files]
-  }
-
-  set nominal [need_file build/$block/finish.spef]
-  set scaled {}
-  foreach {corner factor} {slow 1.12 fast 0.88} {
-    set path $check_output/$block.$corner.spef
-    if {![file exists $path] || [file mtime $path] < [file mtime $nominal]} {
-      set source [open $nominal]
-      set text [read $source]
-      close $source
-      if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $factor PF" text]} {
-        error "$nominal has no '*C_UNIT 1 PF' line to scale"
-      }
-      set target [open $path.[pid] w]
-      puts -nonewline $target $text
-      close $target
-      file rename -force $path.[pid] $path
+    if {[file mtime $path] < [file mtime $layout] || [file mtime $verdict] < [file mtime $path]} {
+      error "$path is older than build/$block/finish.def or than its run's report: the sign-off run is not of this layout"
     }
-    dict set scaled $corner $path
+    dict set signoff_files $corner $path
   }
-  return [list "kit rules at nominal, capacitance x1.12 slow and x0.88 fast" $scaled]
+  return [list "sign-off extraction" $signoff_files]
 }
 
 lassign [corner_parasitics $design] parasitics_source design_spef
