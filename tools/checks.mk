@@ -24,9 +24,11 @@ GRAY_BUSES_evb_port := 2
 GRAY_BUSES_mauke_evb := 16
 
 CHECK_OVERLAY ?=
+SIGNOFF_REPORTS ?= $(BUILD)/signoff
 
 timing_check = @mkdir -p $(CHECKS)/$(1); \
 	CHECK_BLOCK=$(1) CHECK_OUTPUT=$(CHECKS)/$(1) CHECK_OVERLAY=$(CHECK_OVERLAY) GRAY_BUSES=$(GRAY_BUSES_$(1)) \
+	CHECK_SIGNOFF=$(SIGNOFF_REPORTS) \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/$(2).tcl > $(CHECKS)/$(1)/$(3).log 2>&1; \
 	status=$$?; $(CHECK_QUIET) $(CHECKS)/$(1)/$(3).log; exit $$status
 
@@ -100,7 +102,6 @@ xprop-case:
 # flat timing of the chip with every partition copy as its own netlist, both modes at both corners,
 # and the static drop of both levels added per rail, from the sign-off runs
 FLAT := $(BUILD)/flat
-SIGNOFF_REPORTS ?= $(BUILD)/signoff_full
 IR_PARTITION ?= $(SIGNOFF_REPORTS)/evb_port/report.json
 IR_CHIP ?= $(SIGNOFF_REPORTS)/mauke_evb/report.json
 
