@@ -4,9 +4,9 @@ Design review
 The plan was reviewed twice before design work by working concrete cases
 through it. Findings R1 to R9 come from the first round and S1 to S5 from the
 second. Every finding had a failing case, every one is fixed in the design,
-and each names the testbench run or check that covers it. Checks marked
-not yet run belong to later stages of the flow. Testbench runs are named
-by their ``+test=`` argument.
+and each names the testbench run or check that covers it. Testbench runs are
+named by their ``+test=`` argument. The results of the covering runs in the
+release run follow the table.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,63 @@ by their ``+test=`` argument.
      - The threshold term uses ``k_mon`` for every queue.
      - ``+test=admission`` (monitoring fragments into one queue at
        ``k_mon`` 5), ``+test=workload`` with 12% monitoring fragments
+
+Results in the release run
+--------------------------
+
+The release run is one ``make signoff`` from a clean checkout of commit
+``6579941`` (``runs/release.rst``). The testbench runs are those of
+sign-off's ``bench`` check at both levels (RTL) and its ``gatesim`` check,
+which runs every ``+test=`` argument on the synthesized and the final
+netlists from four start states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 14
+
+   * - id
+     - covering run or check in the release run
+     - result
+   * - R1
+     - chip ``slack``, ``func`` output setup and hold at every corner
+     - pass
+   * - R2
+     - ``+test=reset_lane``, ``+test=deskew`` in ``bench`` and ``gatesim``
+     - pass
+   * - R3
+     - ``+test=reset_core``, ``+test=reset_lane``, ``+test=reset_tx``
+     - pass
+   * - R4
+     - ``+test=workload`` (0 lost fragments), ``+test=admission``
+     - pass
+   * - R5
+     - ``+test=throttle``, ``+test=workload``
+     - pass
+   * - R6
+     - ``+test=throttle``
+     - pass
+   * - R7
+     - throttle assertions in every run, ``+test=throttle``, chip ``slack``
+       on ``in*_throttle``
+     - pass
+   * - R8
+     - ``make floorplan-check``, ``make scan-mauke_evb`` (five chains)
+     - pass
+   * - R9
+     - chip ``routing``, partition ``ir``
+     - pass
+   * - S1
+     - the three reset runs and ``crossings`` at both levels
+     - pass
+   * - S2
+     - ``+test=throttle``
+     - pass
+   * - S3
+     - ``+test=reset_lane``
+     - pass
+   * - S4
+     - ``+test=abort``
+     - pass
+   * - S5
+     - ``+test=admission``, ``+test=workload``
+     - pass

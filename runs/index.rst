@@ -139,3 +139,23 @@ utilization of the core.
      -
      -
      -
+   * - density fill at both levels (mauke_evb-fill.rst)
+     - ``6fa7b83``
+     - both
+     - finish, GDS and the kit's density deck
+     - setup +0.41, hold +0.092 (sign-off slack)
+     - 0
+     - +0.092
+     -
+     - density deck 0 markers
+     -
+   * - release run (release.rst)
+     - ``6579941``
+     - both
+     - sign-off, SIGNOFF PASS at both levels
+     - +0.900 partition, +0.410 chip
+     - 0
+     - +0.082, +0.092
+     - none short of real tracks
+     - 0
+     - 305,930 um2, 321,862 um2

@@ -1,19 +1,33 @@
 name,figure,value
-evb_port,cell_area_um2,306129
+evb_port,bench_cycles,30051
+evb_port,bench_lost_fragments,0
+evb_port,bench_output_rate_pct,95.2
+evb_port,cell_area_um2,305930
 evb_port,core_area_um2,1.13504e+06
 evb_port,die_area_um2,1.16775e+06
-evb_port,hold_slack_ns,0.097886
+evb_port,excepted_endpoints,214
+evb_port,exceptions,21
+evb_port,hold_slack_ns,0.082023
+evb_port,max_delays_ns,4
 evb_port,period_ns,8.316
-evb_port,power_mw,10.6598
-evb_port,setup_slack_ns,0.897406
+evb_port,power_mw,10.6545
+evb_port,setup_slack_ns,0.899539
 evb_port,synth_cells,9323
-evb_port,wire_length_um,1.07627e+06
-mauke_evb,cell_area_um2,325681
+evb_port,timed_endpoints,15265
+evb_port,wire_length_um,1.06351e+06
+mauke_evb,bench_cycles,30051
+mauke_evb,bench_lost_fragments,0
+mauke_evb,bench_output_rate_pct,95.2
+mauke_evb,cell_area_um2,321862
 mauke_evb,core_area_um2,6.70525e+06
 mauke_evb,die_area_um2,1.10889e+07
-mauke_evb,hold_slack_ns,0.081113
+mauke_evb,excepted_endpoints,794
+mauke_evb,exceptions,21
+mauke_evb,hold_slack_ns,0.091709
+mauke_evb,max_delays_ns,4
 mauke_evb,period_ns,8.316
-mauke_evb,power_mw,152.194
-mauke_evb,setup_slack_ns,0.311021
-mauke_evb,synth_cells,10521
-mauke_evb,wire_length_um,2.73705e+06
+mauke_evb,power_mw,153.402
+mauke_evb,setup_slack_ns,0.40957
+mauke_evb,synth_cells,10512
+mauke_evb,timed_endpoints,14946
+mauke_evb,wire_length_um,2.84382e+06

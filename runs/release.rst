@@ -1,0 +1,204 @@
+Release run
+===========
+
+Release 1.0 was signed off by one ``make signoff SIGNOFF_FLAGS=--record``
+from a clean checkout of commit ``6579941`` (79 minutes at four threads a
+tool, layouts of both levels rebuilt from synthesis). Both levels end in
+SIGNOFF PASS and every project check passes.
+
+The project's Gray-bus and clock checks in that run read the layout's own
+extraction instead of sign-off's, because the make rule did not hand them
+the run. Commit ``bd9ee71`` makes them take sign-off's parasitics and fail
+without them. They were run again in the same checkout at that commit,
+after the sign-off runs and with no layout input changed
+(``make SIGNOFF_REPORTS=build/signoff floorplan-check checks-evb_port
+checks-mauke_evb checks-cases flat-timing ir-sum``), and the figures below
+are from that second pass. All checks passed in both passes.
+
+Sign-off
+--------
+
+Partition, ``build/signoff/evb_port``:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7       PASS  crossings    7 of 7       PASS  equiv        6 of 6
+   PASS  bench        14 of 14     PASS  electrical   19 of 19     PASS  slack        36 of 36
+   PASS  coverage     3 of 3       PASS  clocks       16 of 16     PASS  exceptions   3 of 3
+   PASS  routing      6 of 6       PASS  sdc          23 of 23     PASS  gatesim      20 of 20
+   PASS  rtl          6 of 6       PASS  power        4 of 4       PASS  ir           2 of 2
+   PASS  mutants      2 of 2       PASS  lvs          10 of 10     PASS  drc          3 of 3
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS evb_port: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+
+Chip, ``build/signoff/mauke_evb``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6       PASS  grid         11 of 11     PASS  electrical   19 of 19
+   PASS  slack        42 of 42     PASS  crossings    7 of 7       PASS  bench        18 of 18
+   PASS  clocks       16 of 16     PASS  exceptions   3 of 3       PASS  sdc          27 of 27
+   PASS  gatesim      20 of 20     PASS  rtl          6 of 6       PASS  power        8 of 8
+   PASS  ir           2 of 2       PASS  mutants      2 of 2       PASS  routing      6 of 6
+   PASS  lvs          23 of 23     PASS  drc          3 of 3       PASS  levels       1 of 1
+   PASS  goals        3 of 3
+      deck pass ran 863 KLayout rules, density
+      die_area_um2 pass 1.1089e+07 (at most 1.1089e+07)
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mauke_evb: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check was not applicable in the clean checkout, which has no
+locked limits beside it. The working tree's limits files are equal to the
+locked ones. The record check wrote ``runs/signoff.csv`` with every figure
+of both levels (bench and exception figures included) instead of comparing.
+DRC ran the kit's whole deck with the density rules in 52 minutes. It does
+not count 1,469 markers inside the kit's pad cells where a bond pad meets
+its I/O cell, explained in ``runs/mauke_evb-fill.rst``.
+
+Main figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - partition
+     - chip
+   * - setup slack, worst mode and corner
+     - +0.900 ns
+     - +0.410 ns
+   * - hold slack, worst mode and corner
+     - +0.082 ns
+     - +0.092 ns
+   * - throttle and busy setup slack (+0.1 ns against the mean arrival)
+     -
+     - +0.453 ns (``in0_throttle``)
+   * - cells after synthesis, cell area
+     - 9,323, 305,930 um2
+     - 10,512, 321,862 um2
+   * - die
+     - 1,167,753 um2
+     - 3330 x 3330 um (goal at most 11,088,900 um2)
+   * - power, ``+test=workload`` at typical
+     - 10.65 mW
+     - 153.4 mW, partitions included
+   * - static IR drop VDD, VSS
+     - 0.204%, 0.171%
+     - 0.306%, 0.272%
+   * - mutants, drawn and control
+     - 26 of 30, 17 of 20
+     - 27 of 30, 18 of 20
+   * - line and branch coverage
+     - 98.8%, 98.3%
+     - 99.2%, 99.0%
+   * - sustained workload
+     - 0 lost, 95.2%
+     - 0 lost, 95.2%
+
+Both levels run the workload at RTL in ``bench`` and on the synthesized and
+final netlists from four start states in ``gatesim``; every run passes.
+
+Project checks
+--------------
+
+Flat timing of the chip with each partition copy as its own netlist and
+sign-off's parasitics of both levels (setup includes recovery, hold
+includes removal):
+
+.. code-block:: text
+
+   mode  corner  setup_wns   setup_tns  failing   hold_wns    hold_tns  failing  result
+   func  slow        0.195       0.000        0      0.325       0.000        0  PASS
+   func  fast        0.411       0.000        0      0.082       0.000        0  PASS
+   shift slow        0.899       0.000        0      0.119       0.000        0  PASS
+   shift fast        2.899       0.000        0      0.082       0.000        0  PASS
+
+Clocks, late arrivals at each sink's triggering edge, sign-off's
+parasitics:
+
+.. code-block:: text
+
+   clock      corner  sinks  srams    min_ns insert_ns   skew_ns  limit_in  limit_sk  result
+   core_clk   slow    13200     16     2.751     3.216     0.465       6.0       0.8  PASS
+   core_clk   fast    13200     16     1.164     1.345     0.181       6.0       0.8  PASS
+   in0_clk    slow      717      0     1.325     1.436     0.111       3.5       0.5  PASS
+   in3_clk    slow      717      0     1.520     1.632     0.111       3.5       0.5  PASS
+   tx_clk     slow      439      0     1.640     1.983     0.343       3.5       0.5  PASS
+   tx_clk     fast      439      0     0.682     0.966     0.283       3.5       0.5  PASS
+   tx_clk     slow      112 pairs between the edges, worst skew 0.150 ns  PASS
+   tx_clk     fast      112 pairs between the edges, worst skew 0.276 ns  PASS
+
+Gray buses, every bit's delay from its launch to its first synchronizer
+stage beyond the capturing clock's arrival (``bit_ns``, limit 4.0 ns) and
+the spread of each bus (limit 1.0 ns), sign-off's parasitics of both
+levels. The full per-bit table is in ``build/scripts/mauke_evb/gray.log``.
+
+.. code-block:: text
+
+   bus                                      corner bits  worst_ns spread_ns  result
+   g_output[0].u_path.u_tx_buffer.rd_gray_q slow      4     0.267     0.211  PASS
+   g_output[0].u_path.u_tx_buffer.wr_gray_q slow      4     1.878     0.188  PASS
+   g_output[1].u_path.u_tx_buffer.rd_gray_q slow      4     0.198     0.382  PASS
+   g_output[1].u_path.u_tx_buffer.wr_gray_q slow      4     2.206     0.414  PASS
+   g_output[2].u_path.u_tx_buffer.rd_gray_q slow      4    -0.351     0.024  PASS
+   g_output[2].u_path.u_tx_buffer.wr_gray_q slow      4     1.697     0.047  PASS
+   g_output[3].u_path.u_tx_buffer.rd_gray_q slow      4    -0.395     0.029  PASS
+   g_output[3].u_path.u_tx_buffer.wr_gray_q slow      4     1.965     0.282  PASS
+   u_port0/u_elastic.rd_gray_q              slow      5     2.358     0.111  PASS
+   u_port0/u_elastic.wr_gray_q              slow      5    -0.844     0.051  PASS
+   u_port1/u_elastic.rd_gray_q              slow      5     2.515     0.111  PASS
+   u_port1/u_elastic.wr_gray_q              slow      5    -0.987     0.051  PASS
+   u_port2/u_elastic.rd_gray_q              slow      5     2.284     0.111  PASS
+   u_port2/u_elastic.wr_gray_q              slow      5    -0.774     0.051  PASS
+   u_port3/u_elastic.rd_gray_q              slow      5     2.110     0.111  PASS
+   u_port3/u_elastic.wr_gray_q              slow      5    -0.584     0.051  PASS
+   GRAY PASS: 16 buses within 4.0 ns a bit and 1.0 ns spread at slow and fast
+   all sixteen buses, slow: worst bit 2.515 ns, widest spread 0.414 ns
+   all sixteen buses, fast: worst bit 1.032 ns, widest spread 0.172 ns
+
+IR drop of both levels added per rail:
+
+.. code-block:: text
+
+   rail    part_pct  part_mv  chip_pct  chip_mv  sum_pct   sum_mv  limit
+   VDD        0.204     2.45     0.306     3.67    0.510     6.12    3.0
+   VSS        0.171     2.05     0.272     3.27    0.443     5.32    3.0
+
+Also passing: the floorplan checks of both levels, the scan shift
+simulation through the partition's chain and the chip's five chains
+(10,006 shift cycles at 40 ns on the final netlists), the four-state reset
+simulation (13 control pins known in 3,492 samples), and every failing case
+of these checks, each failing for the reason it was made for.
+
+Throttle bound
+--------------
+
+The throttle register is set at most four core clock edges after the bank
+write that crosses a watermark (RTL assertions in every bench run). The
+hand-off timing report of the release run gives the latest change of
+``in0_throttle`` 7.790 ns after its register's clock edge at the slow
+corner (``mauke_evb.func.slow.rpt``), so the pin follows the bank write
+within 4 x 8.316 + 7.790 = 41.05 ns, which is 4.94 core cycles against the
+limit of 6. Sign-off's setup slack on the throttle and busy pins is
++0.453 ns against a max output delay of +0.1 ns, which is 1.8 ns tighter
+than the specification, because sign-off refuses a max output delay of 0 or
+below against the mean clock arrival::
+
+   output_delay/func: busy, in0_throttle, in1_throttle and 2 more: [-1.684, -1.684] ns against the mean clock arrival at slow_1p08V_125C (max above 0)
+
+Hand-off
+--------
+
+``make handoff`` in the same checkout built every view in
+``build/handoff/evb_port`` and ``build/handoff/mauke_evb`` from this run,
+with the checksums of GDS, abstract and constraints matching those that the
+run read.
+
+Not run
+-------
+
+The partition's DRC does not judge density, which is judged on the chip
+with the partitions' fill in it. A second ``make signoff`` from a clean
+checkout of ``bd9ee71`` or later was started to confirm that the Gray-bus
+and clock checks pass inside the target itself; its outcome is in the
+README.

@@ -18,80 +18,102 @@ ports, registers and ordering rules in [doc/interface.rst](doc/interface.rst),
 the plan's review in [doc/design_review.rst](doc/design_review.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
-## Status
+## Release 1.0
 
-The design is **not signed off**. The partition has been through a whole
-sign-off run on its routed layout: 27 checks pass, and the mutant bar
-(23 of 30 caught, 26 needed) is open. The chip is
-routed with its clock trees, and its timing and layout groups of sign-off
-pass, and its first whole sign-off run passes every check it finished but
-equivalence (since mended), levels and the density rules. Partition figures
-come from the build of commit `3dac091`, chip figures from commit `ea15b3e`
-(no source of either level changed after them, the testbench aside). The run
-records are in [runs/](runs/index.rst), and every open item is listed with its
-figure in [signoff/pending](signoff/pending).
+Release 1.0 is the design and flow of commit `6579941`. One
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit
+(the release run, record in [runs/release.rst](runs/release.rst)) gave the
+verdicts below. Its Gray-bus and clock checks had read the layout's own
+extraction, so commit `bd9ee71` makes them take sign-off's, and they were
+run again in the same checkout on the same layouts and sign-off runs. The
+figures below are from that pass.
+
+```
+SIGNOFF PASS evb_port: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
+SIGNOFF PASS mauke_evb: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+```
+
+and every project check passed: flat timing across the hierarchy in both
+modes at both corners, Gray buses and clocks from sign-off's parasitics,
+floorplans, the IR-drop sum, the four-state reset simulation and scan shift
+through all five chains, each with its failing case. The design is
+**signed off**.
+
+Every figure below comes from that run unless the source says otherwise.
 
 | target (slow corner, 5% OCV) | specification | measured | source |
 |---|---|---|---|
-| lost fragments, sustained workload | 0 | 0 | sign-off bench, `+test=workload` |
-| output rate, sustained workload | at least 90% | 95.2% | sign-off bench, `+test=workload` |
-| partition setup and hold, both modes and corners | no negative slack | +0.897 ns, +0.098 ns | partition sign-off |
-| chip setup and hold, both modes and corners | no negative slack | +0.311 ns, +0.081 ns | chip sign-off `slack` |
-| output lanes against `out*_clk`, both corners | 5.6 ns max, -1.2 ns min | met | chip sign-off `slack` |
-| throttle and busy to pin | 10 ns | met, +0.45 ns worst | chip sign-off `slack` |
-| throttle from watermark write | at most 6 core cycles | 4 edges | RTL assertions in every bench run |
-| `core_clk` insertion and skew, both levels | 6.0 ns from the pad, 0.8 ns | 2.60 ns, 0.251 ns | flat analysis of the routed chip |
-| lane clock insertion and skew | 3.5 ns, 0.5 ns | 1.56 ns, 0.085 ns | flat analysis of the routed chip |
-| `tx_clk` insertion and skew | 3.5 ns, 0.5 ns | 2.05 ns, 0.447 ns (0.977 ns by `make clocks-mauke_evb`, open) | routed chip |
-| Gray buses, all sixteen, both corners | 4.0 ns a bit, 1.0 ns spread | 2.05 ns, 0.353 ns | `make gray-mauke_evb` |
-| partition DRC, LVS, antennas, IR drop (1.0%) | clean, within limit | pass | partition sign-off |
-| chip routing, antennas, grid, electrical | clean | pass | chip sign-off groups |
-| chip DRC | the kit's rules, density included | density only: Activ 29.1% (35%), gate poly 14.7% (15%), 26 windows on Metal1 to Metal5 | chip sign-off `drc`, open |
-| static IR drop, sum of both levels | 3% | VDD 0.51%, VSS 0.45% (partition 0.21%, chip 0.30%) | both sign-off runs, added by hand |
-| mutants caught, chip draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | chip mutant check |
-| mutants caught, partition draw | 26 of 30, 14 of 20 | 23 of 30 (open), pass | partition sign-off |
-| partition cells | 30,000 ceiling | 8,857 | partition sign-off `size` |
+| lost fragments, sustained workload | 0 | 0 at both levels, RTL and final netlists | `bench`, `gatesim`, `+test=workload` |
+| output rate, sustained workload | at least 90% | 95.2% | `bench`, `+test=workload` |
+| partition setup and hold, both modes, three corners | no negative slack | +0.900 ns, +0.082 ns | partition `slack` |
+| chip setup and hold, both modes, three corners | no negative slack | +0.410 ns, +0.092 ns | chip `slack` |
+| flat timing across the hierarchy, func and shift, slow and fast | no negative slack | setup +0.195 ns, hold +0.082 ns | `make flat-timing` |
+| output lanes against `out*_clk` | 5.6 ns max, -1.2 ns min | met, setup +0.410 ns, hold +2.09 ns | chip `slack` |
+| throttle and busy to pin | 10 ns (timed at +0.1 ns, 1.8 ns tighter) | +0.453 ns against the tighter bound | chip `slack` |
+| throttle from watermark write | at most 6 core cycles | 4.94 cycles (4 edges and 7.79 ns) | assertions, hand-off timing report |
+| `core_clk` insertion and skew, both levels | 6.0 ns from the pad, 0.8 ns | 3.22 ns, 0.465 ns | `make clocks-mauke_evb` |
+| lane clock insertion and skew | 3.5 ns, 0.5 ns | 1.63 ns, 0.111 ns | `make clocks-mauke_evb` |
+| `tx_clk` insertion and skew, both edges | 3.5 ns, 0.5 ns | 1.98 ns, 0.343 ns (pairs across the edges 0.276 ns) | `make clocks-mauke_evb` |
+| Gray buses, all sixteen, slow and fast | 4.0 ns a bit, 1.0 ns spread | 2.52 ns, 0.414 ns | `make gray-mauke_evb` |
+| chip DRC, the kit's whole deck with density | clean | pass | chip `drc` |
+| partition DRC, LVS, antennas | clean | pass | partition sign-off |
+| chip LVS, routing, antennas, grid, electrical | clean | pass | chip sign-off |
+| static IR drop, partition and chip | 1.0%, 2.0% | VDD 0.204%, 0.306% | `ir` at both levels |
+| static IR drop, sum of both levels | 3% | VDD 0.510%, VSS 0.443% | `make ir-sum` |
+| power, `+test=workload`, typical corner | | 153.4 mW (partition 10.65 mW each) | chip `power` |
+| die | at most 11,088,900 um2 | 3330 x 3330 um, 11,088,900 um2 | chip `goals` |
+| mutants caught, partition draw | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | partition `mutants` |
+| mutants caught, chip draw | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | chip `mutants` |
+| partition cells | 30,000 ceiling | 9,323 after synthesis | partition `size` |
+
+Throttle and busy are timed 1.8 ns tighter than the specification on the
+setup side: their max output delay is +0.1 ns against the mean clock
+arrival instead of -1.684 ns, because sign-off takes no max output delay of
+0 or below there. The slack in the table is against the tighter bound.
+Sign-off's power figure rests on the activity of `+test=workload` (mode
+`func`, typical corner), simulated without cell delays, so glitch power is
+left out, and each partition counts with the figure of its own run.
 
 The RTL is frozen at commit `c3d098b`: from there on an RTL change needs
-a reason from a report, a review or a failing test.
+a reason from a report, a review or a failing test. None was needed.
 
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference model;
-the RTL of both levels with 16 descriptors per queue; the testbench with ten
-runs; constraints for both modes at both levels; synthesis, scan insertion,
-floorplans, power grids, placement, clock trees, routing and GDS of both
-levels; the partition's abstract and timing views per corner; whole
-sign-off runs of both levels; the project's own checks (floorplan, Gray
-buses, clocks, flat timing, IR-drop sum, four-state reset simulation, scan
-shift through all five chains), each with a failing case; the equivalence
-of the placed partition with its RTL in CI; coverage in CI; RTL freeze;
-`make signoff` and `make handoff`.
+the RTL of both levels; the testbench with ten runs; constraints for both
+modes at both levels, with one set of clock relations, crossing bounds and
+reset handling across the hierarchy; synthesis, scan, floorplans, power
+grids, placement, clock trees, routing, density fill and GDS of both levels;
+the partition's abstract and timing views per corner; sign-off of both
+levels; the project's own checks (floorplan, Gray buses, clocks, flat
+timing, IR-drop sum, four-state reset simulation, scan shift through all
+five chains), each with a failing case; the hand-off views.
 
-Open, each in `signoff/pending` with its figure: the partition's mutant bar;
-the chip's density fill (Activ and poly) and its DRC; the chip's levels
-check; the transmit clock skew as the project's clock report reads it; the
-chip's shift-mode constraints, which flat timing finds at odds with the
-partition's (resets and lane-to-core crossings); the testbench's own
-weaknesses. A whole `make signoff` from a clean checkout has not yet run to
-its end.
+Open, each in [signoff/pending](signoff/pending) with its reason: five
+limits of the testbench (deskew lag bound, scan pad values in test mode,
+the uncounted words of a transmit reset, `test=registers` at other seeds,
+the clock gate check that sign-off's bench rules refuse). The partition's
+mutants 0, 13, 24 and 25 survive, with the argument for each in
+[runs/evb_port-mutants.rst](runs/evb_port-mutants.rst).
 
 ## Building
 
-The tools are the `signoff` command and the synthesis, layout, simulation
-and equivalence tools named in [tools/README.rst](tools/README.rst), with
-the IHP SG13G2 PDK in `$PDK_ROOT`. `build/` holds every generated file.
+The tools are the `signoff` command (`signoff 1.6d`), which is the
+project's sign-off, and the synthesis, layout, simulation and equivalence
+tools named in [tools/README.rst](tools/README.rst), with the IHP SG13G2 PDK
+in `$PDK_ROOT`. `build/` holds every generated file. Runs are held to four
+threads, so that they repeat exactly.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sources, testbench, coverage and mutants at both levels, both levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, early sign-off of both levels |
+| `make signoff` | both levels to their filled GDS, sign-off of the partition and then of the chip into `build/signoff/NAME`, and every project check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | after `make signoff`: the hand-off views in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin and pad order, timing reports per mode and corner) |
 | `make place-evb_port`, `make place-mauke_evb` | synthesis and layout through placement |
-| `make finish-evb_port`, `make finish-mauke_evb` | clock trees, routing, fill and the final netlist and parasitics |
-| `make gds-evb_port`, `make fill-mauke_evb` | the partition's GDS, and the chip's GDS with seal ring and metal fill |
-| `make floorplan-check` | floorplan and scan targets of both placed levels |
-| `make checks-evb_port`, `make checks-mauke_evb`, `make checks-cases` | Gray-bus and clock reports, scan shift and four-state reset simulations, and their failing cases |
+| `make finish-evb_port`, `make finish-mauke_evb` | clock trees, routing, metal fill and the final netlist and parasitics |
+| `make fill-evb_port`, `make fill-mauke_evb` | the merged GDS with Activ and GatPoly fill (the chip's with its seal ring) |
+| `make floorplan-check`, `make checks-evb_port`, `make checks-mauke_evb`, `make checks-cases`, `make flat-timing`, `make ir-sum` | the project's own checks and their failing cases |
 | `make sim-bench` | every testbench run in the simulator |
 | `make pictures` | the layout pictures in `doc/figures` |
-| `signoff run signoff/NAME.toml --out DIR` | the sign-off of a level, after its GDS is built |
 
 `.ci/run` runs `make ci` on a clean checkout.
