@@ -37,13 +37,13 @@ strip east of the partitions.
      - 1519.20
      - 673.32
 
-Measured figures in this chapter come from the whole sign-off run of
-2026-12-20, whose folders are ``build/signoff_full/evb_port`` and
-``build/signoff_full/mauke_evb``. Each table names its source, which is
-either the run's ``report.json`` or the hand-off timing reports that
-``make handoff SIGNOFF_RUNS=build/signoff_full`` writes from that run's
-netlists and parasitics. Each measured figure appears once, so that a later
-run replaces it in one place.
+Measured figures in this chapter come from the release run, which is one
+``make signoff`` from a clean checkout of commit ``6579941``. Its sign-off
+folders are ``build/signoff/evb_port`` and ``build/signoff/mauke_evb``.
+Each table names its source, which is either a level's ``report.json`` of
+that run or the hand-off timing reports that ``make handoff`` wrote from the
+run's netlists and parasitics. Each measured figure appears once, so that a
+later run replaces it in one place.
 
 Hand-off views
 --------------
@@ -108,8 +108,9 @@ with the full path of the worst one, the port timing of the lanes, of
 throttle and of busy, the forwarded clocks at their pins, and the insertion
 and skew of every clock. The layout tool's timer takes a different register
 than sign-off as the reference for the mean core clock arrival, and times
-it with early derates, so its slack on throttle and busy is up to 0.18 ns
-lower than sign-off's. Sign-off's figure is the one that counts.
+it with early derates, so its slack on throttle and busy is up to 0.14 ns
+lower than sign-off's in the release run. Sign-off's figure is the one that
+counts.
 
 Partition boundary
 ------------------
@@ -296,7 +297,7 @@ before it). The window lies well inside what the front end delivers, which
 is from 5.675 ns before the edge to 5.0 ns after it.
 
 .. list-table:: Input lanes, functional mode, hand-off timing reports of
-   the whole sign-off run of 2026-12-20 (build/signoff_full/mauke_evb)
+   the release run
    :header-rows: 1
 
    * - corner
@@ -304,20 +305,21 @@ is from 5.675 ns before the edge to 5.0 ns after it.
      - worst setup slack (ns)
      - worst hold slack (ns)
    * - slow
-     - -2.667 to +0.001 (lane 3)
-     - 3.008 (``in3_data[7]``)
-     - 4.999 (``in3_data[5]``)
+     - -2.688 to -0.047 (lane 3)
+     - 2.987 (``in3_data[4]``)
+     - 5.047 (``in3_data[6]``)
    * - typical
-     - -1.673 to +0.062 (lane 3)
-     - 4.002 (lane 3)
-     - 4.938 (lane 3)
+     - -1.676 to +0.039 (lane 3)
+     - 3.999 (lane 3)
+     - 4.961 (lane 3)
    * - fast
-     - -1.132 to +0.105 (lane 3)
-     - 4.543 (lane 3)
-     - 4.895 (lane 3)
+     - -1.125 to +0.088 (lane 3)
+     - 4.542 (lane 2)
+     - 4.912 (lane 3)
 
 Lane 3, which runs about 1.5 mm from its north pads down the vertical
-channel to ``u_port3``, has the widest window.
+channel to ``u_port3``, has the widest window at every corner, with lane 2
+close behind.
 
 Output lanes
 ~~~~~~~~~~~~
@@ -330,7 +332,7 @@ maximum and -1.2 ns minimum against the forwarded clock at its pin, with
 forwarded rising edge.
 
 .. list-table:: Output lanes, functional mode, hand-off timing reports of
-   the whole sign-off run of 2026-12-20 (build/signoff_full/mauke_evb)
+   the release run
    :header-rows: 1
 
    * - corner
@@ -340,23 +342,23 @@ forwarded rising edge.
      - worst setup slack (ns)
      - worst hold slack (ns)
    * - slow
-     - 8.648 to 9.034
-     - 5.592 (``out1_data[0]``)
-     - 3.284 (``out0_data[3]``)
-     - 0.951
-     - 2.076
+     - 8.651 to 8.805
+     - 5.470 (``out0_data[0]``)
+     - 3.294 (``out3_data[1]``)
+     - 1.073
+     - 2.087
    * - typical
-     - 5.338 to 5.598
-     - 5.979 (output 1)
-     - 4.323 (output 0)
-     - 0.546
-     - 3.098
+     - 5.347 to 5.432
+     - 5.873 (output 0)
+     - 4.367 (output 3)
+     - 0.653
+     - 3.143
    * - fast
-     - 3.662 to 3.845
-     - 6.203 (output 1)
-     - 4.954 (output 0)
-     - 0.312
-     - 3.719
+     - 3.678 to 3.734
+     - 6.105 (output 0)
+     - 4.982 (output 2)
+     - 0.411
+     - 3.747
 
 Setup at the fast corner has the least margin, so the clock delay must not
 grow there.
@@ -389,42 +391,48 @@ The hold side keeps the specified -1.684 ns.
      - fast
      - source
    * - setup slack against +0.1 ns, worst pin (ns)
-     - 0.450 (``in2_throttle``)
+     - 0.453 (``in0_throttle``)
      -
      -
-     - ``report.json`` of build/signoff_full/mauke_evb, the whole sign-off
-       run of 2026-12-20
+     - ``report.json`` of build/signoff/mauke_evb, release run
    * - setup slack against the specified -1.684 ns, worst pin (ns)
-     - 2.234 (0.450 + 1.784)
+     - 2.237 (0.453 + 1.784)
      -
      -
      - derived from the row above
    * - latest change after the mean core clock edge (ns)
-     - 7.760 (``in2_throttle``)
-     - 4.779
-     - 3.251
-     - hand-off timing reports of the same run
+     - 7.790 (``in0_throttle``)
+     - 4.808 (``in0_throttle``)
+     - 3.274 (``in0_throttle``)
+     - hand-off timing reports of the release run
    * - earliest change after the mean core clock edge (ns)
-     - 5.995 (``busy``)
-     - 3.473 (``busy``)
-     - 2.281 (``busy``)
-     - hand-off timing reports of the same run
+     - 5.828 (``in2_throttle``)
+     - 3.369 (``in2_throttle``)
+     - 2.229 (``in2_throttle``)
+     - hand-off timing reports of the release run
    * - hold slack against -1.684 ns, worst pin (ns)
      -
-     - 1.894 (``busy``)
-     - 0.652 (``busy``)
-     - ``report.json`` of build/signoff_full/mauke_evb, the whole sign-off
-       run of 2026-12-20
+     - 1.809 (``in2_throttle``)
+     - 0.612 (``in2_throttle``)
+     - ``report.json`` of build/signoff/mauke_evb, release run
 
-Sign-off's report names only the worst pin of
-the chip for each check and corner, so it has no throttle or busy figure
-where an output lane is worse. The hand-off reports list every pin.
+Sign-off's report names only the worst pin of the chip for each check and
+corner, so it has no throttle or busy figure where an output lane is worse,
+which is setup at the typical and fast corners and hold at the slow corner.
+The hand-off reports list every pin.
+
+The throttle pin must rise at most six core cycles after the bank write that
+crosses a watermark. The throttle register is set at most four core clock
+edges after that write, which assertions in the RTL check in every
+testbench run. With the latest change at the slow corner from the table
+above, the pin follows the bank write within 4 x 8.316 + 7.790 = 41.05 ns,
+which is 4.94 core cycles.
 
 Clocks
 ------
 
 .. list-table:: Clock insertion and skew at the slow corner, hand-off timing
-   reports of the whole sign-off run of 2026-12-20
+   reports and clock report of the release run
    :header-rows: 1
 
    * - clock
@@ -434,58 +442,57 @@ Clocks
      - target
    * - ``core_clk``, partition registers from ``core_clk`` pin
      - 2598
-     - 1.113 to 1.224
-     - 0.111
+     - 1.105 to 1.219
+     - 0.113
      -
    * - ``core_clk``, partition SRAM clock pins from ``core_clk`` pin
      - 4
-     - 1.110 to 1.142
-     - 0.032
+     - 1.098 to 1.141
+     - 0.042
      -
    * - ``lane_clk``, partition registers from ``lane_clk`` pin
      - 717
-     - 0.977 to 1.090
-     - 0.113
+     - 0.981 to 1.092
+     - 0.111
      -
    * - ``core_clk``, top registers from the pad
      - 2792
-     - 2.377 to 2.694
-     - 0.317
+     - 2.751 to 3.115
+     - 0.364
      -
    * - ``core_clk``, partition pins from the pad
      - 4
-     - 1.460 to 1.515
-     - 0.055
+     - 1.779 to 2.017
+     - 0.238
      -
-   * - ``core_clk``, chip-wide, sum of the two levels' ranges
-     - 13,184 and 16 SRAMs
-     - 2.377 to 2.739
-     - 0.362
+   * - ``core_clk``, chip-wide, flat
+     - 13,200 with 16 SRAMs
+     - 2.751 to 3.216
+     - 0.465
      - 6.0 ns and 0.8 ns
    * - ``in0_clk`` to ``in3_clk``, partition pins from the pad
      - 1 each
-     - 0.472 to 0.681
+     - 0.473 to 0.676
      -
      -
-   * - ``in0_clk`` to ``in3_clk``, chip-wide, sum of the two levels' ranges
+   * - ``in0_clk`` to ``in3_clk``, chip-wide, flat
      - 717 each
-     - 1.449 to 1.771
-     - 0.113 per lane
+     - 1.317 to 1.632
+     - 0.111 per lane
      - 3.5 ns and 0.5 ns
    * - ``tx_clk``, top registers from the pad
      - 439
-     - 1.632 to 2.129
-     - 0.497
+     - 1.640 to 1.983
+     - 0.343
      - 3.5 ns and 0.5 ns
 
 Insertion is the late arrival of the edge that clocks each sink, and the
 skew is the spread of these arrivals. Clock gates are no sinks. The
-chip-wide rows add the partition's own range to the range of its pins, so
-their skew is an upper bound. For ``tx_clk`` the project's clock report
-(``make clocks-mauke_evb``) reads 0.977 ns on the same layout, from a
-falling-edge serializer register to a rising-edge transmit buffer register.
-The two readings are not reconciled, and the item is open in
-``signoff/pending``.
+chip-wide rows come from the project's clock report
+(``make clocks-mauke_evb``), which times the chip with each partition copy as
+its own netlist and sign-off's parasitics of both levels. For ``tx_clk`` it
+reads the same 0.343 ns as the hand-off report, and 0.150 ns over the 112
+register pairs that pass data between the rising and the falling edge.
 
 Resets
 ------
@@ -561,7 +568,7 @@ No mode with ``test_mode`` high and ``scan_en`` low is constrained, so
 capture cycles are not timed by sign-off.
 
 .. list-table:: Shift mode at the pins, ``report.json`` of
-   build/signoff_full/mauke_evb, the whole sign-off run of 2026-12-20
+   build/signoff/mauke_evb, release run
    :header-rows: 1
 
    * - figure
@@ -569,13 +576,18 @@ capture cycles are not timed by sign-off.
      - typical
      - fast
    * - hold slack of the scan and lane inputs (ns)
-     - 0.081 (``in3_data[5]``)
-     - 0.100 (``in3_data[6]``)
-     - 0.106 (``in3_data[5]``)
+     - 0.129 (``in3_data[6]``)
+     - 0.122 (``in3_data[6]``)
+     - 0.123 (``in3_data[6]``, hand-off report)
    * - setup slack of the outputs (ns)
-     - 12.35 (``out0_data[0]``)
-     - 16.83 (``out0_data[0]``)
-     - 19.14 (``out0_data[0]``)
+     - 10.81 (``out2_data[0]``)
+     - 15.85 (``out2_data[0]``)
+     - 18.53 (``out2_data[0]``)
+
+At the fast corner sign-off's worst hold path in shift lies inside the top,
+at a handshake synchronizer of a transmit buffer, so its report has no pin
+figure there. That figure is taken from the hand-off timing report of the
+release run.
 
 Power and IR drop
 -----------------
@@ -588,25 +600,24 @@ supply pins: the partition's TopMetal1 straps and the chip's ``VDD`` and
 partition, 2.0% for the top and 3% together.
 
 .. list-table:: Power and IR drop, ``report.json`` of
-   build/signoff_full/evb_port and build/signoff_full/mauke_evb, the whole
-   sign-off run of 2026-12-20
+   build/signoff/evb_port and build/signoff/mauke_evb, release run
    :header-rows: 1
 
    * - figure
      - partition
      - chip
    * - total power (mW)
-     - 10.66
-     - 152.19
+     - 10.65
+     - 153.40
    * - of which pads (mW)
      -
      - 92.40
    * - of which partitions (mW)
      -
-     - 42.64 (4 x 10.66)
+     - 42.62 (4 x 10.65)
    * - of which clock network (mW)
      - 3.34
-     - 6.04
+     - 7.30
    * - of which SRAMs (mW)
      - 1.18
      -
@@ -614,14 +625,14 @@ partition, 2.0% for the top and 3% together.
      - 0.005
      - 0.004
    * - static drop ``VDD``
-     - 0.210% (2.52 mV)
-     - 0.297% (3.57 mV)
+     - 0.204% (2.45 mV)
+     - 0.306% (3.67 mV)
    * - static drop ``VSS``
-     - 0.171% (2.06 mV)
-     - 0.281% (3.37 mV)
+     - 0.171% (2.05 mV)
+     - 0.272% (3.27 mV)
    * - both levels added, ``VDD`` and ``VSS``
      -
-     - 0.51% and 0.45%
+     - 0.51% and 0.44%
 
 The pads' own current is left out of the chip's drop, and ``IOVDD`` and
 ``IOVSS`` feed no core logic and are not analysed.
@@ -656,9 +667,43 @@ Timing exceptions
 -----------------
 
 Every exception below is written in the constraint file of its level and
-mode, with its reason beside it. The whole sign-off run of 2026-12-20
-counted 15 exceptions at the partition and 16 at the chip, before the
-shift constraints took the crossing bounds and held the reset pins.
+mode, with its reason beside it. The table below counts the exception lines
+of each file. Each maximum delay has a hold false path on the same paths
+beside it, and the scan lockup pair of each level is written only when the
+latch exists, which it does in the final netlist.
+
+.. list-table:: Exceptions per constraint file
+   :header-rows: 1
+
+   * - file
+     - mode
+     - ``set_max_delay``
+     - ``set_false_path``
+     - ``set_case_analysis``
+   * - ``constraints/evb_port.func.sdc``
+     - func
+     - 5
+     - 5
+     - 2
+   * - ``constraints/evb_port.shift.sdc``
+     - shift
+     - 3
+     - 3
+     - 3
+   * - ``constraints/mauke_evb.func.sdc``
+     - func
+     - 5
+     - 5
+     - 2
+   * - ``constraints/mauke_evb.shift.sdc``
+     - shift
+     - 3
+     - 3
+     - 3
+
+Sign-off's exception check also counts the ``set_case_analysis`` lines, and
+finds 21 at each level in the release run, every one with a reason and
+every one matching a path.
 
 .. list-table:: Partition, ``constraints/evb_port.func.sdc`` and
    ``constraints/evb_port.shift.sdc``
