@@ -185,10 +185,15 @@ failure under it:
    all: 86.667 % (at least 85), 26 of 30 caught (5 others proved equivalent)
    control: 85 % (at least 70), 17 of 20 caught (3 others proved equivalent)
 
+The row was then removed, and the release run passes ``mutants`` with the
+same 26 of 30 and 17 of 20 (``runs/release.rst``).
+
 Not run or still open
 ---------------------
 
-Gate-level simulation was not run on the new bench. The partition's control
+Gate-level simulation of the new bench was not run here; the release run's
+``gatesim`` check runs it on the synthesized and final netlists and passes.
+The partition's control
 survivors 94, 103 and 106 and the chip's survivors 0, 6 and 21 (control 98
 and 99) were not worked on. Chip survivor 21 is the select of the scan mux
 of ``out3_data[0]``, which stays unchecked (see the pending list). With
