@@ -186,6 +186,102 @@ below against the mean clock arrival::
 
    output_delay/func: busy, in0_throttle, in1_throttle and 2 more: [-1.684, -1.684] ns against the mean clock arrival at slow_1p08V_125C (max above 0)
 
+Worst path of each clock group
+------------------------------
+
+From the hand-off timing reports of the release run (the layout tool's
+timer on sign-off's netlists and parasitics, one session a level, mode and
+corner). Paths to and from ports are timed against the port budgets of each
+level. Sign-off's own slack check is the one that counts; its worst figures
+are in the table above.
+
+.. code-block:: text
+
+   evb_port func slow
+     hold  core_clk  core_clk    0.325  u_queues.read_pointer_q[3][2]_DFFE_PN0P_/Q -> u_queues.g_bank[3].u_...
+     hold  lane_clk  lane_clk    0.375  u_elastic.g_row[3].mem_q[27]_DFF_P_/Q -> u_elastic.g_row[2].mem_q[1...
+     setup core_clk  core_clk    0.945  u_queues.g_bank[2].u_bank.u_macro/A_DOUT[14] -> u_queues.read_data_...
+     setup lane_clk  lane_clk    3.897  scan_in -> u_elastic.g_row[0].mem_q[23]_DFF_P_/SCD
+   evb_port func fast
+     hold  core_clk  core_clk    0.082  u_admission.write_data_q[25]_DFFE_PN0P_/Q -> u_queues.g_bank[2].u_b...
+     hold  lane_clk  lane_clk    0.122  u_elastic.g_row[3].mem_q[27]_DFF_P_/Q -> u_elastic.g_row[2].mem_q[1...
+     setup core_clk  core_clk    2.646  xbar_pop[0] -> u_queues.pop_q[0]_DFF_PN0_/D
+     setup lane_clk  lane_clk    4.353  scan_in -> u_elastic.g_row[0].mem_q[23]_DFF_P_/SCD
+   evb_port shift slow
+     hold  core_clk  core_clk    0.325  u_queues.read_pointer_q[3][2]_DFFE_PN0P_/Q -> u_queues.g_bank[3].u_...
+     hold  lane_clk  lane_clk    0.375  u_elastic.g_row[3].mem_q[27]_DFF_P_/Q -> u_elastic.g_row[2].mem_q[1...
+     hold  lane_clk  core_clk   20.226  scan_lockup/Q -> u_elastic.rd_data_q[16]_DFFE_PP_/SCD
+     setup core_clk  core_clk   12.585  cfg_q_head[1] -> u_admission.bank_limit_q[9]_DFF_PN0_/D
+     setup lane_clk  lane_clk   14.900  lane_data[0] -> u_receiver.byte_q[0]_DFF_PN0_/D
+     setup lane_clk  core_clk   18.908  scan_lockup/Q -> u_elastic.rd_data_q[16]_DFFE_PP_/SCD
+   evb_port shift fast
+     hold  core_clk  core_clk    0.082  u_admission.write_data_q[25]_DFFE_PN0P_/Q -> u_queues.g_bank[2].u_b...
+     hold  lane_clk  lane_clk    0.122  u_elastic.g_row[3].mem_q[27]_DFF_P_/Q -> u_elastic.g_row[2].mem_q[1...
+     hold  lane_clk  core_clk   20.037  scan_lockup/Q -> u_elastic.rd_data_q[16]_DFFE_PP_/SCD
+     setup core_clk  core_clk   14.489  cfg_q_head[1] -> u_admission.bank_limit_q[9]_DFF_PN0_/D
+     setup lane_clk  lane_clk   15.357  lane_data[0] -> u_receiver.byte_q[0]_DFF_PN0_/D
+     setup lane_clk  core_clk   19.360  scan_lockup/Q -> u_elastic.rd_data_q[16]_DFFE_PP_/SCD
+   mauke_evb func slow
+     hold  core_clk  core_clk    0.361  g_output[0].u_path.u_tx_buffer.u_wr_handshake.acknowledge_q_DFF_PN0...
+     hold  tx_clk    tx_clk      0.378  g_output[1].u_path.u_serializer.word_q[23]_DFF_PN1_/Q -> g_output[1...
+     hold  in3_clk   in3_clk     5.047  in3_data[6] -> u_port3/lane_data[6]
+     hold  in2_clk   in2_clk     5.060  in2_data[0] -> u_port2/lane_data[0]
+     hold  in1_clk   in1_clk     5.140  in1_data[3] -> u_port1/lane_data[3]
+     hold  in0_clk   in0_clk     5.153  in0_data[5] -> u_port0/lane_data[5]
+     setup core_clk  core_clk    0.443  g_output[3].u_path.source_q[1]_DFFE_PN0P_/Q -> g_output[3].u_path.s...
+     setup in3_clk   in3_clk     2.987  in3_data[4] -> u_port3/lane_data[4]
+     setup in2_clk   in2_clk     3.015  in2_data[5] -> u_port2/lane_data[5]
+     setup tx_clk    tx_clk      3.422  g_output[3].u_path.u_serializer.data_q[6]_DFF_NN0_/Q -> g_output[1]...
+     setup in0_clk   in0_clk     3.567  in0_ctrl -> u_port0/lane_ctrl
+     setup in1_clk   in1_clk     3.718  in1_data[1] -> u_port1/lane_data[1]
+   mauke_evb func fast
+     hold  core_clk  core_clk    0.092  g_output[0].u_path.u_tx_buffer.u_wr_handshake.acknowledge_q_DFF_PN0...
+     hold  tx_clk    tx_clk      0.116  g_output[1].u_path.u_serializer.word_q[23]_DFF_PN1_/Q -> g_output[1...
+     hold  in3_clk   in3_clk     4.912  in3_data[6] -> u_port3/lane_data[6]
+     hold  in2_clk   in2_clk     4.923  in2_data[6] -> u_port2/lane_data[6]
+     hold  in0_clk   in0_clk     4.986  in0_data[0] -> u_port0/lane_data[0]
+     hold  in1_clk   in1_clk     4.995  in1_data[0] -> u_port1/lane_data[0]
+     setup in2_clk   in2_clk     4.542  in2_data[5] -> u_port2/lane_data[5]
+     setup in3_clk   in3_clk     4.550  in3_data[4] -> u_port3/lane_data[4]
+     setup in0_clk   in0_clk     4.614  in0_ctrl -> u_port0/lane_ctrl
+     setup in1_clk   in1_clk     4.687  in1_data[1] -> u_port1/lane_data[1]
+     setup tx_clk    tx_clk      4.701  g_output[3].u_path.u_serializer.data_q[6]_DFF_NN0_/Q -> g_output[1]...
+     setup core_clk  core_clk    5.195  g_output[1].u_path.u_tx_buffer.u_wr_handshake.done_q_DFFE_PN0P_/Q -...
+   mauke_evb shift slow
+     hold  in3_clk   in3_clk     0.130  in3_data[6] -> u_port3/lane_data[6]
+     hold  in2_clk   in2_clk     0.143  in2_data[0] -> u_port2/lane_data[0]
+     hold  in1_clk   in1_clk     0.223  in1_data[3] -> u_port1/lane_data[3]
+     hold  in0_clk   in0_clk     0.237  in0_data[5] -> u_port0/lane_data[5]
+     hold  core_clk  core_clk    0.361  g_output[0].u_path.u_tx_buffer.u_wr_handshake.acknowledge_q_DFF_PN0...
+     hold  tx_clk    tx_clk      0.378  g_output[1].u_path.u_serializer.word_q[23]_DFF_PN1_/Q -> g_output[1...
+     hold  in0_clk   core_clk    2.008  in0_data[1] -> g_output[1].u_path.data_q[1][4]_DFF_P_/SCD
+     hold  core_clk  tx_clk     22.197  scan_lockup_core/Q -> g_output[1].u_path.u_serializer.code_q[0]_DFF...
+     setup in0_clk   core_clk   12.563  in0_data[1] -> g_output[1].u_path.data_q[1][4]_DFF_P_/SCD
+     setup in3_clk   in3_clk    13.440  in3_data[4] -> u_port3/lane_data[4]
+     setup in2_clk   in2_clk    13.467  in2_data[5] -> u_port2/lane_data[5]
+     setup in0_clk   in0_clk    14.019  in0_ctrl -> u_port0/lane_ctrl
+     setup in1_clk   in1_clk    14.170  in1_data[1] -> u_port1/lane_data[1]
+     setup core_clk  tx_clk     16.607  scan_lockup_core/Q -> g_output[1].u_path.u_serializer.code_q[0]_DFF...
+     setup tx_clk    tx_clk     17.184  g_output[3].u_path.u_serializer.data_q[6]_DFF_NN0_/Q -> g_output[1]...
+     setup core_clk  core_clk   32.002  g_output[3].u_path.source_q[1]_DFFE_PN0P_/Q -> g_output[3].u_path.s...
+   mauke_evb shift fast
+     hold  core_clk  core_clk    0.091  g_output[0].u_path.u_tx_buffer.u_wr_handshake.acknowledge_q_DFF_PN0...
+     hold  tx_clk    tx_clk      0.116  g_output[1].u_path.u_serializer.word_q[23]_DFF_PN1_/Q -> g_output[1...
+     hold  in3_clk   in3_clk     0.123  in3_data[6] -> u_port3/lane_data[6]
+     hold  in2_clk   in2_clk     0.134  in2_data[6] -> u_port2/lane_data[6]
+     hold  in0_clk   in0_clk     0.196  in0_data[0] -> u_port0/lane_data[0]
+     hold  in1_clk   in1_clk     0.206  in1_data[0] -> u_port1/lane_data[0]
+     hold  in0_clk   core_clk    0.719  in0_data[1] -> g_output[1].u_path.data_q[1][4]_DFF_P_/SCD
+     hold  core_clk  tx_clk     21.066  scan_lockup_core/Q -> g_output[1].u_path.u_serializer.code_q[0]_DFF...
+     setup in0_clk   core_clk   14.403  in0_data[1] -> g_output[1].u_path.data_q[1][4]_DFF_P_/SCD
+     setup in2_clk   in2_clk    14.703  in2_data[5] -> u_port2/lane_data[5]
+     setup in3_clk   in3_clk    14.711  in3_data[4] -> u_port3/lane_data[4]
+     setup in0_clk   in0_clk    14.775  in0_ctrl -> u_port0/lane_ctrl
+     setup in1_clk   in1_clk    14.849  in1_data[1] -> u_port1/lane_data[1]
+     setup core_clk  tx_clk     18.175  scan_lockup_core/Q -> g_output[1].u_path.u_serializer.code_q[0]_DFF...
+     setup tx_clk    tx_clk     18.464  g_output[3].u_path.u_serializer.data_q[6]_DFF_NN0_/Q -> g_output[1]...
+     setup core_clk  core_clk   36.754  g_output[1].u_path.u_tx_buffer.u_wr_handshake.done_q_DFFE_PN0P_/Q -...
+
 Hand-off
 --------
 
