@@ -295,6 +295,7 @@ Not run
 
 The partition's DRC does not judge density, which is judged on the chip
 with the partitions' fill in it. A second ``make signoff`` from a clean
-checkout of ``bd9ee71`` or later was started to confirm that the Gray-bus
-and clock checks pass inside the target itself; its outcome is in the
-README.
+checkout of ``f522d6c``, which carries the check fix, was started to run the
+Gray-bus and clock checks inside the target itself. It was stopped during
+the partition's DRC, after every other partition check had passed, to keep
+the machine for the last CI run, so it confirms nothing beyond that.

@@ -26,7 +26,8 @@ Release 1.0 is the design and flow of commit `6579941`. One
 verdicts below. Its Gray-bus and clock checks had read the layout's own
 extraction, so commit `bd9ee71` makes them take sign-off's, and they were
 run again in the same checkout on the same layouts and sign-off runs. The
-figures below are from that pass.
+figures below are from that pass. A whole `make signoff` of a commit with
+that fix has not been run to its end.
 
 ```
 SIGNOFF PASS evb_port: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
