@@ -25,10 +25,12 @@ GRAY_BUSES_mauke_evb := 16
 
 CHECK_OVERLAY ?=
 SIGNOFF_REPORTS ?= $(BUILD)/signoff
+CHECK_LAYOUT ?=
+CHECK_STAGE ?= finish
 
 timing_check = @mkdir -p $(CHECKS)/$(1); \
 	CHECK_BLOCK=$(1) CHECK_OUTPUT=$(CHECKS)/$(1) CHECK_OVERLAY=$(CHECK_OVERLAY) GRAY_BUSES=$(GRAY_BUSES_$(1)) \
-	CHECK_SIGNOFF=$(SIGNOFF_REPORTS) \
+	CHECK_SIGNOFF=$(SIGNOFF_REPORTS) CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_STAGE=$(CHECK_STAGE) \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/$(2).tcl > $(CHECKS)/$(1)/$(3).log 2>&1; \
 	status=$$?; $(CHECK_QUIET) $(CHECKS)/$(1)/$(3).log; exit $$status
 
@@ -110,6 +112,7 @@ IR_CHIP ?= $(SIGNOFF_REPORTS)/mauke_evb/report.json
 flat-timing:
 	@mkdir -p $(FLAT)
 	@CHECK_OUTPUT=$(FLAT) CHECK_OVERLAY=$(CHECK_OVERLAY) CHECK_SIGNOFF=$(SIGNOFF_REPORTS) \
+	CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_STAGE=$(CHECK_STAGE) \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/flat_timing.log 2>&1; \
 	status=$$?; $(CHECK_QUIET) -e '^wrote ' -e '^\[WARNING' $(FLAT)/flat_timing.log; \
 	test $$status -eq 0 && grep -q "^FLAT PASS" $(FLAT)/flat_timing.log

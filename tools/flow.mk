@@ -3,7 +3,7 @@ SYNTHESIS ?= gatesyn
 LAYOUT ?= laypnr
 PICTURES ?= openroad
 
-LAYOUT_STAGES ?= floorplan scan pdn place cts route eco finish
+LAYOUT_STAGES ?= floorplan scan pdn place cts route finish
 
 design_json = $(firstword $(wildcard designs/$(1).json) design.json)
 rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_json,$(1)))
@@ -42,7 +42,7 @@ synth-$(1): $(BUILD)/$(1)/synth.v
 endef
 
 define stage_rules
-$(BUILD)/$(1)/$(2).stamp: $(filter-out flow/lib/picture.tcl,$(wildcard flow/lib/*.tcl)) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(SDC_$(1)) $(wildcard constraints/$(1).*.sdc) $(3) FORCE
+$(BUILD)/$(1)/$(2).stamp: $(filter-out flow/lib/picture.tcl flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl)) flow/$(1)/setup.tcl flow/$(1)/$(2).tcl $$(SDC_$(1)) $(wildcard constraints/$(1).*.sdc) $(3) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).stamp
