@@ -12,7 +12,7 @@ early-evb_port: $(BUILD)/evb_port/place.def
 
 floorplan-check: floorplan-check-evb_port floorplan-check-mauke_evb
 
-pictures: $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png) \
+pictures: doc/figures/mauke_evb_eco_region.png $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png) \
   $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/finish.tcl),doc/figures/$(block)_routed.png))
 
 doc/figures/%_placed.png: $(BUILD)/%/placed.png
@@ -28,16 +28,18 @@ clean:
 
 .PHONY: early-evb_port floorplan-check pictures clean
 
-# continuous integration: sources against the limits, the testbench with its coverage and mutants at both levels, the partition
+# continuous integration: sources against the limits, the testbench with its coverage and mutants at both levels and on
+# the patched sources of release 1.1, the partition
 # and the chip through placement with their floorplan checks, equivalence of the placed partition
 # and the early sign-off of both levels
 CI_OUT := $(BUILD)/ci
 
 ci: ci-function ci-layout ci-early
 
-ci-function:
+ci-function: eco-source
 	signoff run signoff/evb_port.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/evb_port
 	signoff run signoff/mauke_evb.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mauke_evb
+	signoff run signoff/$(ECO).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$(ECO)
 
 ci-layout: place-evb_port place-mauke_evb floorplan-check equivalence-evb_port equivalence-evb_port-bad
 
@@ -45,18 +47,39 @@ ci-early: early-evb_port early-mauke_evb
 
 .PHONY: ci ci-function ci-layout ci-early
 
-# sign-off of both levels from a clean checkout: every layout to GDS, the sign-off command on each
-# level (the partition first, since the chip's levels check reads its run), then the project's own
-# checks; every part runs, and the target fails if any part failed
+# sign-off from a clean checkout: every layout to GDS, release 1.0's chip and the ECO chip of
+# release 1.1, the sign-off command on each (the partition first, since the chips' levels checks read
+# its run, then both chips side by side), then the project's own checks; every part runs, and the
+# target fails if any part failed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 
-signoff: fill-evb_port fill-mauke_evb
+signoff: fill-evb_port fill-mauke_evb eco
+	@mkdir -p $(SIGNOFF_RUNS)
 	@status=0; \
 	signoff run signoff/evb_port.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/evb_port || status=1; \
-	signoff run signoff/mauke_evb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/mauke_evb || status=1; \
+	signoff run signoff/mauke_evb.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/mauke_evb > $(SIGNOFF_RUNS)/mauke_evb.log 2>&1 & chip=$$!; \
+	signoff run signoff/$(ECO).toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$(ECO) > $(SIGNOFF_RUNS)/$(ECO).log 2>&1 & eco=$$!; \
+	wait $$chip || status=1; \
+	cat $(SIGNOFF_RUNS)/mauke_evb.log; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_RUNS)/$(ECO).log; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check checks-evb_port checks-mauke_evb checks-cases flat-timing ir-sum || status=1; \
+	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) checks-eco || status=1; \
+	exit $$status
+
+# the project's own checks on the ECO chip: its layout, netlist, RTL and sign-off run in place of
+# release 1.0's
+ECO_CHECKS := CHECK_LAYOUT=$(ECO) CHECK_STAGE=eco CHECKS=$(BUILD)/scripts/$(ECO)
+
+checks-eco:
+	@status=0; \
+	$(MAKE) --no-print-directory gray-mauke_evb clocks-mauke_evb $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-mauke_evb $(ECO_CHECKS) SCAN_NETLISTS_mauke_evb="$(BUILD)/evb_port/finish.v $(ECO_BUILD)/eco.v" || status=1; \
+	$(MAKE) --no-print-directory xprop $(ECO_CHECKS) XPROP_RTL="$(ECO_RTL)" || status=1; \
+	$(MAKE) --no-print-directory flat-timing $(ECO_CHECKS) FLAT=$(BUILD)/flat/$(ECO) || status=1; \
+	$(MAKE) --no-print-directory ir-sum FLAT=$(BUILD)/flat/$(ECO) IR_CHIP=$(SIGNOFF_REPORTS)/$(ECO)/report.json || status=1; \
 	exit $$status
 
 # hand-off views of both levels from the databases of one sign-off run
@@ -97,15 +120,16 @@ define handoff_written
 
 endef
 
-# timing report of one level, mode and corner, a session each
+# timing report of one level, mode and corner, a session each; the fourth argument names a
+# sign-off run and hand-off folder other than the level's own
 define handoff_timing
-	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_RUN=$(SIGNOFF_RUNS)/$(1) \
-	HANDOFF_VIEWS=$(HANDOFF)/evb_port HANDOFF_SDC=$(HANDOFF)/$(1).partial/$(1).$(2).sdc \
-	HANDOFF_REPORT=$(HANDOFF)/$(1).partial/timing/$(1).$(2).$(3).rpt \
-	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF)/logs/$(1).$(2).$(3).log 2>&1 \
-	  || { grep -h -e "HANDOFF FAIL" -e "^Error" $(HANDOFF)/logs/$(1).$(2).$(3).log || tail -5 $(HANDOFF)/logs/$(1).$(2).$(3).log; exit 1; }
-	@test -s $(HANDOFF)/$(1).partial/timing/$(1).$(2).$(3).rpt || { echo "no timing report of $(1) $(2) $(3)"; exit 1; }
-	@echo "timing $(1) $(2) $(3): $(HANDOFF)/$(1)/timing/$(1).$(2).$(3).rpt"
+	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_RUN=$(SIGNOFF_RUNS)/$(or $(4),$(1)) \
+	HANDOFF_VIEWS=$(HANDOFF)/evb_port HANDOFF_SDC=$(HANDOFF)/$(or $(4),$(1)).partial/$(1).$(2).sdc \
+	HANDOFF_REPORT=$(HANDOFF)/$(or $(4),$(1)).partial/timing/$(1).$(2).$(3).rpt \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF)/logs/$(or $(4),$(1)).$(2).$(3).log 2>&1 \
+	  || { grep -h -e "HANDOFF FAIL" -e "^Error" $(HANDOFF)/logs/$(or $(4),$(1)).$(2).$(3).log || tail -5 $(HANDOFF)/logs/$(or $(4),$(1)).$(2).$(3).log; exit 1; }
+	@test -s $(HANDOFF)/$(or $(4),$(1)).partial/timing/$(1).$(2).$(3).rpt || { echo "no timing report of $(or $(4),$(1)) $(2) $(3)"; exit 1; }
+	@echo "timing $(or $(4),$(1)) $(2) $(3): $(HANDOFF)/$(or $(4),$(1))/timing/$(1).$(2).$(3).rpt"
 
 endef
 
@@ -115,14 +139,15 @@ define handoff_level_start
 	mkdir -p $(HANDOFF)/$(1).partial/timing $(HANDOFF)/logs
 endef
 
-# the run's own files, constraints and timing, common to both levels
+# the run's own files, constraints and timing, common to every level; the second argument names a
+# sign-off run and hand-off folder other than the level's own
 define handoff_level
-	cp $(SIGNOFF_RUNS)/$(1)/report.json $(HANDOFF)/$(1).partial/$(1).signoff.json
-	$(call handoff_signed,$(HANDOFF_GDS_$(1)),$(HANDOFF)/$(1).partial/$(1).gds,$(SIGNOFF_RUNS)/$(1)/report.json)
-	$(call handoff_written,$(SIGNOFF_RUNS)/$(1)/layout/final.v,$(HANDOFF)/$(1).partial/$(1).v)
-	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_written,$(SIGNOFF_RUNS)/$(1)/parasitics/$(handoff_corner_$(corner)).spef,$(HANDOFF)/$(1).partial/$(1).$(corner).spef))
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_signed,$(HANDOFF_CONSTRAINTS)/$(1).$(mode).sdc,$(HANDOFF)/$(1).partial/$(1).$(mode).sdc,$(SIGNOFF_RUNS)/$(1)/report.json))
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(1),$(mode),$(corner))))
+	cp $(SIGNOFF_RUNS)/$(or $(2),$(1))/report.json $(HANDOFF)/$(or $(2),$(1)).partial/$(1).signoff.json
+	$(call handoff_signed,$(HANDOFF_GDS_$(or $(2),$(1))),$(HANDOFF)/$(or $(2),$(1)).partial/$(1).gds,$(SIGNOFF_RUNS)/$(or $(2),$(1))/report.json)
+	$(call handoff_written,$(SIGNOFF_RUNS)/$(or $(2),$(1))/layout/final.v,$(HANDOFF)/$(or $(2),$(1)).partial/$(1).v)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_written,$(SIGNOFF_RUNS)/$(or $(2),$(1))/parasitics/$(handoff_corner_$(corner)).spef,$(HANDOFF)/$(or $(2),$(1)).partial/$(1).$(corner).spef))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_signed,$(HANDOFF_CONSTRAINTS)/$(1).$(mode).sdc,$(HANDOFF)/$(or $(2),$(1)).partial/$(1).$(mode).sdc,$(SIGNOFF_RUNS)/$(or $(2),$(1))/report.json))
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(1),$(mode),$(corner),$(2))))
 endef
 
 define handoff_finish
@@ -132,7 +157,7 @@ define handoff_finish
 	@ls -l $(HANDOFF)/$(1) $(HANDOFF)/$(1)/timing
 endef
 
-handoff: handoff-evb_port handoff-mauke_evb
+handoff: handoff-evb_port handoff-mauke_evb handoff-eco
 
 # The abstract is checked against the chip's run, which read it. It is copied first, because the
 # chip's timing reads it from the hand-off folder.
@@ -151,4 +176,15 @@ handoff-mauke_evb: handoff-evb_port
 	python3 scripts/pin_order.py --pads $(handoff_pad_sdc) $(SIGNOFF_RUNS)/mauke_evb/layout/final.def $(HANDOFF)/mauke_evb.partial/mauke_evb.pads.csv
 	$(call handoff_finish,mauke_evb)
 
-.PHONY: signoff handoff handoff-evb_port handoff-mauke_evb
+# the ECO chip of release 1.1 on release 1.0's partition views
+HANDOFF_GDS_$(ECO) ?= $(ECO_BUILD)/mauke_evb_filled.gds
+handoff_eco_pad_sdc := $(SIGNOFF_RUNS)/$(ECO)/timing/func/$(handoff_corner_slow)/effective.sdc
+
+handoff-eco: handoff-evb_port
+	$(call handoff_level_start,$(ECO))
+	$(call handoff_level,mauke_evb,$(ECO))
+	@test -s $(handoff_eco_pad_sdc) || { echo "$(handoff_eco_pad_sdc) is missing: the sign-off run is not whole"; exit 1; }
+	python3 scripts/pin_order.py --pads $(handoff_eco_pad_sdc) $(SIGNOFF_RUNS)/$(ECO)/layout/final.def $(HANDOFF)/$(ECO).partial/mauke_evb.pads.csv
+	$(call handoff_finish,$(ECO))
+
+.PHONY: signoff checks-eco handoff handoff-evb_port handoff-mauke_evb handoff-eco

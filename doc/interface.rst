@@ -284,6 +284,8 @@ dropped.
      - value
    * - ``0x80`` to ``0x93``
      - the register at address less ``0x80``
+   * - ``0x94``
+     - the status flags, below (release 1.1)
    * - ``0xC0 + 4*i + n``
      - counter *n* of input *i*, below
    * - ``0xD0 + d``
@@ -306,6 +308,59 @@ dropped.
      - fragments discarded at their head (malformed, no room, over threshold)
    * - 3
      - fragments aborted after admission
+
+Status flags
+------------
+
+Release 1.1 answers address ``0x94`` with the state of the lanes and of the
+flow-control pins. Release 1.0 answers 0 there.
+
+.. list-table:: Status flags at ``0x94``
+   :header-rows: 1
+
+   * - bits
+     - value
+   * - 3:0
+     - aligned flag of lanes 0 to 3 (``dsk_aligned`` of each partition)
+   * - 7:4
+     - live set, lanes 0 to 3
+   * - 11:8
+     - throttle registers of inputs 0 to 3, as driven to the
+       ``in{i}_throttle`` pads
+   * - 12
+     - busy register, as driven to the ``busy`` pad
+   * - 15:13
+     - 0
+
+All thirteen flags are core-clock registers. They are sampled together in
+the fourth core cycle after the read reaches the register file, and the
+status word takes them at the end of that cycle, so one status word is one
+snapshot.
+A flag that changes in that cycle may be read with its old or its new value,
+and either answer is correct. The throttle and busy pins show the sampled
+value after their output delay of at most 10 ns.
+
+A read answers only while lane 0 is live, as every configuration word does.
+A read written to lane 0 in the first cycle after a reset ends answers as
+follows:
+
+.. list-table:: Reads after a reset
+   :header-rows: 1
+
+   * - reset
+     - read in the first lane cycle after release
+   * - ``core_rst_n``
+     - lost, because no lane is live until the next common release; no
+       status word is sent
+   * - ``in0_rst_n``
+     - lost, because lane 0 is unaligned until it has found a word boundary
+   * - ``in{i}_rst_n``, *i* = 1 to 3
+     - answered; bit 4+i (live) is 0, because the lane rejoins only at a
+       marker after the one it aligned on; bit *i* (aligned) is 0 unless lane
+       *i* found its word boundary before the sampling cycle
+   * - ``tx_rst_n``
+     - answered with the current flags; a transmit reset changes none of
+       them directly, and the status word leaves once output 0 sends again
 
 Ordering where requests meet
 ----------------------------

@@ -5,6 +5,15 @@ set corner_libraries {slow slow_1p08V_125C fast fast_1p32V_m40C}
 set check_partition evb_port
 file mkdir $check_output
 
+# An ECO's layout has a build folder and a sign-off run of its own name (CHECK_LAYOUT), and its
+# stage name in place of finish (CHECK_STAGE).
+set layout_name $design
+set layout_stage finish
+if {[info exists ::env(CHECK_LAYOUT)] && $::env(CHECK_LAYOUT) ne ""} {
+  set layout_name $::env(CHECK_LAYOUT)
+  set layout_stage $::env(CHECK_STAGE)
+}
+
 proc need_file {path} {
   if {![file exists $path]} {
     error "$path is missing: $::design is not routed"
@@ -33,12 +42,12 @@ if {$design ne $check_partition} {
 # routed design
 # The partition is read from its DEF. The chip is read from its netlist with each partition
 # instance as the partition's own routed netlist, so that timing runs flat through both.
-set design_def [need_file build/$design/finish.def]
+set design_def [need_file build/$layout_name/$layout_stage.def]
 if {$design eq $check_partition} {
   read_def $design_def
 } else {
   read_verilog [need_file build/$check_partition/finish.v]
-  read_verilog [need_file build/$design/finish.v]
+  read_verilog [need_file build/$layout_name/$layout_stage.v]
   link_design -hier $design
 }
 
@@ -54,9 +63,9 @@ if {[info exists ::env(CHECK_SIGNOFF)]} {
   set signoff_runs $::env(CHECK_SIGNOFF)
 }
 
-proc corner_parasitics {block} {
+proc corner_parasitics {block {stage finish}} {
   global corner_libraries signoff_runs
-  set layout [need_file build/$block/finish.def]
+  set layout [need_file build/$block/$stage.def]
   set verdict $signoff_runs/$block/report.json
   set signoff_files {}
   foreach {corner library_corner} $corner_libraries {
@@ -65,14 +74,14 @@ proc corner_parasitics {block} {
       error "$path or $verdict is missing: no finished sign-off run of $block in $signoff_runs"
     }
     if {[file mtime $path] < [file mtime $layout] || [file mtime $verdict] < [file mtime $path]} {
-      error "$path is older than build/$block/finish.def or than its run's report: the sign-off run is not of this layout"
+      error "$path is older than $layout or than its run's report: the sign-off run is not of this layout"
     }
     dict set signoff_files $corner $path
   }
   return [list "sign-off extraction" $signoff_files]
 }
 
-lassign [corner_parasitics $design] parasitics_source design_spef
+lassign [corner_parasitics $layout_name $layout_stage] parasitics_source design_spef
 foreach corner $kit_corner {
   read_spef -corner $corner [dict get $design_spef $corner]
 }

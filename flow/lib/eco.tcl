@@ -1,0 +1,225 @@
+set eco_cells {}
+set eco_nets {}
+set eco_start_cells [dict create]
+
+# The start database's cells, which the ECO may neither move nor remove, indexed by their RTL
+# names, which are the cell names without escapes and without the suffix that synthesis gives
+# a register.
+proc eco_start {} {
+  global eco_start_cells eco_names
+  set eco_names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set eco_start_cells [$inst getName] 1
+    set name [lindex [split [string map {\\ {}} [$inst getName]] $] 0]
+    dict lappend eco_names $name $inst
+  }
+}
+
+proc eco_inst {name} {
+  global eco_names
+  if {![dict exists $eco_names $name] || [llength [dict get $eco_names $name]] != 1} {
+    error "ECO: no single cell is named $name"
+  }
+  return [lindex [dict get $eco_names $name] 0]
+}
+
+proc eco_pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: [$inst getName]/$pin is not connected"
+  }
+  return [$iterm getNet]
+}
+
+# Every net that carries a signal through buffers and inverters, with its polarity, so that a new
+# load can be taken from the copy nearest to it. Only plain buffer and inverter cells are followed.
+proc eco_signal_copies {net} {
+  set copies [dict create [$net getName] [list $net 0]]
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] current polarity
+    set queue [lrange $queue 1 end]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$} $master]} {
+        set flip 0
+      } elseif {[regexp {^sg13g2_inv_[0-9]+$} $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      foreach other [$inst getITerms] {
+        set other_net [$other getNet]
+        if {$other eq $iterm || $other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} continue
+        if {[dict exists $copies [$other_net getName]]} continue
+        set other_polarity [expr {$polarity ^ $flip}]
+        dict set copies [$other_net getName] [list $other_net $other_polarity]
+        lappend queue [list $other_net $other_polarity]
+      }
+    }
+  }
+  return [dict values $copies]
+}
+
+# The true copy of a signal with a pin nearest to a point, preferring nets with room for one
+# more load; where none has room, repair buffers the chosen one.
+proc eco_nearest_copy {net x y {max_loads 7}} {
+  set best {}
+  foreach copy [eco_signal_copies $net] {
+    lassign $copy candidate polarity
+    if {$polarity} continue
+    set loads 0
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    set full [expr {$loads > $max_loads}]
+    foreach iterm [$candidate getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isPad]} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {!$found} continue
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      lappend best [list $full $distance $candidate]
+    }
+  }
+  if {![llength $best]} {
+    error "ECO: [$net getName] has no true copy with a placed pin"
+  }
+  return [lindex [lsort -index 1 -integer [lsort -index 0 -integer $best]] 0 2]
+}
+
+proc eco_new_net {name} {
+  set block [ord::get_db_block]
+  # a net may not share its name with a cell, because the netlist could not be read back
+  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+    error "ECO: the name $name is taken"
+  }
+  return [odb::dbNet_create $block $name]
+}
+
+# a new cell at an anchor cell's place, its pins on the nets given
+proc eco_add_cell {name master pins anchor} {
+  global eco_cells eco_nets
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    error "ECO: the name $name is taken by a net"
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "ECO: cannot create $name of $master"
+  }
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+    if {$net ni $eco_nets} { lappend eco_nets $net }
+  }
+  lassign [$anchor getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  lappend eco_cells $inst
+  return $inst
+}
+
+# moves one input pin of a start cell onto another net
+proc eco_reconnect {inst pin net} {
+  global eco_nets
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  foreach touched [list $old $net] {
+    if {$touched ni $eco_nets} { lappend eco_nets $touched }
+  }
+}
+
+# Legalizes the new cells into free sites. Fillers are taken out first and put back after, and
+# every start cell is locked, so that none of them moves.
+proc eco_place {} {
+  global eco_start_cells
+  set block [ord::get_db_block]
+  remove_fillers
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $eco_start_cells [$inst getName]]} continue
+    lappend statuses $inst [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] in {PLACED UNPLACED}} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+}
+
+# cells that the start database does not have
+proc eco_new_cells {} {
+  global eco_start_cells
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $eco_start_cells [$inst getName]]} continue
+    if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} continue
+    lappend found $inst
+  }
+  return $found
+}
+
+# the nets that the ECO touched: its own edits and the nets of every new cell
+proc eco_touched_nets {} {
+  global eco_nets
+  set touched $eco_nets
+  foreach inst [eco_new_cells] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && $net ni $touched} { lappend touched $net }
+    }
+  }
+  return $touched
+}
+
+# tiles of the routing guides of the touched nets, as boxes in database units
+proc eco_guide_tiles {nets tile} {
+  set tiles [dict create]
+  foreach net $nets {
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      for {set x [expr {[$box xMin] / $tile}]} {$x <= [$box xMax] / $tile} {incr x} {
+        for {set y [expr {[$box yMin] / $tile}]} {$y <= [$box yMax] / $tile} {incr y} {
+          dict set tiles "$x $y" 1
+        }
+      }
+    }
+  }
+  set boxes {}
+  foreach key [dict keys $tiles] {
+    lassign $key x y
+    lappend boxes [list [expr {$x * $tile}] [expr {$y * $tile}] [expr {($x + 1) * $tile}] [expr {($y + 1) * $tile}]]
+  }
+  return $boxes
+}
+
+proc eco_remove_fill {boxes} {
+  set removed 0
+  foreach fill [[ord::get_db_block] getFills] {
+    set rect [$fill getRect]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$rect xMax] > $x0 && [$rect xMin] < $x1 && [$rect yMax] > $y0 && [$rect yMin] < $y1} {
+        odb::dbFill_destroy $fill
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+
+# The area is in microns, as the layout tool reads it.
+proc eco_refill {boxes rules} {
+  set before [llength [[ord::get_db_block] getFills]]
+  foreach box $boxes {
+    density_fill -rules $rules -area [lmap value $box {ord::dbu_to_microns $value}]
+  }
+  return [expr {[llength [[ord::get_db_block] getFills]] - $before}]
+}
