@@ -112,6 +112,24 @@ it with early derates, so its slack on throttle and busy is up to 0.14 ns
 lower than sign-off's in the release run. Sign-off's figure is the one that
 counts.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0's chip with one more read address. A
+configuration read of ``0x94`` on lane 0 answers the aligned flags of the
+four lanes (bits 3:0), the live set (7:4), the four throttle registers as
+driven to the ``in{i}_throttle`` pads (11:8) and the busy register (12),
+sampled together in one core cycle. ``doc/interface.rst`` (Status flags)
+gives the sampling cycle and the answers after each reset. All other
+addresses, pins and timings are release 1.0's.
+
+The ECO chip has its own sign-off run in ``build/signoff/mauke_evb-status_read``
+and its own hand-off folder, ``build/handoff/mauke_evb-status_read``, with
+the same files as ``mauke_evb``'s (GDS, netlist, SPEF per corner, SDC per
+mode, pad order, timing reports and the run's report). The partition's views
+in ``build/handoff/evb_port`` serve both chips. Its figures are in
+``runs/mauke_evb-status_read.rst``; the figures below are release 1.0's.
+
 Partition boundary
 ------------------
 

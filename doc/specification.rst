@@ -596,7 +596,7 @@ Sizing
 
 The descriptor count was set from the first synthesis of the partition at
 the real clocks, counting cells without buffers and with the four SRAMs
-(run record ``runs/2026-12-20-first-synthesis.rst``).
+(run record ``runs/first-synthesis.rst``).
 
 .. list-table:: Partition cells against ``N_DESC``
    :header-rows: 1
@@ -952,4 +952,42 @@ on that RTL called for no RTL change: their misses lie in tests, constraints,
 fill and the layout. From the freeze on, an RTL change needs a reason from
 a report, a review or a failing test, and is recorded in ``runs/``.
 Coverage (90% of lines and branches) runs in CI at both levels.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the status read at address ``0x94`` (see
+``doc/interface.rst``, Status flags) as an ECO on release 1.0's routed and
+filled chip. The RTL, constraints and layout scripts of release 1.0 stay as
+they are, so ``make`` still rebuilds release 1.0's database, and the ECO stage
+``flow/mauke_evb/eco.tcl`` edits a copy of it. The RTL and testbench change
+is the patch ``eco/status_read.patch``, which ``make`` applies to a copy of
+the sources in ``build/mauke_evb-status_read/src``. The partition is not
+touched, and the chip keeps its pads, pin order, outline, placement and
+clock tree.
+
+In the RTL the register file takes the aligned flags, the live set, the
+throttle registers and the busy register as four new inputs and answers
+them at ``0x94``. Release 1.0 answers 0 at that address, so at gate level
+each of the thirteen flags can be ORed into the D input of its status word
+register in the cycle that loads the word. The ECO adds five gates that
+decode the read address ``0x94`` with the settle count at 1, one AND-OR gate
+per flag in front of its register, and the buffers and antenna diodes that
+the long flag branches need. It adds no register, so the scan chains and the
+clock tree are unchanged. Each flag is taken from the copy of its net
+nearest to the register file, through buffers and inverter pairs. The
+patched RTL, synthesized with release 1.0's script, is the reference for
+the equivalence check.
+
+The ECO chip is signed off with ``signoff/mauke_evb-status_read.toml``,
+which includes the chip's locked limits, so every target above holds for it.
+Its own targets are at most 40 added cells (the estimate made before the
+first ECO run), no start cell moved and none removed.
+
+Figures of release 1.0 that no longer describe the ECO chip are the chip's
+cell count and cell area, its power, its setup and hold slack in each mode
+and corner, the port slack of throttle and busy, its static IR drop and the
+sign-off figures of its wires. The ECO chip's figures are in its run record
+``runs/mauke_evb-status_read.rst`` and in its own row of
+``runs/signoff.csv``. The partition's figures and views are release 1.0's.
 

@@ -89,6 +89,22 @@ proc eco_nearest_copy {net x y {max_loads 7}} {
   return [lindex [lsort -index 1 -integer [lsort -index 0 -integer $best]] 0 2]
 }
 
+# the pin of a net nearest to a point, other than a partition's or a pad's, and its distance
+proc eco_nearest_pin {net x y} {
+  set best {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isPad]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    if {!$found} continue
+    lappend best [list [$iterm getInst] [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
+  }
+  if {![llength $best]} {
+    error "ECO: [$net getName] has no placed pin"
+  }
+  return [lindex [lsort -index 1 -integer $best] 0]
+}
+
 proc eco_new_net {name} {
   set block [ord::get_db_block]
   # a net may not share its name with a cell, because the netlist could not be read back
@@ -113,11 +129,72 @@ proc eco_add_cell {name master pins anchor} {
     [$inst findITerm $pin] connect $net
     if {$net ni $eco_nets} { lappend eco_nets $net }
   }
-  lassign [$anchor getLocation] x y
-  $inst setLocation $x $y
+  if {$anchor ne ""} {
+    $inst setLocation {*}[$anchor getLocation]
+  }
   $inst setPlacementStatus PLACED
   lappend eco_cells $inst
   return $inst
+}
+
+# A chain of buffers that carries a net from a point to another along one of the two L-shaped
+# paths, a buffer at most every spacing, so that no driver sees more than that much wire. The path
+# whose buffers stay out of the partitions is taken. Returns the net at the far end.
+proc eco_buffer_chain {net from to spacing master prefix} {
+  set block [ord::get_db_block]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil(double($length) / $spacing)) - 1}]
+  if {$count < 1} {
+    return $net
+  }
+  set keepouts {}
+  set clearance [ord::microns_to_dbu 5.0]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+        [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+    }
+  }
+  set best {}
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner xc yc
+    set points {}
+    set inside 0
+    for {set k 1} {$k <= $count} {incr k} {
+      set walked [expr {double($length) * $k / ($count + 1)}]
+      set first [expr {abs($xc - $x0) + abs($yc - $y0)}]
+      if {$walked <= $first} {
+        set fraction [expr {$first > 0 ? $walked / $first : 0.0}]
+        set x [expr {round($x0 + ($xc - $x0) * $fraction)}]
+        set y [expr {round($y0 + ($yc - $y0) * $fraction)}]
+      } else {
+        set fraction [expr {($walked - $first) / double($length - $first)}]
+        set x [expr {round($xc + ($x1 - $xc) * $fraction)}]
+        set y [expr {round($yc + ($y1 - $yc) * $fraction)}]
+      }
+      foreach box $keepouts {
+        lassign $box bx0 by0 bx1 by1
+        if {$x > $bx0 && $x < $bx1 && $y > $by0 && $y < $by1} { incr inside }
+      }
+      lappend points [list $x $y]
+    }
+    lappend best [list $inside $points]
+  }
+  set points [lindex [lsort -index 0 -integer $best] 0 1]
+
+  set driven $net
+  set k 0
+  foreach point $points {
+    set next [eco_new_net ${prefix}_output$k]
+    set inst [eco_add_cell ${prefix}_$k $master [list A $driven X $next] {}]
+    $inst setLocation {*}$point
+    set driven $next
+    incr k
+  }
+  return $driven
 }
 
 # moves one input pin of a start cell onto another net

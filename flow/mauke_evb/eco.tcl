@@ -60,24 +60,44 @@ for {set half 0} {$half < 2} {incr half} {
 }
 
 # each flag ORed into its status word bit, whose value at 0x94 was 0
+# A flag from further than 300 um is taken through a buffer beside the tap, so that the start net
+# carries one buffer input and not the new branch (a throttle output lost 0.29 ns of its port slack
+# without one), and buffered again every 2 mm. Sign-off reads about 0.3 fF per um on these
+# branches, against 1.2 pF that the buffer may drive.
 set diode_master sg13g2_antennanp
+set far [ord::microns_to_dbu 300.0]
+set spacing [ord::microns_to_dbu 2000.0]
+set branch_buffer sg13g2_buf_4
 for {set b 0} {$b < 13} {incr b} {
   set flop $word($b)
   lassign [$flop getLocation] x y
   set tap [eco_nearest_copy $flag($b) $x $y]
+  lassign [eco_nearest_pin $tap $x $y] tap_cell distance
+  lassign [$tap_cell getLocation] tap_x tap_y
+  set source $tap
+  if {$distance > $far} {
+    set source [eco_new_net eco_status_flag$b]
+    eco_add_cell eco_status_tap$b $branch_buffer [list A $tap X $source] $tap_cell
+    set source [eco_buffer_chain $source [list $tap_x $tap_y] [list $x $y] $spacing $branch_buffer eco_status_chain$b]
+  }
   set old [eco_pin_net $flop D]
   set new [eco_new_net eco_status_next$b]
   set gate [eco_add_cell eco_status_bit$b sg13g2_a21o_1 \
-    [list A1 $select([expr {$b / 7}]) A2 $tap B1 $old X $new] $flop]
+    [list A1 $select([expr {$b / 7}]) A2 $source B1 $old X $new] $flop]
   eco_reconnect $flop D $new
 
   # as in the route stage, a gate that a partition drives gets a diode beside it
   foreach iterm [$tap getITerms] {
     if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-      eco_add_cell eco_status_diode$b $diode_master [list A $tap] $gate
+      foreach load [$tap getITerms] {
+        set cell [$load getInst]
+        if {[lsearch -exact $eco_cells $cell] >= 0 && [$load isInputSignal]} {
+          eco_add_cell eco_status_diode$b $diode_master [list A $tap] $cell
+        }
+      }
     }
   }
-  puts "status bit $b: flag [$flag($b) getName] taken from [$tap getName]"
+  puts "status bit $b: flag [$flag($b) getName] taken from [$tap getName], [format %.0f [ord::dbu_to_microns $distance]] um away"
 }
 
 # placement of the new cells into free sites
@@ -91,13 +111,21 @@ foreach net [$block getNets] {
 }
 set_dont_touch [get_nets $held_nets]
 set_dont_touch [get_cells [dict keys $eco_start_cells]]
+set_dont_touch [get_cells [lmap cell $eco_cells {$cell getName}]]
 estimate_parasitics -placement
-
-# Placement estimates fall short of the routed load on the long flag nets (328 fF read by sign-off
-# where 300 fF is the limit), so repair keeps a fifth in hand.
 repair_design -cap_margin 20 -slew_margin 20
 eco_place
 check_placement
+
+# The touched nets again on their global routes, with a margin of two fifths, because estimates
+# fall short of sign-off's extraction on long wires (337 fF read where 300 fF is the limit, after a
+# repair on placement estimates with a margin of a fifth).
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_design -cap_margin 40 -slew_margin 20
+eco_place
+check_placement
+global_route -start_incremental
 
 # routing of the touched nets
 # The router is given the new and changed nets without their old wires. Metal fill is taken off
