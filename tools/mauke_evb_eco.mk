@@ -36,8 +36,13 @@ $(ECO_BUILD)/eco.stamp: flow/lib/eco.tcl flow/lib/kit.tcl flow/lib/settings.tcl 
 
 $(ECO_BUILD)/eco.def: export STAGE_HOOK := check_run {placement routed route_violations antennas}; \
   report_failing_paths -format tsv -max_count 200 -file $$reports/eco.failing.tsv
-$(ECO_BUILD)/eco.def: $(ECO_BUILD)/eco.stamp
+# The start must be release 1.0's database: the rebuilt chip, its synthesis and the partition views
+# are held to the checksums that release 1.0's sign-off report lists for them.
+$(ECO_BUILD)/eco.def: $(ECO_BUILD)/eco.stamp eco/release-1.0.sha256
 	@mkdir -p $(ECO_BUILD)/reports
+	@sha256sum --check --strict eco/release-1.0.sha256 > $(ECO_BUILD)/start.check 2>&1 \
+	  || { cat $(ECO_BUILD)/start.check; echo "the rebuilt database is not release 1.0's"; exit 1; }
+	@cat $(ECO_BUILD)/start.check
 	FLOW_INPUT=$(ECO_START) FLOW_OUTPUT=$@ FLOW_SDC=$(SDC_mauke_evb) FLOW_REPORTS=$(ECO_BUILD)/reports \
 	$(LAYOUT) -threads $(THREADS) -no_splash --run-record $(ECO_BUILD)/reports/eco.record.json \
 	  -exit flow/mauke_evb/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 \
