@@ -111,7 +111,8 @@
       "+test=admission",
       "+test=abort",
       "+test=registers",
-      "+test=drr"
+      "+test=drr",
+      "+test=status"
     ]
   },
   "spec": "doc/specification.rst",

@@ -367,12 +367,28 @@ module tb_mauke_evb;
     always @(posedge out_clk[d]) output_byte(d, out_data[d], out_ctrl[d]);
   end
 
+  // scan pads in test mode
+  real test_mode_fall = -1.0e9;
+
+  always @(negedge test_mode) test_mode_fall = $realtime;
+
+  // In test mode bit 0 of every output and bit 1 of output 0 carry scan outputs, so those bits
+  // are taken as idle where the rest of the byte is idle. Keep the mask a core period past the
+  // fall of test_mode, because in a netlist the pad mux follows test_mode with some delay.
+  function logic [7:0] scan_bits(int d);
+    if (test_mode !== 1'b1 && $realtime - test_mode_fall > core_period) return 8'h00;
+    return d == 0 ? 8'h03 : 8'h01;
+  endfunction
+
   function void output_byte(int d, logic [7:0] data, logic ctrl);
+    logic [7:0] shared;
     if (!check_outputs) return;
-    if ($isunknown({data, ctrl})) begin
+    shared = scan_bits(d);
+    if ($isunknown({data & ~shared, ctrl})) begin
       error($sformatf("output %0d byte is unknown", d));
       return;
     end
+    if (ctrl && (data & ~shared) == (8'hBC & ~shared)) data = 8'hBC;
     if (tx_rst_n === 1'b0) begin
       if (!(ctrl && data == 8'hBC) && cycle - disturb_cycle > 4) begin
         error($sformatf("output %0d sends %0b/%02h during the transmit reset", d, ctrl, data));

@@ -18,14 +18,16 @@ for line in open(os.path.join(platform, "lef", "sg13g2_stdcell.lef")):
     elif words[:1] == ["SIZE"] and macro:
         sizes[macro] = (float(words[1]), float(words[3]))
 
-# the ECO's cells beside the register file; repair buffers further out are left out of the picture
+# every added cell is marked; the window is the one of the gates beside the register file, so
+# the buffers at the far taps lie outside it
 added = {}
 for line in open(cells_file):
     words = line.split()
-    if len(words) == 4 and words[0].startswith("eco_status"):
+    if len(words) == 4:
         added[words[0]] = words[1]
-if not added:
-    sys.exit(f"no ECO cells in {cells_file}")
+gates = [name for name in added if re.match(r"eco_status_(bit|decode|select)", name)]
+if not gates:
+    sys.exit(f"no ECO gates in {cells_file}")
 
 placed = {}
 units = 1000.0
@@ -46,8 +48,8 @@ missing = [name for name in added if name not in placed]
 if missing:
     sys.exit(f"ECO cells not placed in {def_file}: {' '.join(missing)}")
 
-xs = [placed[name][1] for name in added]
-ys = [placed[name][2] for name in added]
+xs = [placed[name][1] for name in gates]
+ys = [placed[name][2] for name in gates]
 margin = 12.0
 window = db.DBox(min(xs) - margin, min(ys) - margin, max(xs) + margin + 10.0, max(ys) + margin + 5.0)
 
@@ -85,4 +87,5 @@ view.max_hier()
 view.zoom_box(window)
 width = 720
 view.save_image(image_file, width, int(width * window.height() / window.width()))
-print(f"{len(added)} ECO cells drawn in {window}")
+shown = [name for name in added if window.contains(db.DPoint(placed[name][1], placed[name][2]))]
+print(f"{len(shown)} of {len(added)} added cells inside {window}")
