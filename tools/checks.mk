@@ -106,6 +106,7 @@ xprop-case:
 FLAT := $(BUILD)/flat
 IR_PARTITION ?= $(SIGNOFF_REPORTS)/evb_port/report.json
 IR_CHIP ?= $(SIGNOFF_REPORTS)/mauke_evb/report.json
+IR_CHIP_NAME ?= mauke_evb
 
 .PHONY: flat-timing flat-timing-bad ir-sum ir-sum-bad
 
@@ -123,7 +124,7 @@ flat-timing-bad:
 ir-sum: SHELL := /bin/bash
 ir-sum:
 	@mkdir -p $(FLAT)
-	@python3 scripts/ir_sum.py --partition $(IR_PARTITION) --chip $(IR_CHIP) | tee $(FLAT)/ir_sum.log; \
+	@python3 scripts/ir_sum.py --partition $(IR_PARTITION) --chip $(IR_CHIP) --chip-name $(IR_CHIP_NAME) | tee $(FLAT)/ir_sum.log; \
 	exit $${PIPESTATUS[0]}
 
 ir-sum-bad:
