@@ -79,7 +79,7 @@ checks-eco:
 	$(MAKE) --no-print-directory scan-mauke_evb $(ECO_CHECKS) SCAN_NETLISTS_mauke_evb="$(BUILD)/evb_port/finish.v $(ECO_BUILD)/eco.v" || status=1; \
 	$(MAKE) --no-print-directory xprop $(ECO_CHECKS) XPROP_RTL="$(ECO_RTL)" || status=1; \
 	$(MAKE) --no-print-directory flat-timing $(ECO_CHECKS) FLAT=$(BUILD)/flat/$(ECO) || status=1; \
-	$(MAKE) --no-print-directory ir-sum FLAT=$(BUILD)/flat/$(ECO) IR_CHIP=$(SIGNOFF_REPORTS)/$(ECO)/report.json || status=1; \
+	$(MAKE) --no-print-directory ir-sum FLAT=$(BUILD)/flat/$(ECO) IR_CHIP=$(SIGNOFF_REPORTS)/$(ECO)/report.json IR_CHIP_NAME=$(ECO) || status=1; \
 	exit $$status
 
 # hand-off views of both levels from the databases of one sign-off run

@@ -974,8 +974,10 @@ register in the cycle that loads the word. The ECO adds five gates that
 decode the read address ``0x94`` with the settle count at 1, one AND-OR gate
 per flag in front of its register, and the buffers and antenna diodes that
 the long flag branches need. It adds no register, so the scan chains and the
-clock tree are unchanged. Each flag is taken from the copy of its net
-nearest to the register file, through buffers and inverter pairs. The
+clock tree are unchanged. Each flag is taken from the copy of its net, in
+its true polarity through buffers and inverters, that lies nearest to its
+register, and a flag from further than 300 um through a buffer beside that
+tap. The
 patched RTL, synthesized with release 1.0's script, is the reference for
 the equivalence check.
 
