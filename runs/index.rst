@@ -159,3 +159,23 @@ utilization of the core.
      - none short of real tracks
      - 0
      - 305,930 um2, 321,862 um2
+   * - status read ECO, four attempts (mauke_evb-status_read.rst)
+     - ``6145f26``
+     - chip
+     - ECO stage, sign-off electrical, slack, frozen
+     - +0.417 (``in0_throttle``), after 327.6 and 336.7 fF on repair buffers
+     - 0
+     - +0.092
+     -
+     - 0
+     - 36 cells added
+   * - release 1.1 run (mauke_evb-status_read.rst)
+     - ``dbdaa2e``
+     - both chips
+     - sign-off, SIGNOFF PASS for all three configurations
+     - +0.410 chip, +0.410 ECO chip
+     - 0
+     - +0.092, +0.092
+     - none short of real tracks
+     - 0
+     - 321,862 um2, 322,334 um2

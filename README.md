@@ -18,6 +18,59 @@ ports, registers and ordering rules in [doc/interface.rst](doc/interface.rst),
 the plan's review in [doc/design_review.rst](doc/design_review.rst) and the
 notes for chip integration in [doc/integration.rst](doc/integration.rst).
 
+## Release 1.1
+
+Release 1.1 adds a status read: a configuration read of `0x94` on lane 0
+answers the aligned flags, the live set, the throttle registers and the
+busy register (see [doc/interface.rst](doc/interface.rst), Status flags). It
+is an ECO on release 1.0's routed and filled chip: release 1.0's RTL,
+constraints and scripts are unchanged, `make` rebuilds release 1.0's
+database and checks it against release 1.0's checksums, the patch
+[eco/status_read.patch](eco/status_read.patch) changes a copy of the RTL and
+testbench, and the ECO stage
+[flow/mauke_evb/eco.tcl](flow/mauke_evb/eco.tcl) adds the cells on that
+database. The partition is not touched. Record:
+[runs/mauke_evb-status_read.rst](runs/mauke_evb-status_read.rst).
+
+Release 1.1 is commit `dbdaa2e`. One `make signoff SIGNOFF_FLAGS=--record`
+from a clean checkout of that commit (the release 1.1 run) rebuilt release
+1.0's database with release 1.0's checksums, made the ECO chip on it and gave
+
+```
+SIGNOFF PASS evb_port: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+SIGNOFF PASS mauke_evb: 30 passed; not applicable: frozen, rebuilt, faults, record
+SIGNOFF PASS mauke_evb-status_read: 31 passed; not applicable: rebuilt, faults, record
+```
+
+and every project check passed on both chips. The ECO chip is **signed
+off**, and release 1.0's design still builds and signs off from the same
+checkout. Every figure below comes from that run.
+
+| ECO target or figure (slow corner, 5% OCV) | specification or target | release 1.0 | ECO chip | source |
+|---|---|---|---|---|
+| cells added, moved, removed | at most 40, 0, 0 | | 36, 0, 0 | ECO `frozen`, `goals` |
+| ports, pins, pin order, outline, placement, clock tree | unchanged | | 0 changes | ECO `frozen` |
+| nets rerouted | | | 100 | ECO `frozen` |
+| chip setup and hold, both modes, three corners | no negative slack | +0.410 ns, +0.092 ns | +0.410 ns, +0.092 ns | `slack` |
+| throttle and busy to pin (timed 1.8 ns tighter) | 10 ns | +0.453 ns | +0.417 ns | `slack` |
+| flat timing, func and shift, slow and fast | no negative slack | +0.195 ns, +0.082 ns | +0.159 ns, +0.082 ns | `make flat-timing`, `make checks-eco` |
+| equivalence with the patched RTL's synthesis, RTL check | proved | | pass, pass | ECO `equiv`, `rtl` |
+| testbench on RTL and netlists, eleven runs | pass | | pass | ECO `bench`, `gatesim` |
+| mutants of the patched RTL | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | `mutants` |
+| DRC with density, LVS, antennas, routing, grid | clean | pass | pass | `drc`, `lvs`, `antenna`, `routing`, `grid` |
+| Gray buses, clocks, scan shift, four-state reset | as release 1.0 | pass | pass, within 1 ps | `make checks-eco` |
+| static IR drop, chip and sum of both levels | 2.0%, 3% | VDD 0.306%, 0.510% | VDD 0.306%, 0.510% | `ir`, `make checks-eco` |
+| power, `+test=workload`, typical corner | | 153.402 mW | 153.405 mW | `power` |
+| cell area, placed cells | | 321,862 um2, 15,600 | 322,334 um2, 15,640 | `placement` |
+
+![ECO region](doc/figures/mauke_evb_eco_region.png)
+
+The picture shows the gates that the ECO adds beside the register file (in
+red). The buffers that carry the far flags stand at the partitions' pins and
+in the channels. An earlier run of commit `f5e3b37` gave the same verdicts,
+but the IR-drop sum of the ECO chip stopped on its own check of the run's
+name, which `dbdaa2e` mends.
+
 ## Release 1.0
 
 Release 1.0 is the design and flow of commit `6579941`. One
@@ -26,8 +79,9 @@ Release 1.0 is the design and flow of commit `6579941`. One
 verdicts below. Its Gray-bus and clock checks had read the layout's own
 extraction, so commit `bd9ee71` makes them take sign-off's, and they were
 run again in the same checkout on the same layouts and sign-off runs. The
-figures below are from that pass. A whole `make signoff` of a commit with
-that fix has not been run to its end.
+figures below are from that pass. The release 1.1 run, which carries the
+fix, passed the same checks on release 1.0's rebuilt layout within the
+target.
 
 ```
 SIGNOFF PASS evb_port: 27 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults, record
@@ -81,21 +135,29 @@ a reason from a report, a review or a failing test. None was needed.
 ## Closed and open
 
 Closed: the specification, interface and review table; the reference model;
-the RTL of both levels; the testbench with ten runs; constraints for both
-modes at both levels, with one set of clock relations, crossing bounds and
-reset handling across the hierarchy; synthesis, scan, floorplans, power
+the RTL of both levels; the testbench with eleven runs (ten at release 1.0);
+constraints for both modes at both levels; synthesis, scan, floorplans, power
 grids, placement, clock trees, routing, density fill and GDS of both levels;
 the partition's abstract and timing views per corner; sign-off of both
 levels; the project's own checks (floorplan, Gray buses, clocks, flat
 timing, IR-drop sum, four-state reset simulation, scan shift through all
-five chains), each with a failing case; the hand-off views.
+five chains), each with a failing case; the hand-off views. Release 1.1:
+the status read at `0x94` in the interface, model, bench and RTL patch, the
+ECO stage on release 1.0's database with its own sign-off configuration and
+targets, the project's checks and hand-off views of the ECO chip, and
+`test=registers` at every seed from 1 to 20.
 
-Open, each in [signoff/pending](signoff/pending) with its reason: five
+Open, each in [signoff/pending](signoff/pending) with its reason: four
 limits of the testbench (deskew lag bound, scan pad values in test mode,
-the uncounted words of a transmit reset, `test=registers` at other seeds,
-the clock gate check that sign-off's bench rules refuse). The partition's
-mutants 0, 13, 24 and 25 survive, with the argument for each in
-[runs/evb_port-mutants.rst](runs/evb_port-mutants.rst).
+the uncounted words of a transmit reset, the clock gate check that
+sign-off's bench rules refuse). The partition's mutants 0, 13, 24 and 25
+survive, with the argument for each in
+[runs/evb_port-mutants.rst](runs/evb_port-mutants.rst). A draw of the chip's
+mutants with another seed (`--seed 2`) catches 24 of 30, below the bar of
+26, on release 1.0 and release 1.1 alike; sign-off's own draw is the one
+that counts, and the survivors of that other draw have not been worked on.
+The status read's test checks lane 0's aligned and live flags only as 1,
+because a read is answered only while lane 0 is live.
 
 ## Building
 
@@ -107,9 +169,11 @@ threads, so that they repeat exactly.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources, testbench, coverage and mutants at both levels, both levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, early sign-off of both levels |
-| `make signoff` | both levels to their filled GDS, sign-off of the partition and then of the chip into `build/signoff/NAME`, and every project check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | after `make signoff`: the hand-off views in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin and pad order, timing reports per mode and corner) |
+| `make ci` | the test command: sources, testbench, coverage and mutants at both levels and on the patched sources of release 1.1, both levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, early sign-off of both levels |
+| `make signoff` | both levels and the ECO chip to their filled GDS, sign-off of the partition and then of both chips into `build/signoff/NAME`, and every project check on both chips; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | after `make signoff`: the hand-off views in `build/handoff` (GDS, LEF, Liberty per corner, netlists, SPEF per corner, SDC per mode, pin and pad order, timing reports per mode and corner), for the ECO chip in `build/handoff/mauke_evb-status_read` |
+| `make eco` | release 1.1: the patched sources, their synthesis and the ECO stage on release 1.0's chip, with its merged and filled GDS in `build/mauke_evb-status_read` |
+| `make checks-eco` | the project's own checks on the ECO chip |
 | `make place-evb_port`, `make place-mauke_evb` | synthesis and layout through placement |
 | `make finish-evb_port`, `make finish-mauke_evb` | clock trees, routing, metal fill and the final netlist and parasitics |
 | `make fill-evb_port`, `make fill-mauke_evb` | the merged GDS with Activ and GatPoly fill (the chip's with its seal ring) |
