@@ -199,7 +199,11 @@ chip, which stopped on its own name check:
 
 The script now takes the run's name (commit ``dbdaa2e``), and on the same
 run it reads VDD 0.510% and VSS 0.443% for both levels together. The
-release 1.1 run is the second, of commit ``dbdaa2e``; its figures are below.
+release 1.1 run is the second, of commit ``dbdaa2e``. It gave the same
+verdicts, every project check on both chips passed, and ``make signoff``
+ended with status 0 after 86 minutes, with both chips signed off side by
+side. Its figures, below and in ``runs/signoff.csv``, equal the first run's
+but for the simulators' run times.
 
 .. list-table:: ECO frozen figures and targets
    :header-rows: 1

@@ -31,3 +31,19 @@ mauke_evb,setup_slack_ns,0.40957
 mauke_evb,synth_cells,10512
 mauke_evb,timed_endpoints,14946
 mauke_evb,wire_length_um,2.84382e+06
+mauke_evb-status_read,bench_cycles,30051
+mauke_evb-status_read,bench_lost_fragments,0
+mauke_evb-status_read,bench_output_rate_pct,95.2
+mauke_evb-status_read,cell_area_um2,322334
+mauke_evb-status_read,core_area_um2,6.70525e+06
+mauke_evb-status_read,die_area_um2,1.10889e+07
+mauke_evb-status_read,excepted_endpoints,794
+mauke_evb-status_read,exceptions,21
+mauke_evb-status_read,hold_slack_ns,0.091709
+mauke_evb-status_read,max_delays_ns,4
+mauke_evb-status_read,period_ns,8.316
+mauke_evb-status_read,power_mw,153.405
+mauke_evb-status_read,setup_slack_ns,0.40957
+mauke_evb-status_read,synth_cells,10545
+mauke_evb-status_read,timed_endpoints,14946
+mauke_evb-status_read,wire_length_um,2.85936e+06
