@@ -106,3 +106,8 @@ max = 0
 [[goal]]
 figure = "bench_output_rate_pct"
 min = 90
+
+# outline at the derivative's RTL freeze: square die of 3720 um, from the partitions at 52% with 60 um channels, the south band and the pad ring
+[[goal]]
+figure = "die_area_um2"
+max = 13838400
