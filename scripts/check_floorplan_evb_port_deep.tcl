@@ -201,7 +201,7 @@ if {$stitched} {
   puts "NOTE scan_chain: not stitched yet"
 }
 
-# layers: signals up to Metal5, supply pins on TopMetal1, TopMetal1 band free of straps
+# layers: signals up to Metal5, supply pins on TopMetal1, TopMetal1 straps across the core
 verdict top_layer [expr {$block_top_layer eq "Metal5"}] "signal routing up to $block_top_layer"
 set high_signal {}
 foreach bterm [$block getBTerms] {
@@ -216,9 +216,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict signal_pin_layers [expr {[llength $high_signal] == 0}] "signal pins on Metal2 to Metal5; others: [lrange $high_signal 0 3]"
 set supply_layers {}
-set band_left [expr {$die_width / 2 - $feedthrough_width / 2}]
-set band_right [expr {$die_width / 2 + $feedthrough_width / 2}]
-set in_band 0
+set strap_centres {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
     continue
@@ -236,11 +234,23 @@ foreach net [$block getNets] {
         continue
       }
       lassign [box_um $box] x0 y0 x1 y1
-      if {$x1 > $band_left && $x0 < $band_right} {
-        incr in_band
+      if {$y1 - $y0 > ($core_y1 - $core_y0) / 2} {
+        dict lappend strap_centres [$net getName] [expr {($x0 + $x1) / 2}]
       }
     }
   }
 }
 verdict supply_pins [expr {[dict keys $supply_layers] eq "TopMetal1"}] "supply pins on [dict keys $supply_layers]"
-verdict feedthrough_band [expr {$in_band == 0}] [format "%d TopMetal1 straps in the band x %.1f to %.1f um" $in_band $band_left $band_right]
+# The middle channel between the banks carries most of the logic, so no part of the core may lie
+# further than one strap pitch from a strap of each supply, the core's edges counted as straps.
+set strap_pitch 65.6
+set widest_gap 0.0
+foreach net {VDD VSS} {
+  set centres [lsort -real [expr {[dict exists $strap_centres $net] ? [dict get $strap_centres $net] : {}}]]
+  set edges [concat $core_x0 $centres $core_x1]
+  foreach left [lrange $edges 0 end-1] right [lrange $edges 1 end] {
+    set widest_gap [expr {max($widest_gap, $right - $left)}]
+  }
+}
+verdict supply_straps [expr {[dict size $strap_centres] == 2 && $widest_gap <= $strap_pitch + 1.0}] \
+  [format "widest gap between TopMetal1 straps of one supply %.1f um (at most %.1f)" $widest_gap $strap_pitch]

@@ -3,8 +3,11 @@ set block_lefs {}
 set block_libs {}
 set block_top_layer Metal5
 
-# TopMetal1 band kept free of straps for the northern partitions' wires, centred on the die
-set feedthrough_width 400.0
+# TopMetal1 straps across the whole core
+# The middle channel between the banks is 360 um wide here and carries most of the logic, and
+# under a strap-free band it was fed over Metal5 alone (0.86% static drop). The chip's TopMetal1
+# wires pass between the straps.
+set feedthrough_width 0.0
 
 # slow and fast corners from the clock tree on, so that hold is repaired at both
 if {[info exists stage] && $stage in {cts route eco finish}} {
