@@ -47,5 +47,6 @@ set_propagated_clock [all_clocks]
 
 # timing view of the loaded corner
 source $kit_platform/setRC.tcl
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
+source flow/lib/parasitics.tcl
+extracted_parasitics [file rootname $::env(FLOW_OUTPUT)].spef
 write_timing_model -library_name ${design}_$kit_cell_corner -cell_name $design $::env(FLOW_OUTPUT)

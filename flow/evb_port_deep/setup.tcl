@@ -3,6 +3,9 @@ set block_lefs {}
 set block_libs {}
 set block_top_layer Metal5
 
+# sign-off's wire capacitance factors of the slow, typical and fast corners
+set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # TopMetal1 straps across the whole core
 # The middle channel between the banks is 360 um wide here and carries most of the logic, and
 # under a strap-free band it was fed over Metal5 alone (0.86% static drop). The chip's TopMetal1

@@ -1,5 +1,6 @@
 # wires
 source $kit_platform/setRC.tcl
+source flow/lib/parasitics.tcl
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal Metal2-$block_top_layer
 }

@@ -74,7 +74,7 @@ check_antennas -report_file $reports/finish.antenna.rpt
 set output_stem [file rootname $::env(FLOW_OUTPUT)]
 extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
 write_spef $output_stem.spef
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
+extracted_parasitics $output_stem.spef
 set parasitics_extracted 1
 write_verilog $output_stem.v
 

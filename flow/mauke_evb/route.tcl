@@ -89,7 +89,7 @@ global_connect
 detailed_route -or_seed 7 -droute_time_limit 2400 -output_drc $reports/route.drc.rpt
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
+extracted_parasitics $reports/route.spef
 set parasitics_extracted 1
 
 # end-of-stage checks

@@ -1,7 +1,7 @@
-# Sign-off times the slow corner with 12% more wire capacitance than the nominal extraction, and
-# the derivative's crossbar wires are long enough that a skid path that the layout read at
-# +0.155 ns missed sign-off by 0.14 ns. Paths are repaired on extracted wires to a margin that
-# covers this. New and resized cells are legalized with every other cell locked, and only their
+# Setup is repaired once more on the routed chip, on extracted wires with sign-off's corner
+# factors, because repairs made on global routes do not all hold once the crossbar's long wires are
+# routed. The margin covers the repaired nets, which are timed on global routes until they are
+# routed again. New and resized cells are legalized with every other cell locked, and only their
 # nets are routed again.
 read_corner_views
 set ::clock_tree_built 1
@@ -12,52 +12,48 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+proc legalize_changed {changed} {
+  set statuses {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {$inst ni $changed && [$inst getPlacementStatus] in {PLACED UNPLACED}} {
+      lappend statuses $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $statuses {
+    $inst setPlacementStatus $status
+  }
+  check_placement
+}
+
+proc changed_cells {masters} {
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend changed $inst
+    }
+  }
+  return $changed
+}
+
 # repair on extracted wires
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
+extracted_parasitics $reports/repair.before.spef
 set parasitics_extracted 1
 report_checks -path_delay max -group_path_count 5 -format end > $reports/repair.before.rpt
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.35
+repair_timing -setup -setup_margin 0.1
 
 # new and resized cells into free sites
-set changed {}
-set statuses {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] in {PLACED UNPLACED}} {
-    lappend statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
-check_placement
-puts "[llength $changed] cells new or resized"
+legalize_changed [changed_cells $masters]
+puts "[llength [changed_cells $masters]] cells new or resized"
 
 # antennas of the new routes
 global_route -end_incremental
 repair_antennas sg13g2_antennanp -ratio_margin 30
-foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]] && $inst ni $changed} {
-    lappend changed $inst
-  }
-}
-set statuses {}
-foreach inst [$block getInsts] {
-  if {$inst ni $changed && [$inst getPlacementStatus] in {PLACED UNPLACED}} {
-    lappend statuses $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach {inst status} $statuses {
-  $inst setPlacementStatus $status
-}
-check_placement
+set changed [changed_cells $masters]
+legalize_changed $changed
 
 # their nets again
 global_route -start_incremental
@@ -81,7 +77,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 
 # timing on extracted wires
-extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules -for_timing
+extracted_parasitics $reports/repair.after.spef
 report_checks -path_delay max -group_path_count 5 -format end > $reports/repair.after.rpt
 
 # end-of-stage checks
