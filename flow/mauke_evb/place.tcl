@@ -90,6 +90,9 @@ global_connect
 
 # constraints, with the lockup latches in place
 read_sdc $sdc_file
+if {[llength [info procs model_insertion]]} {
+    model_insertion
+}
 
 # cells placed by hand
 # The forwarded clock delay lines set the output lane window, and the placer would otherwise drop them as
@@ -103,15 +106,16 @@ set_dont_touch [get_cells -hierarchical {*u_clock_forward.u_delay* *u_cell}]
 set partitions [lmap name {u_port0 u_port1 u_port2 u_port3} { [$block findInst $name] getBBox }]
 lassign $partitions south_west north_west north_east south_east
 set halo [ord::microns_to_dbu 10.0]
-create_blockage -region [lmap value [list [expr {[$south_west xMax] - $halo}] [expr {[$south_west yMin] - $halo}] \
+if {![info exists channel_blockage]} { set channel_blockage {} }
+create_blockage {*}$channel_blockage -region [lmap value [list [expr {[$south_west xMax] - $halo}] [expr {[$south_west yMin] - $halo}] \
     [expr {[$south_east xMin] + $halo}] [expr {[$north_east yMax] + $halo}]] { ord::dbu_to_microns $value }]
-create_blockage -region [lmap value [list [expr {[$south_west xMin] - $halo}] [expr {[$south_west yMax] - $halo}] \
+create_blockage {*}$channel_blockage -region [lmap value [list [expr {[$south_west xMin] - $halo}] [expr {[$south_west yMax] - $halo}] \
     [expr {[$south_east xMax] + $halo}] [expr {[$north_west yMin] + $halo}]] { ord::dbu_to_microns $value }]
 
 # global placement
 global_placement -timing_driven -density 0.55
 estimate_parasitics -placement
-repair_design
+repair_design {*}[expr {[info exists place_max_wire_length] ? [list -max_wire_length $place_max_wire_length] : {}}]
 repair_timing -setup -skip_pin_swap
 
 # detailed placement
