@@ -64,7 +64,7 @@ ABSTRACT_CORNERS ?= slow typ fast
 abstract_views = $(BUILD)/$(1)/abstract/$(1).lef $(foreach corner,$(ABSTRACT_CORNERS),$(BUILD)/$(1)/abstract/$(1)_$(corner).lib)
 
 define abstract_rules
-$(BUILD)/$(1)/abstract.stamp: flow/lib/kit.tcl flow/$(1)/setup.tcl flow/$(1)/abstract.tcl $$(SDC_$(1)) $(2) FORCE
+$(BUILD)/$(1)/abstract.stamp: flow/lib/kit.tcl flow/lib/parasitics.tcl flow/$(1)/setup.tcl flow/$(1)/abstract.tcl $$(SDC_$(1)) $(2) FORCE
 	$$(content_stamp)
 
 $(BUILD)/$(1)/abstract/$(1).lef: $(BUILD)/$(1)/abstract.stamp

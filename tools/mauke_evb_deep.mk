@@ -16,7 +16,7 @@ EXTRA_LEFS_mauke_evb_deep = $(MAUKE_PLATFORM)/lef/sg13g2_io.lef $(DEEP_PARTITION
 
 # Release 1.0's chip exports its own partition views to every recipe, so each target of the
 # derivative names the derivative's.
-DEEP_CHIP_TARGETS := floorplan-check-mauke_evb_deep early-mauke_evb_deep \
+DEEP_CHIP_TARGETS := floorplan-check-mauke_evb_deep early-mauke_evb_deep correlation-mauke_evb_deep \
   $(foreach check,gray clocks scan,$(check)-mauke_evb_deep) doc/figures/mauke_evb_deep_placed.png
 $(BUILD)/mauke_evb_deep/%: export PARTITION_LEF = $(DEEP_PARTITION_LEF)
 $(BUILD)/mauke_evb_deep/%: export PARTITION_LIB = $(DEEP_PARTITION_LIB)
@@ -87,3 +87,21 @@ $(BUILD)/mauke_evb_deep/mauke_evb_deep_filled.gds: $(BUILD)/mauke_evb_deep/mauke
 
 fill-mauke_evb_deep: $(BUILD)/mauke_evb_deep/mauke_evb_deep_filled.gds
 .PHONY: fill-mauke_evb_deep
+
+# layout timing against a sign-off run's at the same late endpoints, slow corner and main mode,
+# on the layout that the run read
+CORRELATION_RUN ?= $(BUILD)/signoff/mauke_evb_deep
+CORRELATION_MARGIN ?= 0.1
+correlation_facts = $(CORRELATION_RUN)/timing/func/slow_1p08V_125C/sta.tsv
+
+correlation-mauke_evb_deep:
+	@test -s $(correlation_facts) -a -s $(CORRELATION_RUN)/layout/final.def \
+	  || { echo "$(CORRELATION_RUN) holds no finished timing of mauke_evb_deep"; exit 1; }
+	CORRELATION_BLOCK=mauke_evb_deep CORRELATION_DEF=$(CORRELATION_RUN)/layout/final.def CORRELATION_SDC=$(SDC_mauke_evb_deep) \
+	CORRELATION_FACTS=$(correlation_facts) CORRELATION_OUTPUT=$(BUILD)/mauke_evb_deep/correlation.tsv \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/correlation.tcl > $(BUILD)/mauke_evb_deep/correlation.log 2>&1 \
+	  || (tail -20 $(BUILD)/mauke_evb_deep/correlation.log; exit 1)
+	@python3 scripts/correlation_table.py $(BUILD)/mauke_evb_deep/correlation.tsv --margin $(CORRELATION_MARGIN) \
+	  > $(BUILD)/mauke_evb_deep/correlation.rpt; status=$$?; cat $(BUILD)/mauke_evb_deep/correlation.rpt; exit $$status
+
+.PHONY: correlation-mauke_evb_deep
