@@ -159,6 +159,12 @@ handoff_corner_typ := typ_1p20V_25C
 handoff_corner_fast := fast_1p32V_m40C
 handoff_pad_sdc := $(SIGNOFF_RUNS)/mauke_evb/timing/func/$(handoff_corner_slow)/effective.sdc
 
+# partition and SRAM of each level, and the constraints that a level was signed off with where
+# they are another level's
+handoff_partition_mauke_evb := evb_port
+handoff_sram := RM_IHPSG13_1P_512x32_c2_bm_bist
+handoff_sdc_name = $(or $(handoff_sdc_$(1)),$(1))
+
 handoff_check = import hashlib, json, os, sys; report, path, policy = sys.argv[1:]; \
 	signed = [value for key, value in json.load(open(report))["inputs"].items() if os.path.basename(key) == os.path.basename(path)]; \
 	same = hashlib.sha256(open(path, "rb").read()).hexdigest() in signed; \
@@ -184,7 +190,8 @@ endef
 # sign-off run and hand-off folder other than the level's own
 define handoff_timing
 	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_RUN=$(SIGNOFF_RUNS)/$(or $(4),$(1)) \
-	HANDOFF_VIEWS=$(HANDOFF)/evb_port HANDOFF_SDC=$(HANDOFF)/$(or $(4),$(1)).partial/$(1).$(2).sdc \
+	HANDOFF_PARTITION=$(handoff_partition_$(1)) HANDOFF_SRAM=$(or $(handoff_sram_$(1)),$(handoff_sram)) \
+	HANDOFF_VIEWS=$(HANDOFF)/$(or $(handoff_partition_$(1)),evb_port) HANDOFF_SDC=$(HANDOFF)/$(or $(4),$(1)).partial/$(1).$(2).sdc \
 	HANDOFF_REPORT=$(HANDOFF)/$(or $(4),$(1)).partial/timing/$(1).$(2).$(3).rpt \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF)/logs/$(or $(4),$(1)).$(2).$(3).log 2>&1 \
 	  || { grep -h -e "HANDOFF FAIL" -e "^Error" $(HANDOFF)/logs/$(or $(4),$(1)).$(2).$(3).log || tail -5 $(HANDOFF)/logs/$(or $(4),$(1)).$(2).$(3).log; exit 1; }
@@ -206,7 +213,7 @@ define handoff_level
 	$(call handoff_signed,$(HANDOFF_GDS_$(or $(2),$(1))),$(HANDOFF)/$(or $(2),$(1)).partial/$(1).gds,$(SIGNOFF_RUNS)/$(or $(2),$(1))/report.json)
 	$(call handoff_written,$(SIGNOFF_RUNS)/$(or $(2),$(1))/layout/final.v,$(HANDOFF)/$(or $(2),$(1)).partial/$(1).v)
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_written,$(SIGNOFF_RUNS)/$(or $(2),$(1))/parasitics/$(handoff_corner_$(corner)).spef,$(HANDOFF)/$(or $(2),$(1)).partial/$(1).$(corner).spef))
-	$(foreach mode,$(HANDOFF_MODES),$(call handoff_signed,$(HANDOFF_CONSTRAINTS)/$(1).$(mode).sdc,$(HANDOFF)/$(or $(2),$(1)).partial/$(1).$(mode).sdc,$(SIGNOFF_RUNS)/$(or $(2),$(1))/report.json))
+	$(foreach mode,$(HANDOFF_MODES),$(call handoff_signed,$(HANDOFF_CONSTRAINTS)/$(call handoff_sdc_name,$(1)).$(mode).sdc,$(HANDOFF)/$(or $(2),$(1)).partial/$(1).$(mode).sdc,$(SIGNOFF_RUNS)/$(or $(2),$(1))/report.json))
 	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_timing,$(1),$(mode),$(corner),$(2))))
 endef
 
@@ -217,7 +224,7 @@ define handoff_finish
 	@ls -l $(HANDOFF)/$(1) $(HANDOFF)/$(1)/timing
 endef
 
-handoff: handoff-evb_port handoff-mauke_evb handoff-eco
+handoff: handoff-evb_port handoff-mauke_evb handoff-eco handoff-evb_port_deep handoff-mauke_evb_deep
 
 # The abstract is checked against the chip's run, which read it. It is copied first, because the
 # chip's timing reads it from the hand-off folder.
@@ -247,4 +254,30 @@ handoff-eco: handoff-evb_port
 	python3 scripts/pin_order.py --pads $(handoff_eco_pad_sdc) $(SIGNOFF_RUNS)/$(ECO)/layout/final.def $(HANDOFF)/$(ECO).partial/mauke_evb.pads.csv
 	$(call handoff_finish,$(ECO))
 
-.PHONY: signoff checks-eco handoff handoff-evb_port handoff-mauke_evb handoff-eco
+# the deep-buffer derivative's two levels, on release 1.0's constraints
+HANDOFF_ABSTRACT_DEEP ?= $(BUILD)/evb_port_deep/abstract
+HANDOFF_GDS_evb_port_deep ?= $(BUILD)/evb_port_deep/evb_port_deep_filled.gds
+HANDOFF_GDS_mauke_evb_deep ?= $(BUILD)/mauke_evb_deep/mauke_evb_deep_filled.gds
+handoff_partition_mauke_evb_deep := evb_port_deep
+handoff_sram_evb_port_deep := RM_IHPSG13_1P_1024x32_c2_bm_bist
+handoff_sram_mauke_evb_deep := RM_IHPSG13_1P_1024x32_c2_bm_bist
+handoff_sdc_evb_port_deep := evb_port
+handoff_sdc_mauke_evb_deep := mauke_evb
+handoff_deep_pad_sdc := $(SIGNOFF_RUNS)/mauke_evb_deep/timing/func/$(handoff_corner_slow)/effective.sdc
+
+handoff-evb_port_deep:
+	$(call handoff_level_start,evb_port_deep)
+	$(call handoff_signed,$(HANDOFF_ABSTRACT_DEEP)/evb_port_deep.lef,$(HANDOFF)/evb_port_deep.partial/evb_port_deep.lef,$(SIGNOFF_RUNS)/mauke_evb_deep/report.json)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_signed,$(HANDOFF_ABSTRACT_DEEP)/evb_port_deep_$(corner).lib,$(HANDOFF)/evb_port_deep.partial/evb_port_deep_$(corner).lib,$(SIGNOFF_RUNS)/mauke_evb_deep/report.json))
+	$(call handoff_level,evb_port_deep)
+	python3 scripts/pin_order.py $(SIGNOFF_RUNS)/evb_port_deep/layout/final.def $(HANDOFF)/evb_port_deep.partial/evb_port_deep.pins.csv
+	$(call handoff_finish,evb_port_deep)
+
+handoff-mauke_evb_deep: handoff-evb_port_deep
+	$(call handoff_level_start,mauke_evb_deep)
+	$(call handoff_level,mauke_evb_deep)
+	@test -s $(handoff_deep_pad_sdc) || { echo "$(handoff_deep_pad_sdc) is missing: the sign-off run is not whole"; exit 1; }
+	python3 scripts/pin_order.py --pads $(handoff_deep_pad_sdc) $(SIGNOFF_RUNS)/mauke_evb_deep/layout/final.def $(HANDOFF)/mauke_evb_deep.partial/mauke_evb_deep.pads.csv
+	$(call handoff_finish,mauke_evb_deep)
+
+.PHONY: signoff checks-eco handoff handoff-evb_port handoff-mauke_evb handoff-eco handoff-evb_port_deep handoff-mauke_evb_deep

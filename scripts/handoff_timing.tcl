@@ -2,6 +2,7 @@ set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set run $::env(HANDOFF_RUN)
+set partition $::env(HANDOFF_PARTITION)
 set report_path $::env(HANDOFF_REPORT)
 
 proc handoff_fail {message} {
@@ -29,9 +30,9 @@ set corner_name [dict get $cell_corners $corner]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set libraries [list $platform/lib/sg13g2_stdcell_$corner_name.lib \
   $platform/lib/sg13g2_io_[dict get $io_corners $corner].lib \
-  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_[dict get $sram_corners $corner].lib]
-if {$level eq "mauke_evb"} {
-  lappend libraries $::env(HANDOFF_VIEWS)/evb_port_$corner.lib
+  $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$::env(HANDOFF_SRAM)_[dict get $sram_corners $corner].lib]
+if {$partition ne ""} {
+  lappend libraries $::env(HANDOFF_VIEWS)/${partition}_$corner.lib
 }
 foreach library $libraries {
   read_liberty [need_file $library]
@@ -247,7 +248,7 @@ proc output_table {title ports} {
   out "latest and earliest: change of the pin after the capturing clock edge at its reference point, measured and allowed"
 }
 
-if {$level eq "mauke_evb"} {
+if {$partition ne ""} {
   foreach lane {0 1 2 3} {
     input_table "input lane $lane" [list in${lane}_data\[*\] in${lane}_ctrl]
   }
@@ -304,8 +305,12 @@ if {[llength $forwarded]} {
 # Sinks are register clock pins, clock gates aside, and apart from them the clock pins of macros
 # (SRAMs, and the partition's own clock pins at the chip level). Late arrivals of the edge that
 # clocks each sink, so the skew leaves out the derate between early and late.
+set macro_filter "ref_name =~ RM_*"
+if {$partition ne ""} {
+  append macro_filter " || ref_name == $partition"
+}
 set macro_pins {}
-foreach cell [get_cells -quiet -filter "ref_name =~ RM_* || ref_name == evb_port" *] {
+foreach cell [get_cells -quiet -filter $macro_filter *] {
   lappend macro_pins {*}[get_pins -quiet -of_objects $cell -filter "direction == input"]
 }
 
@@ -351,7 +356,7 @@ foreach clock [all_clocks] {
     if {[string match *lgcp* $reference]} {
       continue
     }
-    if {[string match RM_* $reference] || $reference eq "evb_port"} {
+    if {[string match RM_* $reference] || $reference eq $partition} {
       lappend macros $pin
     } else {
       lappend registers $pin
