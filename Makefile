@@ -191,6 +191,7 @@ endef
 define handoff_timing
 	@HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_RUN=$(SIGNOFF_RUNS)/$(or $(4),$(1)) \
 	HANDOFF_PARTITION=$(handoff_partition_$(1)) HANDOFF_SRAM=$(or $(handoff_sram_$(1)),$(handoff_sram)) \
+	HANDOFF_THROTTLE=$(handoff_throttle_$(1)) \
 	HANDOFF_VIEWS=$(HANDOFF)/$(or $(handoff_partition_$(1)),evb_port) HANDOFF_SDC=$(HANDOFF)/$(or $(4),$(1)).partial/$(1).$(2).sdc \
 	HANDOFF_REPORT=$(HANDOFF)/$(or $(4),$(1)).partial/timing/$(1).$(2).$(3).rpt \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/handoff_timing.tcl > $(HANDOFF)/logs/$(or $(4),$(1)).$(2).$(3).log 2>&1 \
@@ -264,6 +265,11 @@ handoff_sram_mauke_evb_deep := RM_IHPSG13_1P_1024x32_c2_bm_bist
 handoff_sdc_evb_port_deep := evb_port
 handoff_sdc_mauke_evb_deep := mauke_evb
 handoff_deep_pad_sdc := $(SIGNOFF_RUNS)/mauke_evb_deep/timing/func/$(handoff_corner_slow)/effective.sdc
+
+# throttle latency of the derivative, bank write to pin, in core cycles
+HANDOFF_THROTTLE_CYCLES ?= 6
+handoff_throttle_evb_port_deep = $(HANDOFF_THROTTLE_CYCLES)
+handoff_throttle_mauke_evb_deep = $(HANDOFF_THROTTLE_CYCLES)
 
 handoff-evb_port_deep:
 	$(call handoff_level_start,evb_port_deep)

@@ -239,6 +239,7 @@ proc output_table {title ports} {
     set hold [port_path $port min output]
     set period [get_property [get_property $setup endpoint_clock] period]
     set latest [expr {[$setup data_arrival_time] - [$setup target_clk_arrival] + $period * 1e-9}]
+    dict set ::latest_change $port [list $latest [get_full_name [get_cells -of_objects [get_property $setup startpoint]]]]
     set earliest [expr {[$hold data_arrival_time] - [$hold target_clk_arrival]}]
     set setup_slack [get_property $setup slack]
     set hold_slack [get_property $hold slack]
@@ -369,6 +370,129 @@ foreach clock [all_clocks] {
   }
   if {![sink_row $name registers $registers] + ![sink_row $name macros $macros] == 2} {
     handoff_fail "$name reaches no register or macro"
+  }
+}
+
+# throttle latency
+# The watermark, bank and descriptor terms set the throttle register on the edge after the bank
+# write. The fair-share term takes four edges, through the top's capture register, its sum of the
+# held words into F, the partition's free-space register and its compares, and so does the
+# threshold term when a fall of F crosses it. The count holds only while every stage fits in one
+# period, so a stage without a path or with negative slack fails the report.
+set throttle_cycles [expr {[info exists ::env(HANDOFF_THROTTLE)] ? $::env(HANDOFF_THROTTLE) : ""}]
+if {$throttle_cycles ne "" && $mode eq "func"} {
+  if {![string is double -strict $throttle_cycles]} {
+    handoff_fail "throttle budget $throttle_cycles is not a number of cycles"
+  }
+  set core_period [get_property [get_clocks core_clk] period]
+
+  proc clock_pin {pin clock} {
+    foreach candidate [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+      if {[lsearch -exact [lmap reached [get_property $candidate clocks] {get_name $reached}] [get_name $clock]] >= 0} {
+        return $candidate
+      }
+    }
+    handoff_fail "no clock pin of [get_name $clock] beside [get_full_name $pin]"
+  }
+
+  proc stage_row {edges stage ends} {
+    set paths [find_timing_paths {*}$ends -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {![llength $paths]} {
+      handoff_fail "no path for the throttle stage $stage"
+    }
+    set path [lindex $paths 0]
+    set start [get_property $path startpoint]
+    set clock [get_property $path startpoint_clock]
+    set launch [lindex [rising_arrival [clock_pin $start $clock] $clock] 1]
+    if {$launch eq ""} {
+      handoff_fail "no arrival of [get_name $clock] at the start of the throttle stage $stage"
+    }
+    set arrival [expr {[$path data_arrival_time] * 1e9}]
+    return [format "%-5s %-8s %9.3f %9.3f %9.3f %9.3f  %s -> %s" $edges $stage $launch $arrival \
+      [expr {$arrival - $launch}] [get_property $path slack] \
+      [get_full_name $start] [get_full_name [get_property $path endpoint]]]
+  }
+
+  proc stage_out {row} {
+    out $row
+    if {[lindex $row 5] < 0} {
+      handoff_fail "throttle stage [lindex $row 1] misses its period, so the edge count does not hold:\n$row"
+    }
+  }
+
+  proc stage_cells {patterns} {
+    set cells [get_cells -quiet $patterns]
+    if {![llength $cells]} {
+      handoff_fail "no register matches $patterns"
+    }
+    return $cells
+  }
+
+  set throttle_header [format "%-5s %-8s %9s %9s %9s %9s  %s" edges stage launch_ns arrival_ns delay_ns slack_ns "startpoint -> endpoint"]
+  out ""
+  if {$partition eq ""} {
+    out "throttle stages inside the partition"
+    out $throttle_header
+    set throttle_register [stage_cells u_admission.throttle_q*]
+    stage_out [stage_row 0-1 counts [list -from [stage_cells {u_queues.words_q* u_queues.words_headroom_q* u_queues.desc_count_q* u_queues.held_q*}] -to $throttle_register]]
+    stage_out [stage_row 3-4 compare [list -from [stage_cells u_admission.free_q*] -to $throttle_register]]
+    set source [lindex [dict get $::latest_change throttle] 1]
+    if {[get_full_name $throttle_register] ne $source} {
+      handoff_fail "the throttle pin is driven from $source, not from the throttle register"
+    }
+    out "no register between [get_full_name $throttle_register] and the throttle pin"
+  } else {
+    # stages inside the partition, from its own report of this corner
+    set partition_report [need_file $::env(HANDOFF_VIEWS)/timing/$partition.func.$corner.rpt]
+    set source [open $partition_report]
+    set partition_rows {}
+    foreach line [split [read $source] \n] {
+      if {[regexp {^(0-1|3-4)\s+(counts|compare)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s} $line -> edges stage launch arrival delay slack]
+          && [string is double -strict $slack]} {
+        dict set partition_rows $stage $line
+      }
+    }
+    close $source
+    if {[dict size $partition_rows] != 2} {
+      handoff_fail "$partition_report has not both throttle stages of the partition"
+    }
+
+    out "throttle latency, bank write to the in{i}_throttle pins"
+    out "stages inside the partition from [file tail $partition_report]"
+    out $throttle_header
+    set rows [list [dict get $partition_rows counts]]
+    lappend rows [stage_row 0-1 held [list -through [get_pins u_port*/fs_held*] -to [stage_cells u_free_space.capture_q*]]]
+    lappend rows [stage_row 1-2 sum [list -from [stage_cells u_free_space.capture_q*] -to [stage_cells u_free_space.free_q*]]]
+    lappend rows [stage_row 2-3 free [list -from [stage_cells u_free_space.free_q*] -to [get_pins u_port*/fs_free*]]]
+    lappend rows [dict get $partition_rows compare]
+    foreach row $rows {
+      stage_out $row
+    }
+
+    set latest -1
+    foreach lane {0 1 2 3} {
+      lassign [dict get $::latest_change in${lane}_throttle] change source
+      if {$source ne "u_port$lane"} {
+        handoff_fail "in${lane}_throttle is driven from $source, not from u_port$lane"
+      }
+      if {$change > $latest} {
+        set latest $change
+        set latest_pin in${lane}_throttle
+      }
+    }
+    set latest [expr {$latest * 1e9}]
+    set limit [expr {$throttle_cycles * $core_period}]
+    out [format "register to pin, latest change after the mean core clock edge: %.3f ns (%s)" $latest $latest_pin]
+    set direct [expr {$core_period + $latest}]
+    out [format "watermark, bank and descriptor terms: 1 x %.3f + %.3f = %.3f ns, %.2f core cycles" \
+      $core_period $latest $direct [expr {$direct / $core_period}]]
+    set total [expr {4 * $core_period + $latest}]
+    out [format "fair-share term, and threshold through F: 4 x %.3f + %.3f = %.3f ns, %.2f core cycles" \
+      $core_period $latest $total [expr {$total / $core_period}]]
+    if {$total > $limit} {
+      handoff_fail [format "throttle latency %.3f ns (%.2f cycles) exceeds %s core cycles (%.3f ns)" $total [expr {$total / $core_period}] $throttle_cycles $limit]
+    }
+    out [format "THROTTLE PASS: %.2f core cycles from the bank write to the pin, limit %s (%.3f ns)" [expr {$total / $core_period}] $throttle_cycles $limit]
   }
 }
 
