@@ -1706,7 +1706,9 @@ rechecked on the derivative's layout with sign-off's parasitics
      - 4.94 cycles
      - unchanged, with one more bit in the free-space adder and the
        compares
-     - within the testbench's window in every run, not timed on its own
+     - 4.91 cycles (4 x 8.316 + 7.598 ns at ``in2_throttle``), hand-off
+       timing report ``mauke_evb_deep.func.slow.rpt`` of the sign-off runs
+       in runs/mauke_evb_deep-layout.rst
    * - cells, partition and chip's own
      - 30,000 and 28,000
      - 9,323 and 10,512 synthesized
@@ -1715,8 +1717,11 @@ rechecked on the derivative's layout with sign-off's parasitics
 
 The throttle path keeps its four edges. The extra bit adds one carry stage
 to the sum of four held-word counts in the top and to the 15-bit compares
-in admission, a few tens of picoseconds against the 6.6 ns left on the
-fair-share path.
+in admission. Both stay well inside their period at the slow corner: the
+sum takes 4.679 ns with 2.961 ns of slack and the compares 4.785 ns with
+2.809 ns (runs/deep-handoff.rst). The throttle pin changes at most 7.598 ns
+after its register's edge, so the fair-share path leaves 9.0 ns of the
+limit.
 
 Verification
 ~~~~~~~~~~~~

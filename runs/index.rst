@@ -219,3 +219,14 @@ utilization of the core.
      - 0
      - 0
      - 78.1%, 330,034 um2
+   * - derivative hand-off views and throttle latency (deep-handoff.rst)
+     - ``9b58451``
+     - both derivative levels
+     - hand-off from the sign-off runs, throttle write to pin 4.91 of 6
+       core cycles
+     - +0.436 (``in2_throttle``, hand-off report)
+     -
+     -
+     -
+     -
+     -
