@@ -832,9 +832,8 @@ partition ``evb_port_deep`` holds four 1024-word banks
 (``RM_IHPSG13_1P_1024x32_c2_bm_bist``) and is placed four times as
 ``u_port0`` to ``u_port3`` in its chip ``mauke_evb_deep``, in release 1.0's
 arrangement and orientation. The chip keeps release 1.1's pads, pad sides,
-pin names, clocks, modes and port budgets, and its die is larger (see the
-specification, Deep-buffer derivative). Its layout views carry the
-derivative's module names (``evb_port_deep.lef``,
+pin names, clocks, modes and port budgets on a larger die. Its layout views
+carry the derivative's module names (``evb_port_deep.lef``,
 ``evb_port_deep_slow.lib`` and the other corners, and the GDS of each
 level), so neither level can be taken for release 1.0's.
 
@@ -854,24 +853,255 @@ level), so neither level can be taken for release 1.0's.
        ``constraints/mauke_evb.*.sdc``
    * - sign-off
      - ``signoff/evb_port_deep.toml``, ``signoff/mauke_evb_deep.toml``
+   * - hand-off views
+     - ``build/handoff/evb_port_deep``, ``build/handoff/mauke_evb_deep``
+
+Measured figures in this section come from the derivative's sign-off runs
+(``runs/evb_port_deep-layout.rst`` and ``runs/mauke_evb_deep-layout.rst``)
+and from the hand-off views that ``make handoff-evb_port_deep
+handoff-mauke_evb_deep`` built from them (``runs/deep-handoff.rst``). The
+derivative has no release run from a clean checkout yet.
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both targets are part of ``make handoff`` and build the same files as
+release 1.0's, under the derivative's names: the GDS, netlist, SPEF per
+corner and SDC per mode of each level, the partition's LEF and Liberty per
+corner as the chip's sign-off run read them, ``evb_port_deep.pins.csv``,
+``mauke_evb_deep.pads.csv``, the timing reports per mode and corner and the
+runs' reports. The SDC files are release 1.0's constraints under the
+derivative's level names. Every copied input must have a checksum that the
+run's report lists, as for release 1.0.
+
+The functional timing reports also time the throttle latency. The
+partition's report lists its two stages, from the counts and from the
+free-space register to the throttle register. The chip's report adds them
+to its own three stages and the change at the pin, and fails when a stage
+has no path or negative slack, when a register lies between
+``u_port{i}`` and ``in{i}_throttle``, or when the fair-share term reaches
+the pin later than ``HANDOFF_THROTTLE_CYCLES`` core cycles (6 by default)
+after the bank write.
+
+.. list-table:: Throttle latency, bank write to ``in{i}_throttle``,
+   functional mode, hand-off timing reports of the derivative
+   :header-rows: 1
+
+   * - corner
+     - latest change after the mean core clock edge (ns)
+     - fair-share term, 4 edges (ns)
+     - core cycles
+   * - slow
+     - 7.598 (``in2_throttle``)
+     - 40.862
+     - 4.91
+   * - typical
+     - 4.702 (``in2_throttle``)
+     - 37.966
+     - 4.57
+   * - fast
+     - 3.229 (``in2_throttle``)
+     - 36.493
+     - 4.39
+
+The watermark, bank and descriptor terms take one edge, 15.914 ns to the
+pin at the slow corner. The derivation and the stages are in
+``runs/deep-handoff.rst``.
+
+Partition outline and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is 1284.96 x 1285.20 um, and the die is 3720 um square with a
+core of 2979.84 x 2978.64 um. The four copies stand at the north of the
+core in orientation R0 with 60 um channels between them. The top's band
+along the south edge of the core and its strip east of the partitions hold
+the top's own logic.
+
+.. list-table:: Partition placement in ``mauke_evb_deep`` (lower left
+   corner)
+   :header-rows: 1
+
+   * - instance
+     - lane
+     - position
+     - x (um)
+     - y (um)
+   * - ``u_port0``
+     - 0
+     - southwest
+     - 390.24
+     - 677.10
+   * - ``u_port1``
+     - 1
+     - northwest
+     - 390.24
+     - 2022.30
+   * - ``u_port2``
+     - 2
+     - northeast
+     - 1735.20
+     - 2022.30
+   * - ``u_port3``
+     - 3
+     - southeast
+     - 1735.20
+     - 677.10
+
+Partition pins
+~~~~~~~~~~~~~~
+
+The partition has 320 signal pins on the same two edges as release 1.0's.
+Along each edge they follow the released order of
+``flow/evb_port_deep/pin_order.txt``, with each bit that the derivative adds
+to a bus next to that bus's former top bit, and ``throttle`` keeps its
+place on the west edge above the lane pins. ``evb_port_deep.pins.csv`` of
+the hand-off gives the edge, order, layer and place of every pin, and
+follows the released order on both edges.
+
+.. list-table:: Partition pins of ``evb_port_deep``
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - pins
+     - count
+     - span along the edge (um)
+   * - west, from south to north
+     - Metal3
+     - ``scan_in``, ``lane_ctrl``, ``lane_clk``, ``lane_rst_n``,
+       ``lane_data[7:0]``, ``throttle``
+     - 13
+     - y = 942.06 to 1043.28
+   * - south
+     - Metal2 and Metal4
+     - ``xbar_``, ``fs_``, ``dsk_``, ``cfg_``, ``core_clk``,
+       ``core_rst_n``, ``scan_en``, ``scan_out``, ``test_mode``
+     - 307 (261 on Metal2, 46 on Metal4)
+     - x = 10.56 to 1135.68
 
 Between partition and top, ``fs_held`` grows to 13 bits and ``fs_free`` to
 15 bits, and the static settings ``cfg_wm_high`` and ``cfg_wm_low`` to 13
-bits and ``cfg_q_head`` to 10 bits. Every other partition pin is
-``evb_port``'s. In the register map ``wm_high``, ``wm_low``, ``q_head``,
-``busy_on`` and ``busy_off`` are one bit wider, at the same addresses, with
-the reset values and ranges of ``doc/interface.rst`` (Deep-buffer
-derivative). Status words keep their format. A partition's read word
-``xbar_data`` holds its value while its ``xbar_valid`` is low, which the
-derivative's top asserts.
+bits and ``cfg_q_head`` to 10 bits. Every other partition pin, and every
+port budget, is ``evb_port``'s.
 
-The derivative partition's abstract writes every partition wire that
-overlaps a pin on the pin's own layer as a shape of that pin. A router at
-the top then treats the partition's own wire inside a pin as the pin's net,
-where an obstruction had left ``core_rst_n`` without a clean access.
+Abstract and supply of the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The reset value of ``d_low`` is 3, which covers fragments of 18 words or
-more. A system that sends shorter fragments writes ``d_low`` to
-``ceil(35 / L_min) + 1`` for its shortest fragment after every core reset,
-7 for fragments of 6 words, as release 1.0 does by default. The other reset
-values keep release 1.0's proportions of the doubled buffer.
+The LEF obstructs Metal1 over the whole outline, Metal2 to Metal5 where the
+partition has shapes and TopMetal1 at its supply straps. Every partition
+wire that overlaps a pin on the pin's own layer is written as a shape of
+that pin, so a pin can have several rectangles (three or four on every
+signal pin of the signed-off abstract). The top's router then treats the
+partition's own wire inside a pin as the pin's net, where an obstruction
+had left ``core_rst_n`` without a clean access. A router or checker that
+reads only the first rectangle of a pin will miss part of it.
+
+The supply pins are TopMetal1 straps of ``VDD`` and ``VSS``, 4 um wide and
+running over nearly the whole height of the partition. The chip's macro
+grid reaches them from its TopMetal2 straps, with vias wherever the two
+cross. The SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside the
+partition. The straps will also cover the middle band of the partition
+that release 1.0 keeps free for the top's TopMetal1 feedthrough, to lower
+the partition's IR drop (0.863% against its 1.0% limit in the sign-off
+run). The number and places of the straps are therefore taken from the LEF
+of the release being integrated, not from this document. The top's
+TopMetal1 wires over a partition keep clear of the straps that the LEF
+obstructs, so the chip must be routed again against a partition abstract
+with new straps, and its feedthrough can no longer count on the middle
+band.
+
+Clocks of the partition
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's clock tree inside its ``core_clk`` and ``lane_clk`` pins is
+folded into its Liberty views, so the chip sees it only as latency at those
+pins. The slow view gives ``core_clk`` a clock tree path of 1.443 ns at a
+sharp input edge, up to 1.938 ns at a 2.49 ns input transition, and
+``lane_clk`` 0.903 to 1.382 ns.
+
+Each bank's clock pin is driven by a buffer of its own from an earlier net
+of the tree, so the bank clock leads the bank's read registers by 0.109 to
+0.175 ns at the slow corner and 0.043 to 0.072 ns at the fast corner
+(``finish.lead.rpt``, ``runs/evb_port_deep-layout.rst``). The lead gives
+the read path from the bank into ``read_data_q`` its margin (+0.128 ns at
+the slow corner after routing). It lies inside the partition and is already
+in its timing views, so the top must not balance its tree against it.
+
+.. list-table:: Clock insertion inside the partition from its clock pins,
+   hand-off timing reports of ``evb_port_deep``
+   :header-rows: 1
+
+   * - sinks
+     - count
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``core_clk``, registers
+     - 2685
+     - 1.609 to 1.746
+     - 0.999 to 1.088
+     - 0.649 to 0.720
+   * - ``core_clk``, bank clock pins
+     - 4
+     - 1.509 to 1.525
+     - 0.942 to 0.956
+     - 0.619 to 0.632
+   * - ``lane_clk``, registers
+     - 717
+     - 0.926 to 1.115
+     - 0.577 to 0.693
+     - 0.387 to 0.464
+
+At the chip the tree reaches the partitions' ``core_clk`` pins 1.276 to
+1.473 ns after the pad at the slow corner (hand-off timing report of
+``mauke_evb_deep``). Over every core sink of the chip, the 16 bank clock
+pins among them, the skew is 0.523 ns against 0.8 ns, and the bank clock
+pins arrive 2.660 to 2.873 ns after the pad (``make checks-deep``).
+
+Registers and reset
+~~~~~~~~~~~~~~~~~~~
+
+The fields that hold a word count or a free-space figure are one bit wider,
+at the same addresses, and keep their place at the low end of the
+configuration word. A write of release 1.0's value therefore sets the same
+value, and a status word still carries it in its low 16 bits. The legal
+ranges are in ``doc/interface.rst`` (Deep-buffer derivative).
+
+.. list-table:: Register fields that grow
+   :header-rows: 1
+
+   * - address
+     - field
+     - release 1.0: bits, reset
+     - derivative: bits, reset
+   * - ``0x03``
+     - ``wm_high``
+     - 12, 1024
+     - 13, 2048
+   * - ``0x04``
+     - ``wm_low``
+     - 12, 768
+     - 13, 1536
+   * - ``0x06``
+     - ``q_head``
+     - 9, 99
+     - 10, 99
+   * - ``0x07``
+     - ``busy_on``
+     - 14, 1024
+     - 15, 2048
+   * - ``0x08``
+     - ``busy_off``
+     - 14, 2048
+     - 15, 4096
+
+The reset value of ``d_low`` is 3, against 7 in release 1.0, which covers
+fragments of 18 words or more. A system that sends shorter fragments must
+write ``d_low`` to ``ceil(35 / L_min) + 1`` for its shortest fragment after
+every core reset, 7 for fragments of 6 words as in release 1.0's reset
+value. Until it does, a burst of short fragments into one queue while the
+front end is stopping can exhaust the descriptors, and the heads that find
+none are discarded and counted.
+
+A partition's read word ``xbar_data`` holds its value while its
+``xbar_valid`` is low, which the derivative's top asserts.
