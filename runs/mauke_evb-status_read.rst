@@ -7,7 +7,8 @@ pins are raised and whether busy is raised. Release 1.1 answers these at
 read address ``0x94`` (``doc/interface.rst``, Status flags). The change is
 an ECO on release 1.0's routed and filled chip. Release 1.0's RTL, constraints
 and scripts are unchanged, the partition is not touched, and the RTL and
-testbench change is ``eco/status_read.patch``.
+testbench change is ``eco/status_read.patch``. The ECO stage
+(``flow/mauke_evb/eco.tcl``) adds the cells on release 1.0's database.
 
 Start database
 --------------
@@ -205,6 +206,90 @@ ended with status 0 after 86 minutes, with both chips signed off side by
 side. Its figures, below and in ``runs/signoff.csv``, equal the first run's
 but for the simulators' run times.
 
+Release 1.1 is commit ``dbdaa2e``. The ECO chip is signed off, and release
+1.0's design still builds and signs off from the same checkout. The table
+gives the targets of the ECO at the slow corner with 5% OCV, from the
+release 1.1 run.
+
+.. list-table:: ECO targets, release 1.0 against the ECO chip
+   :header-rows: 1
+
+   * - target or figure
+     - specification or target
+     - release 1.0
+     - ECO chip
+     - source
+   * - cells added, moved, removed
+     - at most 40, 0, 0
+     -
+     - 36, 0, 0
+     - ECO ``frozen``, ``goals``
+   * - ports, pins, pin order, outline, placement, clock tree
+     - unchanged
+     -
+     - 0 changes
+     - ECO ``frozen``
+   * - nets rerouted
+     -
+     -
+     - 100
+     - ECO ``frozen``
+   * - chip setup and hold, both modes, three corners
+     - no negative slack
+     - +0.410 ns, +0.092 ns
+     - +0.410 ns, +0.092 ns
+     - ``slack``
+   * - throttle and busy to pin (timed 1.8 ns tighter)
+     - 10 ns
+     - +0.453 ns
+     - +0.417 ns
+     - ``slack``
+   * - flat timing, func and shift, slow and fast
+     - no negative slack
+     - +0.195 ns, +0.082 ns
+     - +0.159 ns, +0.082 ns
+     - ``make flat-timing``, ``make checks-eco``
+   * - equivalence with the patched RTL's synthesis, RTL check
+     - proved
+     -
+     - pass, pass
+     - ECO ``equiv``, ``rtl``
+   * - testbench on RTL and netlists, eleven runs
+     - pass
+     -
+     - pass
+     - ECO ``bench``, ``gatesim``
+   * - mutants of the patched RTL
+     - 26 of 30, 14 of 20
+     - 27 of 30, 18 of 20
+     - 27 of 30, 18 of 20
+     - ``mutants``
+   * - DRC with density, LVS, antennas, routing, grid
+     - clean
+     - pass
+     - pass
+     - ``drc``, ``lvs``, ``antenna``, ``routing``, ``grid``
+   * - Gray buses, clocks, scan shift, four-state reset
+     - as release 1.0
+     - pass
+     - pass, within 1 ps
+     - ``make checks-eco``
+   * - static IR drop, chip and sum of both levels
+     - 2.0%, 3%
+     - VDD 0.306%, 0.510%
+     - VDD 0.306%, 0.510%
+     - ``ir``, ``make checks-eco``
+   * - power, ``+test=workload``, typical corner
+     -
+     - 153.402 mW
+     - 153.405 mW
+     - ``power``
+   * - cell area, placed cells
+     -
+     - 321,862 um2, 15,600
+     - 322,334 um2, 15,640
+     - ``placement``
+
 .. list-table:: ECO frozen figures and targets
    :header-rows: 1
 
@@ -316,6 +401,15 @@ Hand-off
 (GDS, netlist, SPEF per corner, SDC per mode, pad order, six timing reports
 and the run's report) next to release 1.0's folders, with the checksums of
 the GDS and the constraints matching those that the run read.
+
+Closed
+------
+
+Release 1.1 closes the status read at ``0x94`` in the interface, model,
+bench and RTL patch, the ECO stage on release 1.0's database with its own
+sign-off configuration and targets, the project's checks and hand-off views
+of the ECO chip, and ``+test=registers`` at every seed from 1 to 20. The
+testbench has eleven runs.
 
 Not run
 -------

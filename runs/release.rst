@@ -13,7 +13,12 @@ without them. They were run again in the same checkout at that commit,
 after the sign-off runs and with no layout input changed
 (``make SIGNOFF_REPORTS=build/signoff floorplan-check checks-evb_port
 checks-mauke_evb checks-cases flat-timing ir-sum``), and the figures below
-are from that second pass. All checks passed in both passes.
+are from that second pass. All checks passed in both passes. The release
+1.1 run (``mauke_evb-status_read.rst``), which carries the fix, passed the
+same checks on release 1.0's rebuilt layout within their targets.
+
+The RTL is frozen at commit ``c3d098b``. From there on an RTL change needs a
+reason from a report, a review or a failing test, and none was needed.
 
 Sign-off
 --------
@@ -97,6 +102,114 @@ Main figures
 
 Both levels run the workload at RTL in ``bench`` and on the synthesized and
 final netlists from four start states in ``gatesim``; every run passes.
+
+Targets
+-------
+
+Every figure comes from the release run unless the source says otherwise,
+at the slow corner with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - source
+   * - lost fragments, sustained workload
+     - 0
+     - 0 at both levels, RTL and final netlists
+     - ``bench``, ``gatesim``, ``+test=workload``
+   * - output rate, sustained workload
+     - at least 90%
+     - 95.2%
+     - ``bench``, ``+test=workload``
+   * - partition setup and hold, both modes, three corners
+     - no negative slack
+     - +0.900 ns, +0.082 ns
+     - partition ``slack``
+   * - chip setup and hold, both modes, three corners
+     - no negative slack
+     - +0.410 ns, +0.092 ns
+     - chip ``slack``
+   * - flat timing across the hierarchy, func and shift, slow and fast
+     - no negative slack
+     - setup +0.195 ns, hold +0.082 ns
+     - ``make flat-timing``
+   * - output lanes against ``out*_clk``
+     - 5.6 ns max, -1.2 ns min
+     - met, setup +0.410 ns, hold +2.09 ns
+     - chip ``slack``
+   * - throttle and busy to pin
+     - 10 ns (timed at +0.1 ns, 1.8 ns tighter)
+     - +0.453 ns against the tighter bound
+     - chip ``slack``
+   * - throttle from watermark write
+     - at most 6 core cycles
+     - 4.94 cycles (4 edges and 7.79 ns)
+     - assertions, hand-off timing report
+   * - ``core_clk`` insertion and skew, both levels
+     - 6.0 ns from the pad, 0.8 ns
+     - 3.22 ns, 0.465 ns
+     - ``make clocks-mauke_evb``
+   * - lane clock insertion and skew
+     - 3.5 ns, 0.5 ns
+     - 1.63 ns, 0.111 ns
+     - ``make clocks-mauke_evb``
+   * - ``tx_clk`` insertion and skew, both edges
+     - 3.5 ns, 0.5 ns
+     - 1.98 ns, 0.343 ns (pairs across the edges 0.276 ns)
+     - ``make clocks-mauke_evb``
+   * - Gray buses, all sixteen, slow and fast
+     - 4.0 ns a bit, 1.0 ns spread
+     - 2.52 ns, 0.414 ns
+     - ``make gray-mauke_evb``
+   * - chip DRC, the kit's whole deck with density
+     - clean
+     - pass
+     - chip ``drc``
+   * - partition DRC, LVS, antennas
+     - clean
+     - pass
+     - partition sign-off
+   * - chip LVS, routing, antennas, grid, electrical
+     - clean
+     - pass
+     - chip sign-off
+   * - static IR drop, partition and chip
+     - 1.0%, 2.0%
+     - VDD 0.204%, 0.306%
+     - ``ir`` at both levels
+   * - static IR drop, sum of both levels
+     - 3%
+     - VDD 0.510%, VSS 0.443%
+     - ``make ir-sum``
+   * - power, ``+test=workload``, typical corner
+     -
+     - 153.4 mW (partition 10.65 mW each)
+     - chip ``power``
+   * - die
+     - at most 11,088,900 um2
+     - 3330 x 3330 um, 11,088,900 um2
+     - chip ``goals``
+   * - mutants caught, partition draw
+     - 26 of 30, 14 of 20
+     - 26 of 30, 17 of 20
+     - partition ``mutants``
+   * - mutants caught, chip draw
+     - 26 of 30, 14 of 20
+     - 27 of 30, 18 of 20
+     - chip ``mutants``
+   * - partition cells
+     - 30,000 ceiling
+     - 9,323 after synthesis
+     - partition ``size``
+
+Throttle and busy are timed 1.8 ns tighter than the specification on the
+setup side (see Throttle bound below). Sign-off's power figure rests on the
+activity of ``+test=workload`` (mode ``func``, typical corner), simulated
+without cell delays, so glitch power is left out. Each partition counts with
+the figure of its own run.
 
 Project checks
 --------------
@@ -289,6 +402,18 @@ Hand-off
 ``build/handoff/evb_port`` and ``build/handoff/mauke_evb`` from this run,
 with the checksums of GDS, abstract and constraints matching those that the
 run read.
+
+Closed
+------
+
+The release closes the specification, interface and review table, the
+reference model, the RTL of both levels, the testbench with ten runs,
+constraints for both modes at both levels, and synthesis, scan, floorplans,
+power grids, placement, clock trees, routing, density fill and GDS of both
+levels. It also closes the partition's abstract and timing views per corner,
+sign-off of both levels, the project's own checks (floorplan, Gray buses,
+clocks, flat timing, IR-drop sum, four-state reset simulation, scan shift
+through all five chains), each with a failing case, and the hand-off views.
 
 Not run
 -------
