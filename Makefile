@@ -287,3 +287,9 @@ handoff-mauke_evb_deep: handoff-evb_port_deep
 	$(call handoff_finish,mauke_evb_deep)
 
 .PHONY: signoff checks-eco handoff handoff-evb_port handoff-mauke_evb handoff-eco handoff-evb_port_deep handoff-mauke_evb_deep
+
+# released pin order of the derivative partition, from release 1.0's routed partition
+pin-order-deep: $(BUILD)/evb_port/finish.def $(BUILD)/evb_port_deep/synth.v
+	python3 scripts/pin_order_deep.py $^ --out flow/evb_port_deep/pin_order.txt
+
+.PHONY: pin-order-deep

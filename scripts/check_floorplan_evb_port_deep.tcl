@@ -167,6 +167,7 @@ set previous {}
 set disorder {}
 set missing 0
 foreach line [split [string trim [read $order]] \n] {
+  if {[string match #* $line]} continue
   lassign $line edge name
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {

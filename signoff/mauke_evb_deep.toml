@@ -1,7 +1,7 @@
 include = "signoff/mauke_evb_deep.limits.toml"
 design = "designs/mauke_evb_deep.json"
 
-# a 3.3 mm die with 132,000 instances, filled
+# a 3.72 mm die with 147,600 instances, filled
 patience = 3
 
 [vars]

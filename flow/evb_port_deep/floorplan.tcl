@@ -37,6 +37,7 @@ source flow/evb_port/floorplan.tcl
 set order [open flow/evb_port_deep/pin_order.txt]
 set edges {}
 foreach line [split [string trim [read $order]] \n] {
+  if {[string match #* $line]} continue
   dict lappend edges {*}$line
 }
 close $order
