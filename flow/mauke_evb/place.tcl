@@ -106,10 +106,9 @@ set_dont_touch [get_cells -hierarchical {*u_clock_forward.u_delay* *u_cell}]
 set partitions [lmap name {u_port0 u_port1 u_port2 u_port3} { [$block findInst $name] getBBox }]
 lassign $partitions south_west north_west north_east south_east
 set halo [ord::microns_to_dbu 10.0]
-if {![info exists channel_blockage]} { set channel_blockage {} }
-create_blockage {*}$channel_blockage -region [lmap value [list [expr {[$south_west xMax] - $halo}] [expr {[$south_west yMin] - $halo}] \
+create_blockage -region [lmap value [list [expr {[$south_west xMax] - $halo}] [expr {[$south_west yMin] - $halo}] \
     [expr {[$south_east xMin] + $halo}] [expr {[$north_east yMax] + $halo}]] { ord::dbu_to_microns $value }]
-create_blockage {*}$channel_blockage -region [lmap value [list [expr {[$south_west xMin] - $halo}] [expr {[$south_west yMax] - $halo}] \
+create_blockage -region [lmap value [list [expr {[$south_west xMin] - $halo}] [expr {[$south_west yMax] - $halo}] \
     [expr {[$south_east xMax] + $halo}] [expr {[$north_west yMin] + $halo}]] { ord::dbu_to_microns $value }]
 
 # global placement

@@ -12,10 +12,8 @@ proc model_insertion {} {
 }
 
 # repeaters on long wires
-# The crossbar's nets, the throttle outputs and lane 3 cross the die or run down the vertical
-# channel. The channels stay free of the placer's cells but take repair's repeaters, and no
-# wire runs further than 1 mm unbuffered.
-set channel_blockage -soft
+# The crossbar's nets and the output lanes cross the die, and repair leaves no wire over 1 mm
+# unbuffered. The channels stay closed to every cell, repeaters too, until the tree stage.
 set place_max_wire_length 1000
 
 source flow/mauke_evb/place.tcl
