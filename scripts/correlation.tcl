@@ -22,14 +22,16 @@ if {[info exists ::env(CORRELATION_SPEF)] && $::env(CORRELATION_SPEF) ne ""} {
   set correlation_spef [file rootname $correlation_output].spef
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   write_spef $correlation_spef
-  read_spef [scaled_spef $correlation_spef slow]
+  set ::env(CORRELATION_SPEF) [scaled_spef $correlation_spef slow]
+  read_spef $::env(CORRELATION_SPEF)
 }
 
 # Sign-off reads the constraints once the parasitics are in, so that the port budgets count
-# from the clock arrivals on extracted wires.
+# from the clock arrivals on extracted wires, and the parasitics again after them.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+read_spef $::env(CORRELATION_SPEF)
 
 # slack at each of sign-off's late endpoints
 set correlation_facts [open $::env(CORRELATION_FACTS)]

@@ -48,7 +48,19 @@ proc extracted_parasitics {spef} {
   extract_parasitics -ext_model_file $kit_platform/rcx_patterns.rules
   write_spef $spef
 
-  # every scene of each corner, those of the later modes too
+  # Sign-off reads the constraints once the parasitics are in, so that port budgets count from
+  # the clock arrivals on extracted wires, and then the parasitics again, because a port's load
+  # from the constraints reaches a net only when its parasitics are read after it.
+  read_scaled_parasitics $spef
+  if {[llength [info procs read_modes]] && [info exists ::block_modes]} {
+    read_modes $::block_modes
+    read_scaled_parasitics $spef
+  }
+}
+
+# every scene of each corner, those of the later modes too
+proc read_scaled_parasitics {spef} {
+  global kit_corner
   foreach corner $kit_corner {
     set scaled [scaled_spef $spef $corner]
     if {[llength $kit_corner] == 1} {
@@ -61,11 +73,5 @@ proc extracted_parasitics {spef} {
         read_spef -corner $name $scaled
       }
     }
-  }
-
-  # Sign-off reads the constraints once the parasitics are in, so that port budgets count from
-  # the clock arrivals on extracted wires.
-  if {[llength [info procs read_modes]] && [info exists ::block_modes]} {
-    read_modes $::block_modes
   }
 }

@@ -45,6 +45,10 @@ report_checks -path_delay max -group_path_count 5 -format end > $reports/repair.
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.1
 
+# Sign-off's slow corner reads the routed wires 12% heavier than the estimates that built the
+# tree and its repairs, so the load limits are repaired on them too.
+repair_design
+
 # new and resized cells into free sites
 legalize_changed [changed_cells $masters]
 puts "[llength [changed_cells $masters]] cells new or resized"
