@@ -1574,6 +1574,15 @@ narrow. The width the banks leave (435.8 um) is shared out in the release's
 proportions of 70, 80 and 70 to the channels west of, between and east of
 the banks, which gives 138.7, 158.5 and 138.7 um.
 
+The partition's power grid is release 1.0's with one change. Its TopMetal1
+straps, which are also its supply pins, run across the whole core at a
+pitch of 65.6 um, where release 1.0 keeps a 400 um band in the middle free
+of them for the chip's TopMetal1 wires. In the derivative that band lies
+over the channel between the banks and the logic above it, which were then
+fed over the Metal5 straps alone. The chip's TopMetal1 wires pass between
+the straps, and the floorplan check holds every gap between two straps of
+one supply to one pitch.
+
 The banks form a 2 x 2 array along the south edge. The lower row is in R0
 and faces south towards the ``xbar_`` pins, and the upper row is mirrored
 (MX) and faces the logic above. With 40 um of rows below the array, a
@@ -1700,7 +1709,8 @@ rechecked on the derivative's layout with sign-off's parasitics
      - 1.0%, 2.0%, 3%
      - 0.204%, 0.306%, 0.510%
      - recomputed at the sustained workload for the larger die and macros
-     - 0.863%, 0.348%, 1.211%
+     - 0.863%, 0.348%, 1.211% at ``f33125d``; partition 0.198% with
+       TopMetal1 straps across the core (runs/deep-closure.rst)
    * - throttle, write to pin
      - 6 core cycles
      - 4.94 cycles

@@ -230,3 +230,13 @@ utilization of the core.
      -
      -
      -
+   * - derivative closure: correlation, placement, partition grid (deep-closure.rst)
+     - ``ab3ad81``
+     - both derivative levels
+     - slack, electrical, clocks and IR of sign-off on the rebuilt layouts
+     - +0.161 chip, +0.102 partition
+     - 0
+     - +0.063, +0.076
+     -
+     -
+     -

@@ -7,8 +7,8 @@ set block_top_layer Metal5
 set wire_cap_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # TopMetal1 straps across the whole core
-# The middle channel between the banks is 360 um wide here and carries most of the logic, and
-# under a strap-free band it was fed over Metal5 alone (0.86% static drop). The chip's TopMetal1
+# The 400 um band of release 1.0 lies here over the middle channel between the banks and the
+# logic above it, which it then fed over Metal5 alone (0.86% static drop). The chip's TopMetal1
 # wires pass between the straps.
 set feedthrough_width 0.0
 
