@@ -1292,9 +1292,52 @@ module tb_mauke_evb;
     write_register(ADDR_D_LOW, d_low_reset(DESCRIPTORS));
   endtask
 
+  // The threshold and descriptor terms of one queue of every input, first one word and one head
+  // short of them and then exactly at each, stepped by q_head and d_low. With k_mon at 7 the
+  // threshold limit is BUFFER_WORDS / 128 - 1 for any 1 to 128 held words.
+  localparam int TERM_FRAGMENTS = 9;
+  localparam int TERM_LENGTH = 3;
+
+  task automatic expect_throttles(logic [3:0] level, string what);
+    if (throttle !== level) error($sformatf("throttle %b %s, expected %b", throttle, what, level));
+  endtask
+
+  task automatic check_queue_terms(int dest);
+    int words;
+    int limit;
+    int free;
+    words = TERM_FRAGMENTS * TERM_LENGTH;
+    limit = BUFFER_WORDS / 128 - 1;
+    free = DESCRIPTORS - TERM_FRAGMENTS;
+    hold_tx_reset();
+    write_registers('{ADDR_K_MON, ADDR_Q_HEAD, ADDR_D_LOW}, '{7, limit - words - 1, free});
+    for (int k = 0; k < TERM_FRAGMENTS; k++) begin
+      for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, dest, 0, TERM_LENGTH));
+    end
+    wait_sent(3000);
+    wait_cycles(150);
+    expect_throttles(4'b0000, $sformatf("with queue %0d of every input one word short of the threshold term and one head short of the descriptor term", dest));
+    write_register(ADDR_Q_HEAD, limit - words);
+    expect_throttles(4'b1111, $sformatf("with queue %0d of every input at the threshold term", dest));
+    write_register(ADDR_Q_HEAD, limit - words - 1);
+    expect_throttles(4'b0000, $sformatf("with queue %0d of every input back one word short of the threshold term", dest));
+    write_register(ADDR_D_LOW, free + 1);
+    expect_throttles(4'b1111, $sformatf("with queue %0d of every input at the descriptor term", dest));
+    release_tx_reset();
+    drain(3000);
+  endtask
+
   task automatic run_admission();
     int rises_before;
     int total_refused;
+    register_set defaults;
+    defaults = new();
+    defaults.reset(DESCRIPTORS);
+
+    // threshold and descriptor terms of every queue at their exact values
+    for (int d = 0; d < 4; d++) check_queue_terms(d);
+    write_registers('{ADDR_K_MON, ADDR_Q_HEAD, ADDR_D_LOW},
+                    '{defaults.k_mon, defaults.q_head, defaults.d_low});
 
     // bank term alone: deep headroom, other terms out of reach
     write_register(ADDR_D_LOW, 0);
@@ -1560,6 +1603,10 @@ module tb_mauke_evb;
     end
   endtask
 
+  // A round of two-word fragments was seen out within 116 cycles of its last tail. The bound
+  // leaves room for the deskew wait of a lane whose markers lead.
+  localparam int LAST_OUT_CYCLES = 400;
+
   task automatic run_drr();
     drr_model arbiter [4];
     int lengths[$];
@@ -1607,6 +1654,30 @@ module tb_mauke_evb;
     end
     drain(20000);
     wait_outputs_idle(4000);
+
+    // Every descriptor of every queue once as the last in its queue: each input sends one
+    // fragment to each output a round, and a round starts only once the last is out.
+    for (int round = 0; round < DESCRIPTORS; round++) begin
+      fragment last [4][4];
+      int deadline;
+      bit all_out;
+      for (int lane = 0; lane < 4; lane++) begin
+        for (int d = 0; d < 4; d++) last[lane][d] = add_fragment(lane, d, 0, 2);
+      end
+      wait_sent(2000);
+      deadline = cycle + LAST_OUT_CYCLES;
+      do begin
+        wait_cycles(4);
+        all_out = 1;
+        foreach (last[lane, d]) all_out &= last[lane][d].complete;
+      end while (!all_out && cycle < deadline);
+      foreach (last[lane, d]) begin
+        if (!last[lane][d].complete) begin
+          error($sformatf("%s not out %0d cycles after the last tail of its round, the last in its queue",
+                          last[lane][d].name(), LAST_OUT_CYCLES));
+        end
+      end
+    end
     write_registers('{ADDR_D_LOW, ADDR_QUANTUM, ADDR_QUANTUM + 1, ADDR_QUANTUM + 2, ADDR_QUANTUM + 3},
                     '{d_low_reset(DESCRIPTORS), 64, 64, 64, 64});
   endtask
