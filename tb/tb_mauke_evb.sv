@@ -14,8 +14,10 @@ module tb_mauke_evb;
   // uncertainty band around a lane state change, in core cycles
   localparam int BAND_CYCLES = 18;
 
-  // after a transmit reset the first byte is sampled with this rising edge of tx_clk
+  // after a transmit reset the first byte is sampled with this rising edge of tx_clk, and with
+  // a later one where a core reset came inside the transmit reset
   localparam int FIRST_BYTE_EDGE = 20;
+  localparam int FIRST_BYTE_EDGE_CORE = 24;
 
   // words of a cut fragment cleared uncounted: buffer entries, its read register and the serializer
   localparam int TX_CLEARED_WORDS = evb_pkg::TX_DEPTH + 2;
@@ -324,6 +326,8 @@ module tb_mauke_evb;
 
   // first transfer after a transmit reset
   bit release_exact = 0;
+  int release_edge = FIRST_BYTE_EDGE;
+  int exact_edge = FIRST_BYTE_EDGE;
   int release_rise = 0;
   bit first_byte_pending [4] = '{default: 0};
   bit first_byte_exact [4] = '{default: 0};
@@ -334,7 +338,9 @@ module tb_mauke_evb;
       first_byte_pending[d] = 1;
       first_byte_exact[d] = release_exact && fragment_waits(d);
     end
+    exact_edge = release_edge;
     release_exact = 0;
+    release_edge = FIRST_BYTE_EDGE;
   end
 
   // a complete fragment for output d that has been stored for a while
@@ -354,9 +360,9 @@ module tb_mauke_evb;
     int edge_number;
     edge_number = tx_rises - release_rise;
     first_byte_pending[d] = 0;
-    if (first_byte_exact[d] && edge_number != FIRST_BYTE_EDGE) begin
+    if (first_byte_exact[d] && edge_number != exact_edge) begin
       error($sformatf("output %0d sends its first byte after the transmit reset with tx_clk edge %0d, expected %0d", d,
-                      edge_number, FIRST_BYTE_EDGE));
+                      edge_number, exact_edge));
     end else if (edge_number < FIRST_BYTE_EDGE) begin
       error($sformatf("output %0d sends its first byte after the transmit reset with tx_clk edge %0d, expected at least %0d",
                       d, edge_number, FIRST_BYTE_EDGE));
@@ -1080,6 +1086,37 @@ module tb_mauke_evb;
     add_events(2, 8, 20, 0);
     wait_sent(4000);
     wait_cycles(200);
+    release_tx_reset();
+    drain(4000);
+
+    // A transmit reset on the head of a long fragment of each output, fed by one input that goes
+    // on writing its queue. The rest of the fragment is popped at full rate and dropped, so pops
+    // pile up behind the bank writes of that input.
+    for (int k = 0; k < 6; k++) begin
+      for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, lane, 0, L_MAX));
+    end
+    for (int d = 0; d < 4; d++) begin
+      int deadline;
+      deadline = cycle + 4000;
+      while (!(out_fragment[d] != null && out_index[d] == 1 && out_fragment[d].first_output > tx_reset_cycle)
+             && cycle < deadline) begin
+        @(posedge out_clk[d]);
+      end
+      if (cycle >= deadline) error($sformatf("output %0d sent no head", d));
+      pulse_tx_reset(7);
+    end
+    drain(20000);
+
+    // A core reset inside a held transmit reset. The write side of each transmit buffer then
+    // waits for its own reset handshake as well, so every output starts on a later word slot.
+    hold_tx_reset();
+    wait_cycles(20);
+    pulse_core_reset(6);
+    wait_cycles((MARKER_PERIOD + 20) * WORD_CYCLES);
+    for (int d = 0; d < 4; d++) void'(add_fragment(d, d, 0, 8));
+    wait_sent(4000);
+    wait_cycles(200);
+    release_edge = FIRST_BYTE_EDGE_CORE;
     release_tx_reset();
     drain(4000);
   endtask
