@@ -92,6 +92,10 @@ module tb_mauke_evb;
     bit obey_throttle = 1;
     real stop_after = STOP_AFTER_NS;
     int skip_marker_at = -1;
+
+    // a code error in the fragment word this many slots after a marker, once
+    int error_after_marker = -1;
+    int since_marker = 0;
     bit stopped = 0;
     int slots_fragment = 0;
     int slots_stopped = 0;
@@ -132,8 +136,10 @@ module tb_mauke_evb;
         kind = WORD_MARKER;
         data = MARKER_DATA;
         code = CODE_SYNC;
+        since_marker = 0;
         return;
       end
+      since_marker++;
 
       if (config_words.size() > 0) begin
         kind = WORD_CONFIG;
@@ -179,6 +185,10 @@ module tb_mauke_evb;
       frag_index = index;
       data = current.data[index];
       code = current.code[index];
+      if (since_marker == error_after_marker) begin
+        code = 4'b0010;
+        error_after_marker = -1;
+      end
       case (code)
         CODE_HEAD: kind = WORD_HEAD;
         CODE_BODY: kind = WORD_BODY;
@@ -1443,6 +1453,9 @@ module tb_mauke_evb;
     return frag;
   endfunction
 
+  // words after the release at which a code error still meets the backlog behind a marker
+  localparam int ERROR_AFTER_RELEASE = 2;
+
   task automatic run_abort();
     fragment frag;
     int lane;
@@ -1472,6 +1485,16 @@ module tb_mauke_evb;
     void'(add_faulty(3, 0, 20, 30, 29));
     void'(add_fragment(3, 0, 0, 12));
 
+    // heads of illegal length on the other inputs as well
+    for (int source = 0; source < 4; source++) begin
+      if (source == lane) continue;
+      void'(add_faulty(source, 3, 1, 2, 1));
+      void'(add_faulty(source, 3, 0, 2, 1));
+      void'(add_faulty(source, 3, 65, 70, 69));
+      void'(add_faulty(source, 3, 127, 4, 3));
+      void'(add_fragment(source, 3, 0, 10));
+    end
+
     // a code error inside a fragment unaligns the lane, which ends the open fragment at once
     frag = add_fragment(2, 1, 0, 24);
     frag.code[12] = 4'b0010;
@@ -1481,6 +1504,41 @@ module tb_mauke_evb;
     void'(add_fragment(2, 1, 0, 12));
     add_events(12, 8, 40, 0);
     drain(16000);
+
+    // A code error shortly after the release on every input whose markers lead. The words behind
+    // its marker waited for the release and pass the parser faster than admission takes them, so
+    // the error word reaches a stalled parser and must still count once.
+    begin
+      int latest;
+      latest = 0;
+      foreach (lane_source[i]) if (lane_source[i].skew > latest) latest = lane_source[i].skew;
+      for (int source = 0; source < 4; source++) begin
+        if (lane_source[source].skew == latest) continue;
+        lane_source[source].error_after_marker = latest - lane_source[source].skew + ERROR_AFTER_RELEASE;
+        void'(add_fragment(source, source, 0, L_MAX));
+        void'(add_fragment(source, source, 0, L_MAX));
+        wait_sent(2000);
+        if (lane_source[source].error_after_marker >= 0) error($sformatf("lane %0d sent no code error after a marker", source));
+        void'(add_fragment(source, source, 0, 12));
+        wait_cycles(3 * MARKER_PERIOD * WORD_CYCLES);
+      end
+      drain(6000);
+    end
+
+    // An abort at the top of a full bank, on every input. The next fragment must start where the
+    // aborted one did, or it writes over the oldest fragment of its queue before that is read.
+    hold_tx_reset();
+    foreach (lane_source[i]) lane_source[i].obey_throttle = 0;
+    for (int source = 0; source < 4; source++) begin
+      for (int k = 0; k < BANK_WORDS / L_MAX - 1; k++) void'(add_fragment(source, source, 0, L_MAX));
+      void'(add_faulty(source, source, L_MAX, L_MAX - 4, -1));
+      void'(add_fragment(source, source, 0, L_MAX));
+    end
+    wait_sent(8 * BANK_WORDS);
+    wait_cycles(200);
+    release_tx_reset();
+    drain(8 * BANK_WORDS);
+    foreach (lane_source[i]) lane_source[i].obey_throttle = 1;
     for (int source = 0; source < 4; source++) begin
       check_counter(source, COUNT_CODE, model.counter[source][COUNT_CODE], 0);
       check_counter(source, COUNT_DISCARD, model.counter[source][COUNT_DISCARD], 0);
