@@ -1,7 +1,7 @@
 Derivative hand-off views and throttle latency
 ==============================================
 
-``make handoff-evb_port_deep handoff-mauke_evb_deep`` at commit ``9b58451``
+``make handoff-evb_port_deep handoff-mauke_evb_deep`` at commit ``056faa4``
 built the hand-off views of both derivative levels in
 ``build/handoff/evb_port_deep`` and ``build/handoff/mauke_evb_deep`` from
 the sign-off runs of ``evb_port_deep-layout.rst`` and

@@ -220,7 +220,7 @@ utilization of the core.
      - 0
      - 78.1%, 330,034 um2
    * - derivative hand-off views and throttle latency (deep-handoff.rst)
-     - ``9b58451``
+     - ``056faa4``
      - both derivative levels
      - hand-off from the sign-off runs, throttle write to pin 4.91 of 6
        core cycles
@@ -237,6 +237,16 @@ utilization of the core.
      - +0.161 chip, +0.102 partition
      - 0
      - +0.063, +0.076
+     -
+     -
+     -
+   * - chip mutants, second draw (chip-mutants-seed2.rst)
+     - ``4c95ec9``
+     - all three chips
+     - bench and mutants, ``--seed 2``
+     - 24 to 28 of 30 release 1.0 and 1.1, 27 to 28 of 30 derivative
+     -
+     -
      -
      -
      -
