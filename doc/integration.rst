@@ -1000,15 +1000,13 @@ The supply pins are TopMetal1 straps of ``VDD`` and ``VSS``, 4 um wide and
 running over nearly the whole height of the partition. The chip's macro
 grid reaches them from its TopMetal2 straps, with vias wherever the two
 cross. The SRAM array supply ``VDDARRAY!`` is joined to ``VDD`` inside the
-partition. The straps will also cover the middle band of the partition
-that release 1.0 keeps free for the top's TopMetal1 feedthrough, to lower
-the partition's IR drop (0.863% against its 1.0% limit in the sign-off
-run). The number and places of the straps are therefore taken from the LEF
-of the release being integrated, not from this document. The top's
-TopMetal1 wires over a partition keep clear of the straps that the LEF
-obstructs, so the chip must be routed again against a partition abstract
-with new straps, and its feedthrough can no longer count on the middle
-band.
+partition. The straps run across the whole core at a pitch of 65.6 um, 19
+of each supply, including the middle band that release 1.0 keeps free for
+the top's TopMetal1 feedthrough, which lowers the partition's static IR drop
+from 0.863% to 0.198% (runs/deep-closure.rst). The top's TopMetal1 wires
+over a partition pass between the straps, which the LEF obstructs, so the
+feedthrough cannot count on a free band. The number and places of the
+straps are taken from the released LEF, not from this document.
 
 Clocks of the partition
 ~~~~~~~~~~~~~~~~~~~~~~~
