@@ -1421,6 +1421,10 @@ module tb_mauke_evb;
       for (int lane = 0; lane < 4; lane++) void'(add_fragment(lane, 1, k % 3 != 2, 40));
     end
     drain(16000);
+
+    // The drain ends on the sure fragments, and a close call admitted late can still wait in
+    // output 1's queue, so an undelivered fragment counts as refused only once the outputs are idle.
+    wait_outputs_idle(8000);
     total_refused = 0;
     for (int lane = 0; lane < 4; lane++) begin
       int refused;
