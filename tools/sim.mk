@@ -9,6 +9,7 @@ SIM_RUN_COUNT := $(shell $(SIM_DESIGN); print(len(d['bench']['plusargs']))")
 SIM_RUN_INDEX := $(shell seq 0 $$(( $(SIM_RUN_COUNT) - 1 )))
 SIM_PLUSARGS = $(shell $(SIM_DESIGN); print(d['bench']['plusargs'][$(1)])")
 SIM_PERIOD := +period_ns=8.316
+# seeds the simulator's start state and the bench's traffic alike
 SIM_SEED ?= 1
 
 # kit models: SRAM in its functional view, standard and I/O cells
@@ -45,7 +46,7 @@ sim-bench: sim-build
 sim-run-%: sim-build
 	@args='$(call SIM_PLUSARGS,$*)'; name=$$(echo $$args | tr -d '+' | tr '= ' '-_'); \
 	start=$$(date +%s%N); \
-	$(SIM_VERILATOR)/V$(SIM_TOP) +verilator+seed+$(SIM_SEED) +verilator+rand+reset+2 $$args $(SIM_PERIOD) \
+	$(SIM_VERILATOR)/V$(SIM_TOP) +verilator+seed+$(SIM_SEED) +verilator+rand+reset+2 +seed=$(SIM_SEED) $$args $(SIM_PERIOD) \
 		> $(SIM_VERILATOR)/$$name.log 2>&1; \
 	end=$$(date +%s%N); \
 	last=$$(grep -v '^- ' $(SIM_VERILATOR)/$$name.log | tail -1); \
