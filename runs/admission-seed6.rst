@@ -70,7 +70,7 @@ Results
 -------
 
 ``test=admission`` alone, seeds 1 to 20, before at ``1e54c6f`` and after at
-``8ddfda7`` (the derivative's bench patch as regenerated in ``a0b185d``):
+``91efcd0`` (the derivative's bench patch as regenerated in ``397ce26``):
 
 .. list-table::
    :header-rows: 1

@@ -251,7 +251,7 @@ utilization of the core.
      -
      -
    * - admission counter at seed 6 (admission-seed6.rst)
-     - ``8ddfda7``
+     - ``91efcd0``
      - all three chips
      - bench, ``test=admission`` at seeds 1 to 20
      - seeds 6, 8 and 16 failing on release 1.0 and 1.1 before, none after
