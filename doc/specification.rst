@@ -1709,16 +1709,16 @@ rechecked on the derivative's layout with sign-off's parasitics
      - 1.0%, 2.0%, 3%
      - 0.204%, 0.306%, 0.510%
      - recomputed at the sustained workload for the larger die and macros
-     - 0.863%, 0.348%, 1.211% at ``f33125d``; partition 0.198% with
-       TopMetal1 straps across the core (runs/deep-closure.rst)
+     - 0.198%, 0.362%, 0.560% in the release 1.2 run, 0.863% for the
+       partition before its straps crossed the core (runs/deep-closure.rst)
    * - throttle, write to pin
      - 6 core cycles
      - 4.94 cycles
      - unchanged, with one more bit in the free-space adder and the
        compares
-     - 4.91 cycles (4 x 8.316 + 7.598 ns at ``in2_throttle``), hand-off
-       timing report ``mauke_evb_deep.func.slow.rpt`` of the sign-off runs
-       in runs/mauke_evb_deep-layout.rst
+     - 4.91 cycles (4 x 8.316 + 7.565 ns at ``in1_throttle``), hand-off
+       timing report ``mauke_evb_deep.func.slow.rpt`` of the release 1.2
+       run (runs/release-1.2.rst)
    * - cells, partition and chip's own
      - 30,000 and 28,000
      - 9,323 and 10,512 synthesized
@@ -1728,9 +1728,9 @@ rechecked on the derivative's layout with sign-off's parasitics
 The throttle path keeps its four edges. The extra bit adds one carry stage
 to the sum of four held-word counts in the top and to the 15-bit compares
 in admission. Both stay well inside their period at the slow corner: the
-sum takes 4.679 ns with 2.961 ns of slack and the compares 4.785 ns with
-2.809 ns (runs/deep-handoff.rst). The throttle pin changes at most 7.598 ns
-after its register's edge, so the fair-share path leaves 9.0 ns of the
+sum takes 4.762 ns with 2.891 ns of slack and the compares 4.845 ns with
+2.776 ns in the release 1.2 run. The throttle pin changes at most 7.565 ns
+after its register's edge, so the fair-share path leaves 9.1 ns of the
 limit.
 
 Verification

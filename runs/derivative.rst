@@ -150,21 +150,15 @@ repair stage, density fill and GDS, a whole sign-off run of each level
 (SIGNOFF PASS), the project's own checks on the derivative chip, and the
 RTL freeze with the derived die.
 
-Open
-----
+Open at this state
+------------------
 
-The derivative has no release run from a clean checkout (``make signoff``)
-yet, and ``make handoff`` has no derivative targets, so its hand-off views
-are not built. Both come with the derivative's release.
-
-The throttle's write-to-pin time is held only by the testbench's window. It
-is not timed on its own as it was for release 1.0 (``release.rst``,
-Throttle bound).
+These items were open at ``f33125d``. The release run, the hand-off views,
+the throttle's write-to-pin time (4.91 of 6 core cycles) and the
+partition's IR drop (0.198%) were closed in release 1.2
+(``release-1.2.rst``, ``deep-closure.rst``).
 
 The partition's mutants 0, 13, 24 and 25 survive for the reasons given in
 ``evb_port-mutants.rst``, which hold at 1024 words as at 512.
-
-The partition's static IR drop is 0.863% against its limit of 1.0%, four
-times release 1.0's 0.204%.
 
 Nothing of the derivative stands in ``signoff/pending``.

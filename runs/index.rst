@@ -260,3 +260,13 @@ utilization of the core.
      -
      -
      -
+   * - release 1.2 run (release-1.2.rst)
+     - ``f088d98``
+     - all five configurations
+     - sign-off, SIGNOFF PASS for all five, every project check, hand-off
+     - +0.161 derivative chip, +0.102 derivative partition, +0.410 chip
+     - 0
+     - +0.063, +0.076
+     -
+     - 0
+     -

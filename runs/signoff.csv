@@ -18,19 +18,19 @@ evb_port,wire_length_um,1.06351e+06
 evb_port_deep,bench_cycles,34321
 evb_port_deep,bench_lost_fragments,0
 evb_port_deep,bench_output_rate_pct,94.3
-evb_port_deep,cell_area_um2,313617
+evb_port_deep,cell_area_um2,313895
 evb_port_deep,core_area_um2,1.61249e+06
 evb_port_deep,die_area_um2,1.65143e+06
 evb_port_deep,excepted_endpoints,214
 evb_port_deep,exceptions,21
-evb_port_deep,hold_slack_ns,0.060591
+evb_port_deep,hold_slack_ns,0.076331
 evb_port_deep,max_delays_ns,4
 evb_port_deep,period_ns,8.316
-evb_port_deep,power_mw,10.89
-evb_port_deep,setup_slack_ns,0.133202
+evb_port_deep,power_mw,10.9514
+evb_port_deep,setup_slack_ns,0.102031
 evb_port_deep,synth_cells,9653
 evb_port_deep,timed_endpoints,15646
-evb_port_deep,wire_length_um,1.13485e+06
+evb_port_deep,wire_length_um,1.1245e+06
 mauke_evb,bench_cycles,30051
 mauke_evb,bench_lost_fragments,0
 mauke_evb,bench_output_rate_pct,95.2
@@ -66,16 +66,16 @@ mauke_evb-status_read,wire_length_um,2.85936e+06
 mauke_evb_deep,bench_cycles,34321
 mauke_evb_deep,bench_lost_fragments,0
 mauke_evb_deep,bench_output_rate_pct,94.3
-mauke_evb_deep,cell_area_um2,330034
+mauke_evb_deep,cell_area_um2,336306
 mauke_evb_deep,core_area_um2,8.87587e+06
 mauke_evb_deep,die_area_um2,1.38384e+07
 mauke_evb_deep,excepted_endpoints,794
 mauke_evb_deep,exceptions,21
-mauke_evb_deep,hold_slack_ns,0.040759
+mauke_evb_deep,hold_slack_ns,0.063443
 mauke_evb_deep,max_delays_ns,4
 mauke_evb_deep,period_ns,8.316
-mauke_evb_deep,power_mw,149.941
-mauke_evb_deep,setup_slack_ns,0.275546
-mauke_evb_deep,synth_cells,10608
+mauke_evb_deep,power_mw,151.388
+mauke_evb_deep,setup_slack_ns,0.160627
+mauke_evb_deep,synth_cells,10575
 mauke_evb_deep,timed_endpoints,15028
-mauke_evb_deep,wire_length_um,3.21801e+06
+mauke_evb_deep,wire_length_um,3.28253e+06
