@@ -10,8 +10,8 @@ buffers run out. The chip top (`mauke_evb`) holds the pad ring, a 4x4
 crossbar with a deficit round-robin arbiter per output, the transmit buffers
 and the registers, which are written in-band on lane 0. The core runs at
 120.24 MHz. Release 1.1 adds a status read at `0x94` as an ECO on release
-1.0's routed chip. The deep-buffer derivative (`evb_port_deep`,
-`mauke_evb_deep`) has 1024-word banks and will be release 1.2.
+1.0's routed chip. Release 1.2 is the deep-buffer derivative
+(`evb_port_deep`, `mauke_evb_deep`), a second product with 1024-word banks.
 
 ![routed chip](doc/figures/mauke_evb_routed.png)
 
@@ -22,63 +22,71 @@ for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Results
 
-The release 1.1 column is from the release 1.1 run, one
+The release 1.1 and release 1.2 columns are from the release 1.2 run, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`dbdaa2e`, which rebuilt release 1.0's partition and chip with release
-1.0's checksums and made the ECO chip on them. The derivative column
-is from the sign-off runs as reported at commit `f33125d` (both levels built
-at `f1d40c4`) and will be renewed by the derivative's release run. Slack is
-the worst of both modes and every corner that was run, with 5% OCV.
+`f088d98`, which rebuilt every level from synthesis, signed off all five
+configurations with SIGNOFF PASS and met release 1.0's checksums. Release
+1.1's figures in it equal those of its own run at `dbdaa2e`. Slack is the
+worst of both modes and every corner, with 5% OCV.
 
-| target | specification | release 1.1 | derivative |
+| target | specification | release 1.1 | release 1.2 (derivative) |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | partition, chip and ECO chip | partition and chip |
 | lost fragments, sustained workload | 0 | 0 | 0 |
 | output rate, sustained workload | at least 90% | 95.2% | 94.3% |
-| partition setup, hold | no negative slack | +0.900, +0.082 ns | +0.133, +0.061 ns |
-| chip setup, hold | no negative slack | +0.410, +0.092 ns | +0.276, +0.041 ns |
-| flat timing setup, hold | no negative slack | +0.159, +0.082 ns | +0.132, +0.054 ns |
-| throttle and busy to pin | 10 ns | +0.417 ns, timed 1.8 ns tighter | |
-| `core_clk` insertion, skew | 6.0 ns, 0.8 ns | within 1 ps of release 1.0's 3.216, 0.465 ns | 3.094, 0.523 ns |
+| partition setup, hold | no negative slack | +0.900, +0.082 ns | +0.102, +0.076 ns |
+| chip setup, hold | no negative slack | +0.410, +0.092 ns | +0.161, +0.063 ns |
+| flat timing setup, hold | no negative slack | +0.159, +0.082 ns | +0.101, +0.064 ns |
+| throttle, bank write to pin | 6 core cycles | 4.94 cycles | 4.91 cycles |
+| `core_clk` insertion, skew | 6.0 ns, 0.8 ns | 3.216, 0.465 ns | 3.407, 0.766 ns |
 | first throttle of the hot spot at 64 words | twice release 1.0's 2982 cycles | | 6308 to 6366 cycles |
-| static IR drop, VDD, sum of both levels | 3% | 0.510% | 1.211% |
+| static IR drop, VDD, sum of both levels | 3% | 0.510% | 0.560% |
 | drawn mutants caught, chip | 26 of 30 | 27 of 30 | 26 of 30 |
 | ECO cells added | at most 40 | 36 | |
-| die | derived | 3330 x 3330 um | 3720 x 3720 um |
-| power, `+test=workload`, typical | | 153.405 mW | 149.9 mW |
+| die | derived | 3330 x 3330 um | 3720 x 3720 um, its goal |
+| power, `+test=workload`, typical | | 153.405 mW | 151.388 mW |
 
-Every figure of these runs, with release 1.0's beside them, is in the run
-records: release 1.0 in [runs/release.rst](runs/release.rst), release 1.1 in
-[runs/mauke_evb-status_read.rst](runs/mauke_evb-status_read.rst) and the
-derivative in [runs/derivative.rst](runs/derivative.rst).
+Every figure of these runs is in the run records: release 1.0 in
+[runs/release.rst](runs/release.rst), release 1.1 in
+[runs/mauke_evb-status_read.rst](runs/mauke_evb-status_read.rst) and release
+1.2 in [runs/release-1.2.rst](runs/release-1.2.rst), with the derivative's
+closure in [runs/deep-closure.rst](runs/deep-closure.rst).
 [runs/index.rst](runs/index.rst) lists every run that decided something and
-[runs/signoff.csv](runs/signoff.csv) holds the last recorded figures.
+[runs/signoff.csv](runs/signoff.csv) holds the figures of the release 1.2
+run.
 
 ## Closed and open
 
-Release 1.0 (commit `6579941`, RTL frozen at `c3d098b`) and release 1.1
-are signed off with their hand-off views. Both derivative levels are signed
-off on their first full pass and pass the project's own checks. The
-derivative's RTL is frozen at commit `39e4386`. The die that the
-specification derives from its first synthesis, 3720 x 3720 um with
-1284.96 x 1285.20 um partitions, is the derivative chip's outline goal, and
-an RTL change from the freeze on needs a reason from a report, a review or a
-failing test.
+Release 1.0 (commit `6579941`, RTL frozen at `c3d098b`), release 1.1
+(`dbdaa2e`) and release 1.2 (`f088d98`, the derivative's RTL frozen at
+`39e4386`) are signed off, and `make handoff` builds the hand-off views of
+all five levels. The derivative's layout stages time their wires with
+sign-off's corner factors and read sign-off's worst endpoints within
+0.05 ns, its partition's TopMetal1 straps cross the whole core, and its
+throttle is timed from the bank write to the pin. A second draw of the
+chip's mutants (`--seed 2`) catches 28 of 30 and 19 of 20 on all three
+chips, and `test=admission` passes at bench seeds 1 to 20. Both came after
+the release 1.2 run, which used the bench before them.
 
 Open:
 
 - four limits of the testbench, each in [signoff/pending](signoff/pending)
   with its reason
 - the partition's mutants 0, 13, 24 and 25, argued in
-  [runs/evb_port-mutants.rst](runs/evb_port-mutants.rst)
-- a draw of the chip's mutants with another seed, 24 of 30 against 26, and
-  the status read's test, which reads lane 0's aligned and live flags only
-  as 1
-  ([runs/mauke_evb-status_read.rst](runs/mauke_evb-status_read.rst))
-- the derivative's release run and hand-off views, its throttle's
-  write-to-pin time, held only by the testbench's window, and its
-  partition's IR drop of 0.863%, four times release 1.0's
-  ([runs/derivative.rst](runs/derivative.rst))
+  [runs/evb_port-mutants.rst](runs/evb_port-mutants.rst), and the survivors
+  13, 16 and control 97 of the chips' second draw, which change no output
+  at the pins ([runs/chip-mutants-seed2.rst](runs/chip-mutants-seed2.rst))
+- the status read's test, which reads lane 0's aligned and live flags only
+  as 1 ([runs/mauke_evb-status_read.rst](runs/mauke_evb-status_read.rst))
+- the derivative chip's core skew of 0.766 ns against 0.8 ns, its
+  `in3_throttle` path at placement (-2.03 ns until the tree stage lets
+  repeaters into the channels), the output paths' read word muxes still
+  driving long wires with small cells, and the layout tool's reading of the
+  pad nets, which stays pessimistic against sign-off
+  ([runs/deep-closure.rst](runs/deep-closure.rst))
+- no whole sign-off run yet of the testbench additions made after the
+  release 1.2 run, and the derivative's bench runs of 43 s, over the 40 s at
+  which sign-off notes that its mutant runs grow slow
 
 ## Building and testing
 
@@ -91,15 +99,18 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources, testbench, coverage and mutants at both levels, on the patched sources of release 1.1 and at both derivative levels, three configurations at a time, and the hot spot on a derivative with a stuck bank address bit; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check, early sign-off of the three placed levels |
+| `make ci` | the test command: sources, testbench, coverage and mutants at both levels, on the patched sources of release 1.1 and at both derivative levels, four configurations at a time, and the hot spot on a derivative with a stuck bank address bit; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check, early sign-off of the three placed levels |
 | `make signoff` | every level to its filled GDS, sign-off of the two partitions and then of the three chips into `build/signoff/NAME`, and every project check on the three chips; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | after `make signoff`, the hand-off views in `build/handoff` (listed in [doc/integration.rst](doc/integration.rst)) |
+| `make handoff` | after `make signoff`, the hand-off views of all five levels in `build/handoff` (listed in [doc/integration.rst](doc/integration.rst)) |
 | `make eco`, `make checks-eco` | release 1.1's ECO chip in `build/mauke_evb-status_read` and its project checks |
 | `make deep-source` | the derivative's sources in `build/deep/src` |
 | `make place-LEVEL`, `make finish-LEVEL`, `make fill-LEVEL` | one level through placement, through clock tree, routing, metal fill and extraction, and to its merged GDS with Activ and GatPoly fill (the chips' with the seal ring, the derivative chip's with its repair stage) |
 | `make floorplan-check`, `make checks-evb_port`, `make checks-mauke_evb`, `make checks-cases`, `make flat-timing`, `make ir-sum` | the project's own checks and their failing cases |
 | `make floorplan-check-deep`, `make checks-deep`, `make hotspot-bad` | the same on the derivative after its sign-off runs, and the hot spot's failing case |
-| `make sim-bench`, `make pictures` | every testbench run in the simulator, the layout pictures in `doc/figures` |
+| `make sim-bench`, `make sim-run-N SIM_SEED=S` | every testbench run in the simulator, or run N of the list in `design.json` with the traffic and start state of seed S (1 by default, the seed sign-off runs) |
+| `make correlation-mauke_evb_deep`, `make pin-order-deep`, `make pictures` | the derivative chip's layout slack beside its sign-off run's, the derivative partition's pin order from release 1.0's partition, the layout pictures in `doc/figures` |
 
 `.ci/run` runs `make ci` on a clean checkout. On a clean clone of commit
-`da5429f` it passed in 16 minutes, while a chip's sign-off ran beside it.
+`36833c8` it passed in 56 minutes at the lowest priority beside the three
+chips' sign-off runs of the release 1.2 run, and on `da5429f` in 16 minutes
+beside one.
