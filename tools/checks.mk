@@ -32,13 +32,16 @@ CHECK_PARTITION_mauke_evb_deep := evb_port_deep
 CHECK_CONSTRAINTS_evb_port_deep := evb_port
 CHECK_CONSTRAINTS_mauke_evb_deep := mauke_evb
 
+# the derivative's core skew, 0.8 ns less a margin for the spare flops and later changes
+CLOCK_CORE_SKEW_mauke_evb_deep := 0.75
+
 CHECK_OVERLAY ?=
 SIGNOFF_REPORTS ?= $(BUILD)/signoff
 CHECK_LAYOUT ?=
 CHECK_STAGE ?= finish
 
 timing_check = @mkdir -p $(CHECKS)/$(1); \
-	CHECK_BLOCK=$(1) CHECK_OUTPUT=$(CHECKS)/$(1) CHECK_OVERLAY=$(CHECK_OVERLAY) GRAY_BUSES=$(GRAY_BUSES_$(1)) \
+	CLOCK_CORE_SKEW=$(CLOCK_CORE_SKEW_$(1)) CHECK_BLOCK=$(1) CHECK_OUTPUT=$(CHECKS)/$(1) CHECK_OVERLAY=$(CHECK_OVERLAY) GRAY_BUSES=$(GRAY_BUSES_$(1)) \
 	CHECK_SIGNOFF=$(SIGNOFF_REPORTS) CHECK_LAYOUT=$(CHECK_LAYOUT) CHECK_STAGE=$(CHECK_STAGE) \
 	CHECK_PARTITION=$(CHECK_PARTITION_$(1)) CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS_$(1)) \
 	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/$(2).tcl > $(CHECKS)/$(1)/$(3).log 2>&1; \
