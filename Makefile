@@ -23,7 +23,22 @@ early-evb_port_deep: $(BUILD)/evb_port_deep/place.def
 	signoff run signoff/evb_port_deep.toml --early $< --out $(BUILD)/evb_port_deep/early
 
 floorplan-check: floorplan-check-evb_port floorplan-check-mauke_evb
-floorplan-check-deep: $(addprefix floorplan-check-,$(DEEP_BLOCKS))
+floorplan-check-deep: $(addprefix floorplan-check-,$(DEEP_BLOCKS)) $(addprefix spares-bad-,$(DEEP_BLOCKS))
+
+# spare groups: the floorplan check must fail with one group taken out and with one moved
+SPARE_CASES := tests/cases/spares_missing.tcl tests/cases/spares_moved.tcl
+
+$(addprefix spares-bad-,$(DEEP_BLOCKS)): spares-bad-%: $(BUILD)/%/place.def
+	@for case in $(SPARE_CASES); do \
+	  if FLOW_BLOCK=$* FLOW_INPUT=$< FLOORPLAN_OVERLAY=$$case $(LAYOUT) -no_splash -exit scripts/check_floorplan.tcl \
+	      > $(BUILD)/$*/spares_bad.log 2>&1; then \
+	    echo "$$case passed the floorplan check of $*"; exit 1; \
+	  elif grep -q "^FAIL spare_" $(BUILD)/$*/spares_bad.log; then \
+	    echo "$$case fails on $* as it should:"; grep "^FAIL" $(BUILD)/$*/spares_bad.log; \
+	  else \
+	    echo "$$case failed on $* for another reason, see $(BUILD)/$*/spares_bad.log"; exit 1; \
+	  fi; \
+	done
 
 pictures: doc/figures/mauke_evb_eco_region.png $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png) \
   $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/finish.tcl),doc/figures/$(block)_routed.png))
@@ -39,7 +54,7 @@ doc/figures/%_routed.png: $(BUILD)/%/routed.png
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(BLOCKS))
 
-.PHONY: early-evb_port early-evb_port_deep floorplan-check floorplan-check-deep pictures clean
+.PHONY: early-evb_port early-evb_port_deep floorplan-check floorplan-check-deep pictures clean $(addprefix spares-bad-,$(DEEP_BLOCKS))
 
 # sources of the deep-buffer derivative: release 1.0's RTL and bench with release 1.1's status
 # read and the derivative's own change, in a copy, with the two renamed levels in files of
@@ -93,7 +108,7 @@ $(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%: eco-source deep-source
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
 
 ci-layout: place-evb_port place-mauke_evb floorplan-check equivalence-evb_port equivalence-evb_port-bad \
-  place-evb_port_deep floorplan-check-evb_port_deep
+  place-evb_port_deep floorplan-check-evb_port_deep spares-bad-evb_port_deep
 
 ci-early: early-evb_port early-mauke_evb early-evb_port_deep
 

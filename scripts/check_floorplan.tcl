@@ -3,6 +3,11 @@ source flow/$design/setup.tcl
 source flow/lib/kit.tcl
 read_def $::env(FLOW_INPUT)
 
+# damage that a failing case puts on the layout
+if {[info exists ::env(FLOORPLAN_OVERLAY)] && $::env(FLOORPLAN_OVERLAY) ne ""} {
+  source $::env(FLOORPLAN_OVERLAY)
+}
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set die [$block getDieArea]

@@ -255,3 +255,5 @@ foreach net {VDD VSS} {
 }
 verdict supply_straps [expr {[dict size $strap_centres] == 2 && $widest_gap <= $strap_pitch + 1.0}] \
   [format "widest gap between TopMetal1 straps of one supply %.1f um (at most %.1f)" $widest_gap $strap_pitch]
+
+source scripts/check_spares.tcl

@@ -155,3 +155,5 @@ foreach inst $cells {
 }
 verdict channel_cells [expr {$array_ok && [llength $intruders] == 0}] \
   "[llength $intruders] cells in a partition, its halo or a channel [lrange $intruders 0 2]"
+
+source scripts/check_spares.tcl

@@ -1,6 +1,9 @@
 # first placement, only to order the scan chain
 global_placement -density 0.65
 
+# spare cells of a level that has them, before the chain is stitched
+if {[llength [info procs place_spares]]} { place_spares }
+
 # scan chain
 # Lane-domain flops come first from the scan input at the lane pins, then the lockup latch,
 # then the core-domain flops, ending near the scan output on the south edge.

@@ -110,6 +110,7 @@ estimate_parasitics -placement
 # for 0.1 ns more insertion.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.1 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_propagated_clock [all_clocks]
+hold_spares
 estimate_parasitics -placement
 
 # port budgets against the built tree, in every mode

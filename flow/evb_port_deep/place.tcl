@@ -1,3 +1,9 @@
+# spare groups on a grid over the logic rows
+proc place_spares {} {
+  place_spare_groups [spare_places_partition]
+  hold_spares 0
+}
+
 source flow/evb_port/place.tcl
 
 # bank read path and bank inputs

@@ -19,3 +19,6 @@ if {[info exists stage] && $stage in {cts route eco finish}} {
 
 # modes that the clock tree, routing and final stages time and repair together
 set block_modes {func shift}
+
+# spare cell groups
+source flow/lib/spares.tcl

@@ -35,3 +35,8 @@ proc read_modes {modes} {
   }
   set_mode [lindex $modes 0]
 }
+
+# spare cells of a level that has them
+if {[llength [info procs hold_spares]]} {
+  hold_spares [expr {![info exists stage] || $stage ne "cts"}]
+}

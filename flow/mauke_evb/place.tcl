@@ -113,6 +113,9 @@ create_blockage -region [lmap value [list [expr {[$south_west xMin] - $halo}] [e
 
 # global placement
 global_placement -timing_driven -density 0.55
+
+# spare cells of a level that has them, beside the units as placed
+if {[llength [info procs place_spares]]} { place_spares }
 estimate_parasitics -placement
 repair_design {*}[expr {[info exists place_max_wire_length] ? [list -max_wire_length $place_max_wire_length] : {}}]
 repair_timing -setup -skip_pin_swap

@@ -16,4 +16,12 @@ proc model_insertion {} {
 # unbuffered. The channels stay closed to every cell, repeaters too, until the tree stage.
 set place_max_wire_length 1000
 
+# spare groups beside the top units and along the band and east strip
+proc place_spares {} {
+  place_spare_groups [spare_places_chip]
+  splice_spare_flops
+  global_connect
+  hold_spares 0
+}
+
 source flow/mauke_evb/place.tcl
