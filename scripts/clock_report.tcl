@@ -7,6 +7,11 @@ set targets {
   in*_clk {3.5 0.5}
   tx_clk {3.5 0.5}
 }
+
+# A level may hold its core tree to a tighter skew than the specification's (CLOCK_CORE_SKEW).
+if {[info exists ::env(CLOCK_CORE_SKEW)] && $::env(CLOCK_CORE_SKEW) ne ""} {
+  dict set targets core_clk [list 6.0 $::env(CLOCK_CORE_SKEW)]
+}
 set macro_clock_pins {core_clk 16}
 if {$design eq $check_partition} {
   puts "partition level: figures are the partition's own share, from its clock pins to its sinks"

@@ -18,6 +18,7 @@ foreach blockage [$block getBlockages] {
 # purpose, because the transmit registers must stay within 0.5 ns of each other on both edges.
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.05 -useful_skew 0 -may_skew 0 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set_propagated_clock [all_clocks]
+if {[llength [info procs after_clock_tree]]} { after_clock_tree }
 
 # falling-edge branch of the transmit clock
 # The serializers' output registers take tx_clk through an inverter, which the tree builder hangs near
@@ -116,7 +117,8 @@ puts "[dict size $inverters] inverters on $groups buffers below the root"
 # up to 0.6 ns early at the slow corner, while sign-off measures the two edges as one domain. The
 # falling branch gains less than the rising tree from slow to fast, so a leaf net gets one more buffer
 # only where it is more than 0.12 ns early at slow and at least 0.08 ns early at fast. The arrivals
-# are estimated again after each of at most six rounds. The lockup latch counts at its closing edge.
+# are estimated again after each round, at most six unless the block sets more. The lockup latch
+# counts at its closing edge.
 estimate_parasitics -placement
 set tx_clock [get_clocks tx_clk]
 set half_period [expr {[get_property $tx_clock period] / 2.0}]
@@ -129,8 +131,9 @@ proc active_arrival {pin edge scene} {
     return $late
 }
 
+if {![info exists transmit_rounds]} { set transmit_rounds 6 }
 set added 0
-for {set round 1} {$round <= 6} {incr round} {
+for {set round 1} {$round <= $transmit_rounds} {incr round} {
     set early_nets {}
     foreach scene {slow fast} {
         set leaf_arrivals {}
