@@ -308,3 +308,20 @@ pin-order-deep: $(BUILD)/evb_port/finish.def $(BUILD)/evb_port_deep/synth.v
 	python3 scripts/pin_order_deep.py $^ --out flow/evb_port_deep/pin_order.txt
 
 .PHONY: pin-order-deep
+
+# base layers of a metal-only change against its base chip
+# The GDS files are not prerequisites, so that the check never starts a layout run. A missing file
+# fails in the script.
+BASE_LAYERS_BASE ?= $(BUILD)/mauke_evb_deep/mauke_evb_deep_filled.gds
+BASE_LAYERS_CHANGED ?= $(BUILD)/mauke_evb_deep-busy_tx/mauke_evb_deep_filled.gds
+BASE_LAYERS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+BASE_LAYERS := $(BUILD)/base_layers
+base_layers_run = $(BASE_LAYERS_PYTHON) scripts/base_layers.py --threads $(THREADS) $(BASE_LAYERS_BASE)
+
+base-layers: SHELL := /bin/bash
+base-layers:
+	@mkdir -p $(BASE_LAYERS)
+	@$(base_layers_run) $(BASE_LAYERS_CHANGED) | tee $(BASE_LAYERS)/base_layers.log; \
+	test $${PIPESTATUS[0]} -eq 0 && grep -q "^BASE LAYERS PASS" $(BASE_LAYERS)/base_layers.log
+
+.PHONY: base-layers
