@@ -316,6 +316,7 @@ BASE_LAYERS_BASE ?= $(BUILD)/mauke_evb_deep/mauke_evb_deep_filled.gds
 BASE_LAYERS_CHANGED ?= $(BUILD)/mauke_evb_deep-busy_tx/mauke_evb_deep_filled.gds
 BASE_LAYERS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 BASE_LAYERS := $(BUILD)/base_layers
+BASE_LAYERS_CASES := $(BASE_LAYERS)/cases
 base_layers_run = $(BASE_LAYERS_PYTHON) scripts/base_layers.py --threads $(THREADS) $(BASE_LAYERS_BASE)
 
 base-layers: SHELL := /bin/bash
@@ -324,4 +325,59 @@ base-layers:
 	@$(base_layers_run) $(BASE_LAYERS_CHANGED) | tee $(BASE_LAYERS)/base_layers.log; \
 	test $${PIPESTATUS[0]} -eq 0 && grep -q "^BASE LAYERS PASS" $(BASE_LAYERS)/base_layers.log
 
-.PHONY: base-layers
+# cases made from the base GDS on every run
+base-layers-cases:
+	@mkdir -p $(BASE_LAYERS_CASES)
+	$(BASE_LAYERS_PYTHON) scripts/base_layers_cases.py $(BASE_LAYERS_BASE) $(BASE_LAYERS_CASES)
+
+# A case passes only when the check fails on every layer it must and on no other than those it may.
+# case, changed GDS, layers that must differ, layers that may differ too
+define base_layers_fails
+	@$(base_layers_run) $(2) > $(BASE_LAYERS_CASES)/$(1).log 2>&1; \
+	status=$$?; log=$(BASE_LAYERS_CASES)/$(1).log; \
+	failed=$$(awk '$$6 == "FAIL" {print $$1}' $$log); \
+	if [ $$status -eq 0 ]; then echo "$(1) passed the check"; exit 1; fi; \
+	grep -q "^BASE LAYERS FAIL" $$log || { echo "$(1) stopped the check, see $$log"; exit 1; }; \
+	for layer in $(3); do \
+	  echo "$$failed" | grep -qx "$$layer" || { echo "$(1) does not fail on $$layer, see $$log"; exit 1; }; \
+	done; \
+	for layer in $$failed; do \
+	  case " $(3) $(4) " in *" $$layer "*) ;; *) echo "$(1) fails on $$layer as well, see $$log"; exit 1;; esac; \
+	done; \
+	echo "$(1) fails as it should:"; awk '$$6 == "FAIL" || /^BASE/' $$log
+
+endef
+
+# case, check arguments, the reason it must be refused for
+define base_layers_refused
+	@$(base_layers_run) $(2) > $(BASE_LAYERS_CASES)/$(1).log 2>&1; \
+	status=$$?; log=$(BASE_LAYERS_CASES)/$(1).log; \
+	if [ $$status -eq 0 ]; then echo "$(1) passed the check"; exit 1; fi; \
+	grep -q "^FAIL .*$(3)" $$log && grep -q "^BASE LAYERS FAIL" $$log || { echo "$(1) failed for another reason, see $$log"; exit 1; }; \
+	echo "$(1) fails as it should:"; grep -E "^FAIL|^BASE" $$log
+
+endef
+
+define base_layers_passes
+	@$(base_layers_run) $(2) > $(BASE_LAYERS_CASES)/$(1).log 2>&1; \
+	status=$$?; log=$(BASE_LAYERS_CASES)/$(1).log; \
+	test $$status -eq 0 && grep -q "^BASE LAYERS PASS" $$log || { echo "$(1) fails the check, see $$log"; exit 1; }; \
+	echo "$(1) passes as it should"
+
+endef
+
+# The moved cell's own pSD and NWell may differ as well, depending on its neighbours.
+base-layers-bad: base-layers-cases
+	$(call base_layers_fails,moved_cell,$(BASE_LAYERS_CASES)/moved_cell.gds,Activ.drawing GatPoly.drawing Cont.drawing,pSD.drawing NWell.drawing)
+	$(call base_layers_fails,psd_shape,$(BASE_LAYERS_CASES)/psd_shape.gds,pSD.drawing)
+	$(call base_layers_fails,activ_fill,$(BASE_LAYERS_CASES)/activ_fill.gds,Activ.filler)
+	$(call base_layers_refused,renamed_top,$(BASE_LAYERS_CASES)/renamed_top.gds,top cells differ)
+	$(call base_layers_refused,no_psd,$(BASE_LAYERS_BASE) --table $(BASE_LAYERS_CASES)/no_psd.lyp,does not have pSD.drawing)
+	$(call base_layers_refused,missing,$(BASE_LAYERS_CASES)/missing.gds,missing.gds is missing)
+
+# metal is no base layer: a moved metal fill square or Metal2 shape must pass
+base-layers-metal: base-layers-cases
+	$(call base_layers_passes,metal_fill,$(BASE_LAYERS_CASES)/metal_fill.gds)
+	$(call base_layers_passes,metal2_shape,$(BASE_LAYERS_CASES)/metal2_shape.gds)
+
+.PHONY: base-layers base-layers-cases base-layers-bad base-layers-metal
