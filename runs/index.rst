@@ -270,3 +270,14 @@ utilization of the core.
      -
      - 0
      -
+   * - base layers of a metal-only change (base-layers.rst)
+     - ``e477469``
+     - derivative chip
+     - filled GDS of release 1.2, base-layer check and its cases
+     - 57 base layers equal against itself, three cases failing on their
+       layers, two metal changes passing
+     -
+     -
+     -
+     -
+     -

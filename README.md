@@ -109,6 +109,7 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 | `make floorplan-check-deep`, `make checks-deep`, `make hotspot-bad` | the same on the derivative after its sign-off runs, and the hot spot's failing case |
 | `make sim-bench`, `make sim-run-N SIM_SEED=S` | every testbench run in the simulator, or run N of the list in `design.json` with the traffic and start state of seed S (1 by default, the seed sign-off runs) |
 | `make correlation-mauke_evb_deep`, `make pin-order-deep`, `make pictures` | the derivative chip's layout slack beside its sign-off run's, the derivative partition's pin order from release 1.0's partition, the layout pictures in `doc/figures` |
+| `make base-layers`, `make base-layers-bad`, `make base-layers-metal` | every base layer (the front-end layers with the Activ and GatPoly fill) of `BASE_LAYERS_CHANGED` against `BASE_LAYERS_BASE`, by default the derivative chip's metal-only change in `build/mauke_evb_deep-busy_tx` against the derivative chip, its failing cases, and two metal changes that must pass ([runs/base-layers.rst](runs/base-layers.rst)) |
 
 `.ci/run` runs `make ci` on a clean checkout. On a clean clone of commit
 `36833c8` it passed in 56 minutes at the lowest priority beside the three
