@@ -132,6 +132,7 @@ proc active_arrival {pin edge scene} {
 }
 
 if {![info exists transmit_rounds]} { set transmit_rounds 6 }
+if {![info exists transmit_falling_offset]} { set transmit_falling_offset {slow 0.0 fast 0.0} }
 set added 0
 for {set round 1} {$round <= $transmit_rounds} {incr round} {
     set early_nets {}
@@ -141,7 +142,7 @@ for {set round 1} {$round <= $transmit_rounds} {incr round} {
             foreach pin [all_registers -clock $tx_clock {*}$kind -clock_pins] {
                 set arrival [active_arrival $pin $edge $scene]
                 if {$edge eq "fall"} {
-                    set arrival [expr {$arrival - $half_period}]
+                    set arrival [expr {$arrival - $half_period + [dict get $transmit_falling_offset $scene]}]
                 }
                 set net [get_full_name [get_nets -of_objects $pin]]
                 if {![dict exists $leaf_arrivals $net] || $arrival > [dict get $leaf_arrivals $net]} {

@@ -1,11 +1,16 @@
-# The falling branch of tx_clk crosses the larger die on long wires, which route faster than
-# placement estimates them, so it gets a delay line that the routed tree needs at the slow corner.
-set falling_delay_cells {sg13g2_buf_4}
-
-# The tree builder clones the falling branch's inverter for each cluster, and a clone that drives
-# a leaf buffer of its own comes out up to 0.86 ns after the earliest transmit leaf, more than six
-# rounds of one buffer each can even out.
+# transmit tree
+# The tree builder clones the falling branch's inverter for each cluster (24 clones), and a clone
+# that drives a leaf buffer of its own comes out up to 0.86 ns after the earliest transmit leaf,
+# more than six rounds of one buffer each can even out. Sign-off holds the serializers' falling
+# edge output registers within 0.5 ns of the mean of every transmit register. Routed, they came
+# 0.63 ns after it with release 1.0's delay line at the slow corner, because the rising leaves
+# route faster than estimated, and 0.56 ns before it without the line and with the falling leaves
+# counted 0.3 ns late in the evening. So the falling branch gets no delay line, and the evening
+# counts its leaves 0.15 ns (slow) and 0.08 ns (fast) late.
+set falling_delay_cells {}
 set transmit_rounds 12
+set transmit_falling_offset {slow 0.15 fast 0.08}
+
 # spare flops and weak tree buffers
 # Release 1.2's tree built the root of one transmit buffer row's gated branch as a buf_4 on
 # 0.29 pF of wire. Sign-off read 0.47 ns of slew there and the row's registers 0.4 ns after the
