@@ -157,6 +157,25 @@ checks-eco:
 	$(MAKE) --no-print-directory ir-sum FLAT=$(BUILD)/flat/$(ECO) IR_CHIP=$(SIGNOFF_REPORTS)/$(ECO)/report.json IR_CHIP_NAME=$(ECO) || status=1; \
 	exit $$status
 
+# the project's own checks on release 1.3's changed chip: its layout, netlist, RTL and sign-off run
+# in place of the derivative chip's, on the derivative partition's
+METAL_ECO_CHECKS := CHECK_LAYOUT=mauke_evb_deep-busy_tx CHECK_STAGE=eco CHECKS=$(BUILD)/scripts/mauke_evb_deep-busy_tx
+METAL_ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mauke_evb_deep-busy_tx.json"))["files"]))')
+
+checks-busy-tx: busy-tx-source
+	@status=0; \
+	$(MAKE) --no-print-directory gray-mauke_evb_deep clocks-mauke_evb_deep $(METAL_ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory scan-mauke_evb_deep $(METAL_ECO_CHECKS) \
+	  SCAN_NETLISTS_mauke_evb_deep="$(BUILD)/evb_port_deep/finish.v $(BUILD)/mauke_evb_deep-busy_tx/eco.v" || status=1; \
+	$(MAKE) --no-print-directory xprop $(METAL_ECO_CHECKS) XPROP_RTL="$(METAL_ECO_RTL)" XPROP_DEFINES=-DCHIP_MODULE=mauke_evb_deep || status=1; \
+	$(MAKE) --no-print-directory flat-timing $(DEEP_FLAT) FLAT=$(BUILD)/flat/mauke_evb_deep-busy_tx $(METAL_ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory ir-sum $(DEEP_FLAT) FLAT=$(BUILD)/flat/mauke_evb_deep-busy_tx IR_PARTITION=$(SIGNOFF_REPORTS)/evb_port_deep/report.json \
+	  IR_CHIP=$(SIGNOFF_REPORTS)/mauke_evb_deep-busy_tx/report.json IR_CHIP_NAME=mauke_evb_deep-busy_tx IR_PARTITION_NAME=evb_port_deep \
+	  IR_PARTITION_LIMITS=signoff/evb_port_deep.limits.toml IR_CHIP_LIMITS=signoff/mauke_evb_deep.limits.toml || status=1; \
+	exit $$status
+
+.PHONY: checks-busy-tx
+
 # hand-off views of both levels from the databases of one sign-off run
 # Each file that the run read from outside its folder is copied only when its checksum is one that
 # the run's report lists for a file of that name. HANDOFF_INPUTS=current takes the present file with

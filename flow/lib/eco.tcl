@@ -300,3 +300,163 @@ proc eco_refill {boxes rules} {
   }
   return [expr {[llength [[ord::get_db_block] getFills]] - $before}]
 }
+
+# metal-only changes: a spare is taken when its inputs leave their tie cells, and is no longer
+# held against repair
+set eco_spares_used {}
+
+proc eco_group_centre {group} {
+  set x 0
+  set y 0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_${group}_* [$inst getName]]} continue
+    lassign [$inst getLocation] ix iy
+    incr x $ix
+    incr y $iy
+    incr count
+  }
+  if {!$count} {
+    error "ECO: no spare group $group"
+  }
+  list [expr {$x / $count}] [expr {$y / $count}]
+}
+
+proc eco_spare_free {inst} {
+  global eco_spares_used
+  if {$inst in $eco_spares_used} {
+    return 0
+  }
+  foreach pin [spare_inputs [[$inst getMaster] getName]] {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || ![string match spare_*_tie* [$net getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_spare_near {master x y} {
+  global eco_spares_used
+  set best ""
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] ne $master} continue
+    if {![eco_spare_free $inst]} continue
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $inst]
+    }
+  }
+  if {$best eq ""} {
+    error "ECO: no free spare $master"
+  }
+  set inst [lindex $best 1]
+  lappend eco_spares_used $inst
+  $inst setDoNotTouch 0
+  return $inst
+}
+
+proc eco_spare_take {master group} {
+  eco_spare_near $master {*}[eco_group_centre $group]
+}
+
+# where a net's signal comes from: its driver's pin, or the cell's place where the pin has none
+proc eco_source_xy {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+    return [[$iterm getInst] getLocation]
+  }
+  error "ECO: [$net getName] has no driver"
+}
+
+# Each gate takes the free spare of its cell nearest to the mean of its inputs' sources and of
+# the register its chain ends on ("near"), so that a chain of gates walks from its sources to its
+# register, or nearest to the register itself ("at"), for the gates in front of its D input, whose
+# old logic must not gain a long wire. Its inputs move from the tie cells to the named signals, and its output drives a
+# net of its own, which later gates name.
+proc eco_spare_gates {gates signal_array} {
+  upvar $signal_array signal
+  set used {}
+
+  # the gates at a register first, before the others take the spares beside it
+  set reserved {}
+  foreach {gate master inputs output toward} $gates {
+    lassign $toward how register
+    if {$how eq "at"} {
+      dict set reserved $gate [eco_spare_near $master {*}[$register getLocation]]
+    }
+  }
+
+  foreach {gate master inputs output toward} $gates {
+    if {[dict exists $reserved $gate]} {
+      set signal($gate) [eco_spare_connect $gate [dict get $reserved $gate] $inputs $output signal]
+      lappend used $gate [dict get $reserved $gate]
+      continue
+    }
+    set points {}
+    foreach {pin key} $inputs {
+      if {![info exists signal($key)]} {
+        error "ECO: gate $gate reads $key, which is not yet made"
+      }
+      lappend points [eco_source_xy $signal($key)]
+    }
+    lassign $toward how register
+    if {$how eq "at"} {
+      set points [list [$register getLocation]]
+    } elseif {$how eq "near"} {
+      lappend points [$register getLocation]
+    }
+    set x 0
+    set y 0
+    foreach point $points {
+      incr x [lindex $point 0]
+      incr y [lindex $point 1]
+    }
+    set inst [eco_spare_near $master [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    set signal($gate) [eco_spare_connect $gate $inst $inputs $output signal]
+    lappend used $gate $inst
+  }
+  return $used
+}
+
+# a spare's inputs off their ties onto the named signals, and its output onto a net of its own
+proc eco_spare_connect {gate inst inputs output signal_array} {
+  upvar $signal_array signal
+  foreach {pin key} $inputs {
+    if {![info exists signal($key)]} {
+      error "ECO: gate $gate reads $key, which is not yet made"
+    }
+    eco_reconnect $inst $pin $signal($key)
+  }
+  set net [eco_new_net eco_$gate]
+  [$inst findITerm $output] connect $net
+  lappend ::eco_nets $net
+  return $net
+}
+
+proc eco_spare_diodes {used} {
+  set diodes {}
+  foreach {gate inst} $used {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      set from_partition 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [[[$driver getInst] getMaster] isBlock]} {
+          set from_partition 1
+        }
+      }
+      if {!$from_partition} continue
+      lassign [$inst getLocation] x y
+      set diode [eco_spare_near sg13g2_antennanp $x $y]
+      [$diode findITerm A] connect $net
+      lappend diodes $diode
+    }
+  }
+  return $diodes
+}
