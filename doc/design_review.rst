@@ -368,3 +368,81 @@ the project's checks on them.
      - passes: the array with its keep-outs and read band reaches 838.8 um
        of the 1270.08 um core and leaves 438.9 um of rows above it; the
        bad case with a misfit array fails
+
+Spare cells and metal-only change
+---------------------------------
+
+Release 1.3's plan was reviewed once before its design work, from the
+requirements and the derivative's plan, with the landed design at hand,
+for faults in ordinary operation, at resets and mode changes, and against
+the budgets. Findings S1 to S5 are fixed in the plan and the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 14 30 6 30 16
+
+   * - id
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S2
+     - a metal-only change cannot add the antenna diodes that nets from a
+       partition need
+     - The write decode of ``busy_tx`` reads lane 0's configuration word
+       and its valid straight from ``u_port0``'s pins. The router judges
+       such nets only through the partition's abstract, which has no
+       antenna figures, and release 1.1's ECO needed four diodes beside
+       such gates. A diode is a base-layer cell.
+     - medium
+     - Four ``sg13g2_antennanp`` in every spare group and twelve in the
+       group beside the register file. The ECO joins a spare diode beside
+       each gate input that a partition pin drives. Sign-off's antenna
+       check and the kit's stricter deck run on the base's GDS before the
+       change.
+     - ``make antenna-strict-evb_port_deep antenna-strict-mauke_evb_deep``
+       on the base and on the changed chip, sign-off ``antenna``
+   * - S3
+     - edge groups cannot stand in the 20 um west margin, and the count
+       was wrong
+     - Rows are cut 10 um around each partition, so beside ``u_port0`` and
+       ``u_port1`` the free rows are 10 um wide under a soft blockage,
+       narrower than a 16.8 um ``sg13g2_sdfrbpq_1``. Groups every 600 um
+       along the whole core edge would be 28 groups and over 500 cells.
+     - medium
+     - Top groups only in the south band and the east strip, where the
+       top's logic and tree are, one beside each top unit and the rest
+       along the band and strip at most 480 um apart; partition groups on
+       a 300 um grid over its logic rows. The specification derives the
+       count from the places (22 and 15 groups).
+     - the floorplan check's spare items and their failing cases
+       (``make floorplan-check-deep``)
+   * - S4
+     - the skew budget is spent before spare flops are added
+     - Release 1.2 reads 0.766 ns of core skew over every sink (earliest a
+       bank clock pin at 2.640 ns, latest 3.407 ns). Spare flops far from
+       today's sinks would push it past 0.8 ns.
+     - medium
+     - Spare flops only where the tree already reaches. The cause of the
+       rise from 0.523 ns was one gated branch's weak root (a
+       ``sg13g2_buf_4`` on 0.29 pF, 0.47 ns of slew): the base's tree
+       makes each tree buffer above 0.15 ns of estimated slew one size
+       stronger. The base is held to 0.75 ns over every sink, bank clock
+       pins and spare flops included.
+     - ``make clocks-mauke_evb_deep`` at both corners from sign-off's
+       parasitics, with its limit of 0.75 ns
+   * - S5
+     - a base-layer check of the layers numbered below Metal1 misses most
+       wells and implants
+     - In the kit's layer table NWell, PWell, nBuLay, pSD, SalBlock,
+       ThickGateOx and EXTBlock have GDS numbers above Metal1's, while
+       Passiv lies below it and is not a base layer. A check of layers 1
+       to 7 would still fail on a moved cell, through Activ, GatPoly and
+       Cont, and miss an implant change.
+     - low
+     - The base layers are listed by name and resolved from the kit's
+       layer table, with the Activ and GatPoly fill datatypes.
+     - ``make base-layers`` on the changed chip, and its failing cases
+       with one cell moved, one pSD shape changed and one Activ fill shape
+       changed (``make base-layers-bad``)

@@ -1782,3 +1782,129 @@ without the outline goal. The die of the derivative's RTL freeze becomes
 its outline goal. ``make signoff`` builds and signs off release 1.0,
 release 1.1's ECO chip and both derivative levels from one clean checkout.
 The derivative reuses release 1.0's constraints where they apply unchanged.
+
+
+Release 1.3 of the derivative
+-----------------------------
+
+Release 1.3 gives the deep-buffer derivative spare cells in both levels and
+makes its first change with metal and vias alone. It replaces release 1.2
+as the derivative's hand-off. Release 1.0 and 1.1 are not touched and keep
+building with release 1.0's checksums.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative's RTL stays frozen, so the spare cells enter the netlist in
+the placement stage (``flow/lib/spares.tcl``). They stand in groups, and
+one group can build a two-input function of either polarity, an AND-OR
+term, a 2:1 multiplexer, a register and a strong buffer.
+
+.. list-table:: Contents of one spare group
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - register, on the core clock, core reset and core scan chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_2``
+     - 2 each
+     - two-input functions of both polarities, inversion
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - AND-OR and OR-AND terms
+   * - ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - 1 each
+     - select, compare, positive two-input functions
+   * - ``sg13g2_buf_4``
+     - 1
+     - long net or high fanout
+   * - ``sg13g2_antennanp``
+     - 4, and 12 in the group beside the register file
+     - antenna diodes for nets that a change reroutes
+   * - ``sg13g2_tielo``
+     - 4
+     - every logic input tied low, at most 8 on one tie cell
+
+Release 1.1's ECO took its gates from these kinds and needed four antenna
+diodes beside gates driven by a partition pin, because the router judges
+such a net only through the partition's abstract, which has no antenna
+figures. A metal-only change cannot add a diode, so each group carries
+four, and the group beside the register file, whose inputs come from lane
+0's configuration word on ``u_port0``'s pins, carries twelve.
+
+A group is a fixed block of three rows, 34.56 um wide. Every logic input is
+tied through a tie cell of its own group, and no output drives a net. The
+spare flops take the core clock from the nearest leaf of the base's tree,
+the synchronized core reset and the scan enable, and the chain passes
+through them, so a change that uses one moves only its D input and its Q
+fanout. Repair may not touch a spare: the gates are held from placement
+on and the flops once the tree is built, because the tree builder stops
+on a flop it may not touch.
+
+A group stands only where the level's own logic and clock tree are, and
+every logic cell of the level lies within about 300 um of one.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+
+   * - level
+     - places
+     - groups
+     - spare logic cells
+   * - chip top
+     - one beside each of nine top units (register file, free-space sum
+       and busy, each of the four output paths with its transmit buffer
+       and serializer, crossbar and arbiters, clock and reset, deskew
+       release), found by their registers' names after the timing-driven
+       placement; seven along the middle of the south band and six up the
+       middle of the east strip, at most 480 um apart
+     - 22
+     - 330, 3.3% of 9,944 logic cells
+   * - partition
+     - a grid of 300 um over the core; a point that falls on a bank or its
+       keep-out moves to the nearest side of it, and a point within 100 um
+       of an earlier one is dropped
+     - 15
+     - 225, 2.5% of 9,142 logic cells
+
+The count follows from the places. Points 480 um apart along the middle of
+the 297 um band leave no band cell further than
+sqrt(240^2 + 149^2) = 282 um from a group, and the same spacing up the
+330 um east strip leaves 291 um. The 20 um west margin and the rows beside
+the partitions hold no group, since the partitions face the west and north
+pads themselves. A grid of 300 um leaves at most 212 um inside the
+partition's logic, and the moves off the banks keep the far corners of the
+south strip within reach. The floorplan check measures the furthest logic
+cell: 267 um in the chip top and 275 um in the partition, both on the
+placed layout.
+
+A spare is used by taking its inputs off their tie cells and joining them
+and its output to the new nets, and an unused diode by joining it to a net
+beside the gate that the net drives. The ECO stage picks the nearest free
+spare of each cell to the group that its gate names.
+
+The floorplan check names each group's place, its contents, its ties, its
+outputs and the reach of the groups, and fails with one group taken out or
+moved 200 um (``make spares-bad-evb_port_deep spares-bad-mauke_evb_deep``).
+
+Core clock tree of the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's core skew rose from 0.523 ns to 0.766 ns once the tree was
+built on slow-corner capacitance. Its earliest sink was a bank clock pin,
+2.640 ns after the pad, as the bank clock lead puts it, and its latest
+were the 34 registers of output 3's transmit buffer row 7, 3.25 to
+3.41 ns, against 3.11 ns for the next latest sink. The tree builder had
+given that row's gated branch a ``sg13g2_buf_4`` root driving 0.29 pF, and
+sign-off read 0.47 ns of slew there. Every other tree buffer stayed under
+0.2 ns. The base's chip tree therefore makes each tree buffer whose
+estimated slew at the slow corner passes 0.15 ns one size stronger, in up
+to three rounds, before the timing repair. The spare flops are sinks of
+this tree like any register. The base must hold its core skew to 0.75 ns
+over every core sink, bank clock pins and spare flops included, at both
+corners from sign-off's parasitics, which is the limit of 0.8 ns less the
+derivative's margin of 0.05 ns; ``make clocks-mauke_evb_deep`` checks that
+figure.

@@ -18,19 +18,19 @@ evb_port,wire_length_um,1.06351e+06
 evb_port_deep,bench_cycles,34321
 evb_port_deep,bench_lost_fragments,0
 evb_port_deep,bench_output_rate_pct,94.3
-evb_port_deep,cell_area_um2,313895
+evb_port_deep,cell_area_um2,319080
 evb_port_deep,core_area_um2,1.61249e+06
 evb_port_deep,die_area_um2,1.65143e+06
 evb_port_deep,excepted_endpoints,214
 evb_port_deep,exceptions,21
-evb_port_deep,hold_slack_ns,0.076331
+evb_port_deep,hold_slack_ns,0.061208
 evb_port_deep,max_delays_ns,4
 evb_port_deep,period_ns,8.316
-evb_port_deep,power_mw,10.9514
-evb_port_deep,setup_slack_ns,0.102031
+evb_port_deep,power_mw,11.2874
+evb_port_deep,setup_slack_ns,0.11694
 evb_port_deep,synth_cells,9653
-evb_port_deep,timed_endpoints,15646
-evb_port_deep,wire_length_um,1.1245e+06
+evb_port_deep,timed_endpoints,15736
+evb_port_deep,wire_length_um,1.15804e+06
 mauke_evb,bench_cycles,30051
 mauke_evb,bench_lost_fragments,0
 mauke_evb,bench_output_rate_pct,95.2
