@@ -7,6 +7,12 @@ BLOCKS += $(DEEP_BLOCKS)
 SDC_evb_port_deep := constraints/evb_port.func.sdc
 SDC_mauke_evb_deep := constraints/mauke_evb.func.sdc
 
+# release 1.3 of the derivative, a metal-only change of its chip
+BUSY_TX := mauke_evb_deep-busy_tx
+BUSY_TX_BUILD := $(BUILD)/$(BUSY_TX)
+BUSY_TX_SOURCE := $(BUSY_TX_BUILD)/src
+BUSY_TX_PATCH := eco/busy_tx.patch
+
 include tools/flow.mk
 include $(filter-out tools/flow.mk,$(wildcard tools/*.mk))
 
@@ -81,6 +87,38 @@ $(DEEP_SOURCE)/rtl/%.sv $(DEEP_SOURCE)/tb/%.sv: $(DEEP_SOURCE)/applied ;
 deep-source: $(DEEP_SOURCE)/applied
 
 .PHONY: deep-source
+
+# Release 1.3 of the derivative, busy raised while the transmit side is in reset: the
+# derivative's sources with the change's patch, in a copy
+$(BUSY_TX_BUILD)/src.stamp: $(BUSY_TX_PATCH) $(BUILD)/deep/src.stamp FORCE
+	$(content_stamp)
+
+$(BUSY_TX_SOURCE)/applied: $(BUSY_TX_BUILD)/src.stamp $(DEEP_SOURCE)/applied
+	rm -rf $(BUSY_TX_SOURCE)
+	mkdir -p $(BUSY_TX_SOURCE)
+	cp -r $(DEEP_SOURCE)/rtl $(DEEP_SOURCE)/tb $(BUSY_TX_SOURCE)/
+	patch -d $(BUSY_TX_SOURCE) -p1 --no-backup-if-mismatch --quiet < $(BUSY_TX_PATCH)
+	touch $@
+
+$(BUSY_TX_SOURCE)/rtl/%.sv $(BUSY_TX_SOURCE)/tb/%.sv: $(BUSY_TX_SOURCE)/applied ;
+
+busy-tx-source: $(BUSY_TX_SOURCE)/applied
+
+# The patch is edited in a working copy: busy-tx-work makes one from the derivative's sources
+# and the committed patch, and busy-tx-patch writes the patch again from it.
+BUSY_TX_WORK := $(BUSY_TX_BUILD)/work
+
+busy-tx-work: $(DEEP_SOURCE)/applied
+	@test ! -e $(BUSY_TX_WORK) || { echo "$(BUSY_TX_WORK) exists: remove it to start again from $(BUSY_TX_PATCH)"; exit 1; }
+	mkdir -p $(BUSY_TX_WORK)
+	cp -r $(DEEP_SOURCE)/rtl $(DEEP_SOURCE)/tb $(BUSY_TX_WORK)/
+	patch -d $(BUSY_TX_WORK) -p1 --no-backup-if-mismatch --quiet < $(BUSY_TX_PATCH)
+
+busy-tx-patch: $(DEEP_SOURCE)/applied
+	scripts/source_patch.sh $(DEEP_SOURCE) $(BUSY_TX_WORK) > $(BUSY_TX_PATCH).new || { rm -f $(BUSY_TX_PATCH).new; exit 1; }
+	mv $(BUSY_TX_PATCH).new $(BUSY_TX_PATCH)
+
+.PHONY: busy-tx-source busy-tx-work busy-tx-patch
 
 -include deep/bench.mk
 
