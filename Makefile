@@ -121,6 +121,7 @@ busy-tx-patch: $(DEEP_SOURCE)/applied
 .PHONY: busy-tx-source busy-tx-work busy-tx-patch
 
 -include deep/bench.mk
+-include eco/busy_tx.mk
 
 # continuous integration: sources against the limits, the testbench with its coverage and mutants at both levels, on
 # the patched sources of release 1.1 and at both levels of the derivative, four configurations at a time;

@@ -1,0 +1,82 @@
+# Failing cases of release 1.3's bench: the busy_tx test on the derivative without the change,
+# and the bench on wrong versions of it. A case passes only when its run fails with its message.
+BUSY_TX_CASES := base ignored at_pin no_reset address_09
+BUSY_TX_CASE_DIR := $(BUSY_TX_BUILD)/cases
+BUSY_TX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BUSY_TX_MODELS := $(BUSY_TX_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(BUSY_TX_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
+	$(BUSY_TX_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(BUSY_TX_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(BUSY_TX_KIT)/sg13g2_io/verilog/sg13g2_io.v
+busy_tx_case_files = $(shell python3 -c 'import json, sys; d = json.load(open("designs/$(BUSY_TX).json")); \
+	print(" ".join(f.replace(sys.argv[1], sys.argv[2], 1) for f in d["files"] + d["bench"]["files"]))' \
+	$(BUSY_TX_SOURCE) $(BUSY_TX_CASE_DIR)/$(1)/src)
+
+# the change left out: the derivative's RTL under the new bench
+busy_tx_case_source_base := the derivative's RTL without $(BUSY_TX_PATCH)
+busy_tx_case_change_base = cp $(DEEP_SOURCE)/rtl/*.sv $(BUSY_TX_CASE_DIR)/base/src/rtl/
+busy_tx_case_test_base := busy_tx
+busy_tx_case_says_base := read 8a .busy_tx written to 1. gives 0, expected 1
+
+# flag 13 left out of the busy register's D input
+busy_tx_case_test_ignored := busy_tx
+busy_tx_case_says_ignored := busy did not rise in the transmit reset with busy_tx 1
+
+# the term ORed at the pin instead of into the register, so busy does not hold after the handshake
+busy_tx_case_test_at_pin := busy_tx
+busy_tx_case_says_at_pin := busy is 0 with busy_tx 1 after the handshake, free space below busy_off, expected 1
+
+# busy_tx kept through the core reset
+busy_tx_case_test_no_reset := busy_tx
+busy_tx_case_says_no_reset := read 8a .busy_tx after the core reset. gives 1, expected 0
+
+# busy_tx written and read at 0x09, the address that the registers test writes as unlisted
+busy_tx_case_test_address_09 := registers
+busy_tx_case_says_address_09 := read 89 .write to an unlisted address. gives 1, expected 0
+
+define busy_tx_case_rules
+busy_tx_case_source_$(1) ?= tests/cases/busy_tx_$(1).patch
+busy_tx_case_change_$(1) ?= patch -d $(BUSY_TX_CASE_DIR)/$(1)/src -p1 --no-backup-if-mismatch --quiet < tests/cases/busy_tx_$(1).patch
+
+$(BUSY_TX_CASE_DIR)/$(1)/src/applied: $(BUSY_TX_SOURCE)/applied $(DEEP_SOURCE)/applied $(wildcard tests/cases/busy_tx_$(1).patch)
+	rm -rf $(BUSY_TX_CASE_DIR)/$(1)
+	mkdir -p $(BUSY_TX_CASE_DIR)/$(1)
+	cp -r $(BUSY_TX_SOURCE) $(BUSY_TX_CASE_DIR)/$(1)/src
+	$$(busy_tx_case_change_$(1))
+	touch $$@
+
+$(BUSY_TX_CASE_DIR)/$(1)/verilator/Vtb_mauke_evb: $(BUSY_TX_CASE_DIR)/$(1)/src/applied
+	mkdir -p $(BUSY_TX_CASE_DIR)/$(1)/verilator
+	verilator --binary --timing -j 4 --top-module tb_mauke_evb -DFUNCTIONAL \
+		--x-initial unique --x-assign unique \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
+		--Mdir $(BUSY_TX_CASE_DIR)/$(1)/verilator -o Vtb_mauke_evb $(BUSY_TX_MODELS) $$(call busy_tx_case_files,$(1)) \
+		> $(BUSY_TX_CASE_DIR)/$(1)/verilator/build.log 2>&1 || (tail -30 $(BUSY_TX_CASE_DIR)/$(1)/verilator/build.log; exit 1)
+
+# The run's log is removed first, so that a build that fails leaves no old log to match.
+busy-tx-case-$(1):
+	@rm -f $(BUSY_TX_CASE_DIR)/$(1)/run.log
+	@$(MAKE) --no-print-directory $(BUSY_TX_CASE_DIR)/$(1)/verilator/Vtb_mauke_evb
+	@$(BUSY_TX_CASE_DIR)/$(1)/verilator/Vtb_mauke_evb +verilator+seed+1 +verilator+rand+reset+2 +seed=1 \
+	  +test=$$(busy_tx_case_test_$(1)) +max_errors=100 +period_ns=8.316 > $(BUSY_TX_CASE_DIR)/$(1)/run.log 2>&1; \
+	last=$$$$(grep -v '^- ' $(BUSY_TX_CASE_DIR)/$(1)/run.log | tail -1); echo "busy_tx case $(1): $$$$last"; \
+	test "$$$$last" = "BENCH PASS"
+
+busy-tx-bad-$(1):
+	@$$(call check_case,$(MAKE) --no-print-directory busy-tx-case-$(1),$(BUSY_TX_CASE_DIR)/$(1)/run.log,$$(busy_tx_case_source_$(1)),$$(busy_tx_case_says_$(1)))
+
+.PHONY: busy-tx-case-$(1) busy-tx-bad-$(1)
+endef
+
+$(foreach case,$(BUSY_TX_CASES),$(eval $(call busy_tx_case_rules,$(case))))
+
+# One case at a time, since each builds the bench on four threads. The sources are made first,
+# so that no case's make remakes them beside another target that reads them.
+busy-tx-bad: busy-tx-source
+	@status=0; \
+	for case in $(BUSY_TX_CASES); do \
+	  $(MAKE) --no-print-directory busy-tx-bad-$$case || status=1; \
+	done; \
+	exit $$status
+
+.PHONY: busy-tx-bad
