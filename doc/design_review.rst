@@ -387,6 +387,23 @@ the budgets. Findings S1 to S5 are fixed in the plan and the design.
      - severity
      - fix
      - covered by
+   * - S1
+     - the new register sits on the address that the testbench uses to
+       check that unlisted writes are ignored
+     - ``+test=registers`` writes 77 to ``0x09`` and expects 0 at ``0x89``.
+       With ``busy_tx`` at ``0x09`` bit 0 of 77 sets it, and the read
+       returns 1. Flag 13 also reads 1 during a transmit reset with
+       ``busy_tx`` at 0, where release 1.2 reads 0, so the chip does not
+       behave exactly as release 1.2 with ``busy_tx`` at 0.
+     - high
+     - ``busy_tx`` at ``0x0A``, read at ``0x8A``. Writable addresses stay
+       below ``0x14``, since ``0x80 + 0x14`` is the status read. Every pin
+       behaves as in release 1.2 with ``busy_tx`` at 0, and flag 13 is the
+       one changed expectation.
+     - every testbench run on the changed chip, ``+test=registers``
+       unchanged, ``+test=status`` with flag 13 stated in the test patch,
+       and ``+test=registers`` seen to fail with ``busy_tx`` at ``0x09``
+       (``make busy-tx-bad``)
    * - S2
      - a metal-only change cannot add the antenna diodes that nets from a
        partition need

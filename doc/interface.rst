@@ -119,8 +119,25 @@ after it, so it changes at most 10 ns after a core clock edge. A front end
 is expected to stop within 1 us of the rise, in the middle of a fragment if
 need be, and to go on sending frame markers while it is stopped.
 
-``busy`` is high while the free buffer space of the whole chip is low (see
-``busy_on`` and ``busy_off``). It is driven from a core-clock register.
+``busy`` is high while the free buffer space of the whole chip is low, and
+in release 1.3 of the derivative also while the transmit side is in reset
+with ``busy_tx`` set. It is driven from a core-clock register, which is set
+when any raising term holds and cleared only when no raising term holds and
+``F >= busy_off``. Raising wins when both apply in one cycle.
+
+.. list-table:: Raising terms of busy
+   :header-rows: 1
+
+   * - term
+     - condition
+   * - free space
+     - ``F < busy_on``
+   * - transmit reset (release 1.3 of the derivative)
+     - ``busy_tx`` is 1 and status flag 13 is 1
+
+A busy raised by a transmit reset therefore stays high after the handshake
+ends until ``F`` reaches ``busy_off``. The register takes flag 13 one core
+cycle after it changes.
 
 Both pins are synchronized by the far end.
 
@@ -261,6 +278,11 @@ order is free.
      - 14
      - 2048
      - at most 8192
+   * - ``0x0A``
+     - ``busy_tx`` (release 1.3 of the derivative)
+     - 1
+     - 0
+     - 0 or 1
    * - ``0x10`` to ``0x13``
      - ``quantum_0`` to ``quantum_3``
      - 8
@@ -270,6 +292,10 @@ order is free.
 The legal ranges make sure that one open fragment per input, with nothing
 else stored, raises no throttle term and stays below ``wm_low``, so a
 front end that is stopped in mid-fragment is always let go again.
+
+Writable addresses stay below ``0x14``, because a read of ``0x80 + 0x14``
+is the status read at ``0x94``. ``0x09`` stays unlisted. ``busy_tx`` reads
+back in bit 0 at ``0x8A``, with the other bits 0.
 
 A configuration word with address bit 7 set is a read. The chip answers with
 one status word on output lane 0, sent between two fragments,
@@ -313,7 +339,8 @@ Status flags
 ------------
 
 Release 1.1 answers address ``0x94`` with the state of the lanes and of the
-flow-control pins. Release 1.0 answers 0 there.
+flow-control pins. Release 1.0 answers 0 there. Release 1.3 of the
+derivative adds flag 13, which earlier releases read as 0.
 
 .. list-table:: Status flags at ``0x94``
    :header-rows: 1
@@ -329,38 +356,64 @@ flow-control pins. Release 1.0 answers 0 there.
        ``in{i}_throttle`` pads
    * - 12
      - busy register, as driven to the ``busy`` pad
-   * - 15:13
+   * - 13
+     - transmit side in reset: the core side of the transmit buffers' reset
+       handshake is not ready on at least one output (release 1.3 of the
+       derivative)
+   * - 15:14
      - 0
 
-All thirteen flags are core-clock registers. They are sampled together in
-the fourth core cycle after the read reaches the register file, and the
-status word takes them at the end of that cycle, so one status word is one
-snapshot.
+Flags 0 to 12 are core-clock registers, and flag 13 is a gate on
+core-clock registers behind the handshake's synchronizers. They are sampled
+together in the fourth core cycle after the read reaches the register file,
+and the status word takes them at the end of that cycle, so one status word
+is one snapshot.
 A flag that changes in that cycle may be read with its old or its new value,
 and either answer is correct. The throttle and busy pins show the sampled
 value after their output delay of at most 10 ns.
 
-A read answers only while lane 0 is live, as every configuration word does.
-A read written to lane 0 in the first cycle after a reset ends answers as
-follows:
+Flag 13 is 1 from the core's sight of a transmit reset until its handshake
+ends, whatever ``busy_tx`` holds. It rises 1 to 2 core cycles after
+``tx_rst_n`` falls and falls 8 to 11 core cycles after ``tx_rst_n`` rises.
+Where a core reset came during the transmit reset, the core side's own
+handshake follows, and the flag falls 13 to 18 core cycles after
+``tx_rst_n`` rises. After a core reset alone the flag is 1 until the core
+side's own handshake ends, 9 to 13 core cycles after ``core_rst_n`` rises,
+which is long before a read can be answered. A read after a core reset
+therefore finds flag 13 at 0 unless a transmit reset is in progress. A
+synchronizer stage that samples its input as it changes may add one period
+of its clock to these figures.
 
-.. list-table:: Reads after a reset
+A read answers only while lane 0 is live, as every configuration word does.
+A read or a write of ``busy_tx`` written to lane 0 in the first cycle after
+a reset ends has this outcome:
+
+.. list-table:: Reads and writes after a reset
    :header-rows: 1
 
    * - reset
      - read in the first lane cycle after release
+     - write of ``busy_tx`` in the first lane cycle after release
    * - ``core_rst_n``
      - lost, because no lane is live until the next common release; no
        status word is sent
+     - lost for the same reason; ``busy_tx`` keeps its reset value 0, so
+       ``busy`` does not rise even while a transmit reset lasts
    * - ``in0_rst_n``
      - lost, because lane 0 is unaligned until it has found a word boundary
+     - lost; ``busy_tx`` keeps the value it had, since a lane reset does not
+       touch the registers
    * - ``in{i}_rst_n``, *i* = 1 to 3
      - answered; bit 4+i (live) is 0, because the lane rejoins only at a
        marker after the one it aligned on; bit *i* (aligned) is 0 unless lane
        *i* found its word boundary before the sampling cycle
+     - takes effect; a read in the next word returns the new value
    * - ``tx_rst_n``
-     - answered with the current flags; a transmit reset changes none of
-       them directly, and the status word leaves once output 0 sends again
+     - answered with the current flags, flag 13 already 0, because the
+       handshake has ended before the sampling cycle; the status word leaves
+       once output 0 sends again
+     - takes effect after the handshake has ended, so it does not raise
+       ``busy`` for the reset just released
 
 Ordering where requests meet
 ----------------------------
@@ -384,6 +437,21 @@ Ordering where requests meet
      - the release goes first; lanes holding a marker are released
    * - marker at head and lane leaving the live set in one cycle
      - the lane leaves; the marker waits for a window as in rule 4
+   * - ``busy_tx`` written to 1 during a transmit reset
+     - ``busy`` rises in the core cycle after the write takes effect
+   * - ``busy_tx`` written to 0 during a transmit reset that raised
+       ``busy``
+     - the raising term ends, and ``busy`` falls by the hysteresis, in the
+       next core cycle when ``F >= busy_off``
+   * - end of the handshake with ``busy`` raised by ``busy_tx``
+     - ``busy`` falls in the next core cycle when ``F >= busy_off``, and
+       otherwise stays high until ``F`` reaches ``busy_off``
+   * - ``busy_tx`` write and the fall of ``tx_rst_n`` in one cycle
+     - the order is free; ``busy`` rises once both have taken effect
+   * - core reset during a transmit reset with ``busy_tx`` 1
+     - ``busy`` falls with the core reset and stays low after it, because
+       the core reset clears ``busy_tx``; flag 13 stays 1 until both
+       handshakes have ended
 
 Resets
 ------
@@ -415,7 +483,9 @@ after the other side has acknowledged the clear.
      - every output sends idle (control 1, data ``8'hBC``), every transmit
        buffer is cleared on both sides and accepts nothing, and the rest of a
        fragment granted to an output is read from its queue, dropped and
-       counted. Fragments not yet granted stay in their queues.
+       counted. Fragments not yet granted stay in their queues. Status flag
+       13 is 1, and with ``busy_tx`` at 1 ``busy`` rises (release 1.3 of the
+       derivative).
 
 After each release, a word written to the lane in the first cycle is handled
 as any other: the receiver must first align, and a transmit buffer accepts
@@ -425,6 +495,9 @@ After a transmit reset, an output launches its first byte on the falling
 edge of ``tx_clk`` that follows the 19th rising edge after the release of
 ``tx_rst_n``, or later. It launches it on exactly that edge when a complete
 fragment waits for the output and the reset caught no fragment granted to it.
+A status word that waits for output 0 through the reset is not read from a
+queue and may leave earlier, from the falling edge that follows the 15th
+rising edge.
 
 Chip pins
 ---------
@@ -740,3 +813,8 @@ stored, raises no throttle term.
 
 Every other pin of ``evb_port_deep`` is as listed for ``evb_port``, with the
 same clock, direction and register rules.
+
+Release 1.3 of the derivative adds the register ``busy_tx`` at ``0x0A``,
+the transmit-reset term of ``busy`` and status flag 13, each described
+above. With ``busy_tx`` at its reset value every pin behaves exactly as in
+release 1.2, and flag 13 is the one read value that differs.

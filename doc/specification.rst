@@ -1908,3 +1908,120 @@ over every core sink, bank clock pins and spare flops included, at both
 corners from sign-off's parasitics, which is the limit of 0.8 ns less the
 derivative's margin of 0.05 ns; ``make clocks-mauke_evb_deep`` checks that
 figure.
+
+Busy during a transmit reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds one function to the derivative chip. The register
+``busy_tx`` (``0x0A``, read at ``0x8A``) lets ``busy`` also rise while the
+transmit side is in reset, and status flag 13 at ``0x94`` shows that state.
+During a transmit reset every output sends idle and no fragment is granted,
+so the queues only fill. ``busy``, which the trigger watches, rises only
+once ``F`` falls below ``busy_on``. At the reset values the throttles stop
+every front end first, at 2048 held words (``wm_high``) with ``F`` near
+8192, so ``busy`` does not rise at all while the queues fill. With
+``busy_tx`` set, ``busy`` rises within a few core cycles of the reset, and
+the trigger stops before the queues fill. The register, the busy rule,
+the flag and the ordering rules are given in ``doc/interface.rst``.
+
+The change is made later on release 1.2's routed chip with metal and vias
+alone, from spare cells, so the RTL change is kept to what those cells can
+build, flat and with no new clock or crossing:
+
+.. list-table:: RTL change
+   :header-rows: 1
+
+   * - unit
+     - change
+   * - ``register_file``
+     - the register ``busy_tx`` with its write decode at ``0x0A``, bit 0 of
+       the read value at ``0x8A``, and flag 13 as bit 13 of the status read
+   * - ``output_path``
+     - the core-side ready of its transmit buffer (``wr_ready`` of the
+       transmit ``cdc_fifo``) as an output, ``buffer_ready``
+   * - ``mauke_evb_deep``
+     - flag 13, ``tx_in_reset``, the inverse of the AND of the four
+       outputs' ``buffer_ready``
+   * - ``free_space``
+     - ``busy_tx && tx_in_reset`` ORed into the D input of the busy
+       register, next to the ``busy_on`` compare, so the register holds the
+       raised state and the existing hysteresis lowers it
+
+The new register is reset by the core reset like the other registers and
+is a scan flop with reset, clocked from the core tree. ``buffer_ready`` is
+``done_q && !peer_request_seen && !acknowledge_q`` of the core-side
+``fifo_reset_handshake``, all core-clock registers behind the handshake's
+existing synchronizers, so the change adds no crossing. With ``busy_tx`` at
+0 the busy register's D input is unchanged, and flag 13 is the one read
+value that differs from release 1.2.
+
+Flag 13 timing
+~~~~~~~~~~~~~~
+
+The figures in ``doc/interface.rst`` follow from the synchronizer stages of
+``reset_sync`` and ``fifo_reset_handshake`` (two stages each), with a core
+period of 8.316 ns and a transmit period of 12.475 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - path
+     - time
+     - core cycles
+   * - rise after ``tx_rst_n`` falls
+     - transmit request set at once by the reset, two core stages
+     - 1 to 2 core periods
+     - 1 to 2
+   * - fall after ``tx_rst_n`` rises
+     - two transmit stages of the reset, two of the acknowledge and the
+       request's fall (4 to 5 periods, 49.9 to 62.4 ns), then two core
+       stages and the acknowledge's fall (2 to 3 periods, 16.6 to 24.9 ns)
+     - 66.5 to 87.3 ns
+     - 8.0 to 10.5
+   * - fall after ``tx_rst_n`` rises, a core reset inside the transmit
+       reset
+     - as above to the transmit request's fall, then the core side's own
+       round trip: its request falls after two core stages (16.6 to
+       24.9 ns), the transmit acknowledge after two transmit stages (25.0 to
+       37.4 ns) and the core sees it after two core stages (16.6 to 24.9 ns)
+     - 108.1 to 149.6 ns
+     - 13.0 to 18.0
+   * - fall after ``core_rst_n`` rises
+     - two core stages of the reset, two of the acknowledge and the
+       request's fall (4 to 5 periods), then the round trip above from the
+       transmit stages on
+     - 74.9 to 103.9 ns
+     - 9.0 to 12.5
+
+The bench holds the flag and ``busy`` to these bounds. ``busy`` follows the
+flag by one core edge of its register and the pad's 10 ns.
+
+Sources, tests and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL, model and testbench change is the patch ``eco/busy_tx.patch`` on
+the derivative's sources, which ``make busy-tx-source`` applies to a copy
+in ``build/mauke_evb_deep-busy_tx/src``. ``make busy-tx-work`` makes a
+working copy of it to edit, and ``make busy-tx-patch`` writes the patch
+back from that copy. The derivative's own sources and ``deep/rtl.patch``
+stay as they are.
+
+``+test=busy_tx`` reads ``busy_tx`` back and checks ``busy`` and flag 13 at
+rest, for a transmit reset alone with ``busy_tx`` at 1 and at 0 and with
+writes of ``busy_tx`` inside it, with fragments held behind the reset so
+that ``busy`` stays raised by the hysteresis after the handshake, in
+mid-traffic, and around a core reset inside a transmit reset. It writes and
+reads ``busy_tx`` in the first lane cycle after each reset ends. The
+configuration ``designs/mauke_evb_deep-busy_tx.json`` runs it after the
+status test in the run ``+test=status,busy_tx``, because sign-off takes at
+most twelve runs and the derivative already has twelve. The status test
+states flag 13's expectation through the model. ``make busy-tx-bad`` runs
+the test on the derivative without the patch and the bench on four wrong
+versions of the change in ``tests/cases/busy_tx_*.patch``, each of which
+must fail with its own message.
+
+The function groups of sign-off run on ``signoff/mauke_evb_deep-busy_tx.toml``
+in CI. The patched RTL synthesized with the derivative chip's script and
+its partition's views, ``build/mauke_evb_deep-busy_tx/synth.v``, is the
+reference of the layout's equivalence check.
