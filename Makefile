@@ -124,26 +124,27 @@ busy-tx-patch: $(DEEP_SOURCE)/applied
 -include eco/busy_tx.mk
 
 # continuous integration: sources against the limits, the testbench with its coverage and mutants at both levels, on
-# the patched sources of release 1.1 and at both levels of the derivative, four configurations at a time;
+# the patched sources of release 1.1, at both levels of the derivative and on release 1.3's patched derivative chip;
 # the partition and the chip through placement with their floorplan checks, equivalence of the placed partition
 # and the early sign-off of both levels; the derivative's partition through placement with its
-# floorplan check and early sign-off, and the hot spot on a derivative with a stuck bank address bit
+# floorplan check and early sign-off, the hot spot on a derivative with a stuck bank address bit, and
+# release 1.3's bench on the derivative without its change and on wrong versions of it
 CI_OUT := $(BUILD)/ci
 # The derivative's configurations, the longest, start first, and the layout runs beside them in a
 # make of its own, one target at a time.
-CI_CONFIGS := evb_port_deep mauke_evb_deep evb_port mauke_evb $(ECO)
+CI_CONFIGS := evb_port_deep mauke_evb_deep $(BUSY_TX) evb_port mauke_evb $(ECO)
 CI_JOBS ?= 5
 
 ci:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-layout-serial ci-function
 	$(MAKE) ci-early
 
-ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad
+ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad busy-tx-bad
 
 ci-layout-serial: eco-source deep-source
 	$(MAKE) -j1 ci-layout
 
-$(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%: eco-source deep-source
+$(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%: eco-source deep-source busy-tx-source
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/$*
 
 ci-layout: place-evb_port place-mauke_evb floorplan-check equivalence-evb_port equivalence-evb_port-bad \

@@ -12,6 +12,10 @@ and the registers, which are written in-band on lane 0. The core runs at
 120.24 MHz. Release 1.1 adds a status read at `0x94` as an ECO on release
 1.0's routed chip. Release 1.2 is the deep-buffer derivative
 (`evb_port_deep`, `mauke_evb_deep`), a second product with 1024-word banks.
+Release 1.3 of the derivative adds the register `busy_tx`, with which `busy`
+also rises while the transmit side is in reset, and status flag 13, as a
+metal-only change of the derivative chip. Its RTL and testbench patch is in
+place, and its layout is still to come.
 
 ![routed chip](doc/figures/mauke_evb_routed.png)
 
@@ -99,11 +103,13 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources, testbench, coverage and mutants at both levels, on the patched sources of release 1.1 and at both derivative levels, four configurations at a time, and the hot spot on a derivative with a stuck bank address bit; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check, early sign-off of the three placed levels |
+| `make ci` | the test command: sources, testbench, coverage and mutants at both levels, on the patched sources of release 1.1, at both derivative levels and on release 1.3's patched derivative chip, four configurations at a time, the hot spot on a derivative with a stuck bank address bit and release 1.3's failing cases; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check, early sign-off of the three placed levels |
 | `make signoff` | every level to its filled GDS, sign-off of the two partitions and then of the three chips into `build/signoff/NAME`, and every project check on the three chips; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, the hand-off views of all five levels in `build/handoff` (listed in [doc/integration.rst](doc/integration.rst)) |
 | `make eco`, `make checks-eco` | release 1.1's ECO chip in `build/mauke_evb-status_read` and its project checks |
 | `make deep-source` | the derivative's sources in `build/deep/src` |
+| `make busy-tx-source`, `make busy-tx-work`, `make busy-tx-patch` | release 1.3's sources in `build/mauke_evb_deep-busy_tx/src`, a working copy of them to edit, and `eco/busy_tx.patch` written again from that copy |
+| `make busy-tx-bad`, `make synth-mauke_evb_deep-busy_tx` | release 1.3's bench on the derivative without the change and on wrong versions of it, each of which must fail; the patched chip synthesized as the equivalence reference |
 | `make place-LEVEL`, `make finish-LEVEL`, `make fill-LEVEL` | one level through placement, through clock tree, routing, metal fill and extraction, and to its merged GDS with Activ and GatPoly fill (the chips' with the seal ring, the derivative chip's with its repair stage) |
 | `make floorplan-check`, `make checks-evb_port`, `make checks-mauke_evb`, `make checks-cases`, `make flat-timing`, `make ir-sum` | the project's own checks and their failing cases |
 | `make floorplan-check-deep`, `make checks-deep`, `make hotspot-bad` | the same on the derivative after its sign-off runs, and the hot spot's failing case |
