@@ -1,6 +1,6 @@
 # Failing cases of release 1.3's bench: the busy_tx test on the derivative without the change,
 # and the bench on wrong versions of it. A case passes only when its run fails with its message.
-BUSY_TX_CASES := base ignored at_pin no_reset address_09
+BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09
 BUSY_TX_CASE_DIR := $(BUSY_TX_BUILD)/cases
 BUSY_TX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BUSY_TX_MODELS := $(BUSY_TX_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -25,6 +25,10 @@ busy_tx_case_says_ignored := busy did not rise in the transmit reset with busy_t
 # the term ORed at the pin instead of into the register, so busy does not hold after the handshake
 busy_tx_case_test_at_pin := busy_tx
 busy_tx_case_says_at_pin := busy is 0 with busy_tx 1 after the handshake, free space below busy_off, expected 1
+
+# flag 13 from the transmit reset pin's synchronizer, which lets busy fall before the handshake ends
+busy_tx_case_test_tx_pin := busy_tx
+busy_tx_case_says_tx_pin := busy fell [0-9]* cycles after tx_rst_n rose with busy_tx 1, expected 8 to 14
 
 # busy_tx kept through the core reset
 busy_tx_case_test_no_reset := busy_tx
