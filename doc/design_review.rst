@@ -463,3 +463,21 @@ the budgets. Findings S1 to S5 are fixed in the plan and the design.
      - ``make base-layers`` on the changed chip, and its failing cases
        with one cell moved, one pSD shape changed and one Activ fill shape
        changed (``make base-layers-bad``)
+
+The results come from sign-off's function groups on the changed chip and
+the failing cases (``runs/mauke_evb_deep-busy_tx.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 14
+
+   * - id
+     - covering run or check
+     - result
+   * - S1
+     - every run in ``bench`` on ``mauke_evb_deep-busy_tx``, with
+       ``+test=registers`` unchanged and ``+test=busy_tx`` after
+       ``+test=status``; ``make busy-tx-bad``
+     - passes: 12 of 12 runs, mutants 26 of 30 and 19 of 20; with
+       ``busy_tx`` at ``0x09`` ``+test=registers`` fails as it should
+       (``read 89 (write to an unlisted address) gives 1, expected 0``)

@@ -271,7 +271,7 @@ utilization of the core.
      - 0
      -
    * - base layers of a metal-only change (base-layers.rst)
-     - ``e477469``
+     - ``7e2b292``
      - derivative chip
      - filled GDS of release 1.2, base-layer check and its cases
      - 57 base layers equal against itself, three cases failing on their
@@ -281,3 +281,13 @@ utilization of the core.
      -
      -
      -
+   * - release 1.3 function, busy_tx and flag 13 (mauke_evb_deep-busy_tx.rst)
+     - ``2e1487c``
+     - derivative chip
+     - lock, design, bench, coverage and mutants; failing cases; synthesis
+     - 12 of 12 runs, mutants 26 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     - 10,641 cells synthesized

@@ -1,0 +1,167 @@
+Release 1.3 function: busy_tx and flag 13
+=========================================
+
+Release 1.3 of the derivative adds ``busy_tx`` at ``0x0A``, status flag 13
+and the transmit-reset term of ``busy`` (``doc/specification.rst``,
+Release 1.3 of the derivative). This run record covers the functional part:
+the RTL, model and testbench patch ``eco/busy_tx.patch`` of ``5cb0379``, its
+failing cases and the synthesis reference. The layout of the change is not
+part of it.
+
+Runs
+----
+
+Sign-off's function groups ran on the changed chip and its bench group on
+release 1.2's derivative chip, from the checkout of ``5cb0379``:
+
+.. code-block:: text
+
+   signoff run signoff/mauke_evb_deep-busy_tx.toml --only lock,design,bench,coverage,mutants --out build/so-busy_tx
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        20 of 20 items passed, 273 s
+           note: the runs took 43 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     3 of 3 items passed, 335 s
+   PASS  mutants      2 of 2 items passed, 562 s
+   SIGNOFF PARTIAL mauke_evb_deep-busy_tx (not signed off): 5 passed
+
+   signoff run signoff/mauke_evb_deep.toml --only bench --out build/so-base
+   PASS  bench        20 of 20 items passed, 151 s
+   SIGNOFF PARTIAL mauke_evb_deep (not signed off): 1 passed
+
+.. list-table:: Function figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.2, its run at ``f088d98``
+     - release 1.3, this run
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12, ``test=status,busy_tx`` in place of ``test=status``
+   * - bench time, all runs
+     - 43 s
+     - 43 s
+   * - lines, branches covered
+     - 779 of 785, 312 of 315
+     - 782 of 788, 314 of 317
+   * - mutants caught, all and control
+     - 26 of 30, 18 of 20
+     - 26 of 30, 19 of 20
+   * - workload: lost fragments, output rate
+     - 0, 94.3%
+     - 0, 94.3%
+
+Two of the 50 drawn mutants lie in the new logic, ``&path_buffer_ready``
+stuck at 0 (all, 23) and ``busy_tx_q`` stuck at 0 (control, 94), and
+``test=status,busy_tx`` catches both. The survivors are 0, 6, 18 and 21 of
+the first draw and 100 of the control draw, all outside the change. The
+control survivor of release 1.2's run, the first term of the transmit
+buffer's ``ready`` stuck at 1, is drawn again (99) and now caught by
+``test=reset_tx``, whose exact first-byte edge after a core reset inside a
+transmit reset came after the release 1.2 run.
+
+``test=status,busy_tx`` simulates 232 us, of which the status test takes
+120 us. ``test=busy_tx`` alone passes at bench seeds 1 to 10, and
+``test=status``, ``test=reset_tx``, ``test=registers`` and
+``test=reset_core`` pass at seeds 2 to 5 on the changed chip. Release 1.2's
+bench, unchanged (``build/deep/src/tb``), passes all twelve runs at seed 1
+on the changed RTL in Verilator, so with ``busy_tx`` at 0 no pin that it
+checks differs from release 1.2.
+
+Sign-off takes at most twelve runs, and the derivative has twelve, so the
+new test runs after the status test in one run. A configuration with a
+13th run failed the design check (``bench/runs: 13 runs (at most 12)``),
+and one with the test as an ``[[extra_bench]]`` ran only the twelve runs in
+``bench``, which would have left the new test out of that group.
+
+Failing cases
+-------------
+
+``make busy-tx-bad`` builds the bench on the derivative without the patch
+and on each wrong version in ``tests/cases/busy_tx_*.patch``, and passes
+only when each run fails with its own message. The first five cases failed
+as they should at ``e8018b9``, and ``tx_pin``, added in ``2669d31``, on its
+own as ``make busy-tx-bad-tx_pin``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - run
+     - first matching message
+   * - the derivative without the change
+     - ``test=busy_tx``
+     - ``read 8a (busy_tx written to 1) gives 0, expected 1``
+   * - flag 13 left out of busy (``ignored``)
+     - ``test=busy_tx``
+     - ``busy did not rise in the transmit reset with busy_tx 1``
+   * - the term ORed at the pin, not into the register (``at_pin``)
+     - ``test=busy_tx``
+     - ``busy is 0 with busy_tx 1 after the handshake, free space below
+       busy_off, expected 1``
+   * - flag 13 from the transmit reset's synchronizer (``tx_pin``)
+     - ``test=busy_tx``
+     - ``busy fell 3 cycles after tx_rst_n rose with busy_tx 1, expected 8
+       to 14``
+   * - ``busy_tx`` kept through the core reset (``no_reset``)
+     - ``test=busy_tx``
+     - ``read 8a (busy_tx after the core reset) gives 1, expected 0``
+   * - ``busy_tx`` written and read at ``0x09`` (``address_09``)
+     - ``test=registers``
+     - ``read 89 (write to an unlisted address) gives 1, expected 0``
+
+Without the change ``test=busy_tx`` ends on 20 errors, among them every
+read of ``busy_tx`` that expects 1, ``busy`` low in every transmit reset with
+``busy_tx`` 1, in mid-traffic and with 256 words held, and flag 13 read as
+0 in each held transmit reset. With ``busy_tx`` at ``0x09`` the registers
+test also sees ``busy`` held high in its threshold check under a held
+transmit reset, as the review's finding S1 says.
+
+Checks that no case made fail: the reset value of ``busy_tx`` and its
+writes of 0, ``busy`` staying low with ``busy_tx`` at 0 or with the
+transmit side out of reset, the reads lost after the reset of lane 0 and the
+core reset, and the bound on the rise of ``busy`` after ``tx_rst_n`` falls.
+The derivative without the change passes each of them by holding
+``busy_tx`` at 0, and no wrong version was made for them.
+
+Cause and fix in the bench
+--------------------------
+
+The first run of ``test=busy_tx`` failed on the changed chip:
+
+.. code-block:: text
+
+   error: 16420.2 ns cycle 1975: output 0 sends its first byte after the transmit reset with tx_clk edge 16, expected at least 20
+
+The read sampled inside the held transmit reset waits for output 0 as a
+status word, and a status word is not popped from a queue, so it leaves
+about four transmit edges before a fragment could. The interface gave edge
+20 for every first byte. Release 1.2's chip does the same, since the path is
+unchanged, but no test of release 1.2 left a read waiting through a
+transmit reset. ``doc/interface.rst`` now states that such a status word may
+leave from the falling edge after the 15th rising edge, and the bench holds
+a status word to edge 16 and a fragment to edge 20. No status word left
+before edge 16 in ``test=busy_tx`` at seeds 1 to 8, nor in ``test=status``
+and ``test=reset_tx`` at seeds 1 to 3.
+
+Synthesis reference
+-------------------
+
+``make synth-mauke_evb_deep-busy_tx`` with the release 1.2 run's partition
+views gives ``build/mauke_evb_deep-busy_tx/synth.v``:
+
+.. code-block:: text
+
+   Note: [FLOW-040] 10641 cells, 3240 of them registers, area 7454307.3
+
+against 10,579 cells and 3,239 registers for release 1.2's chip. The one
+new register is ``busy_tx_q``. The cell difference is that of a new
+synthesis, not of the change, which the layout makes from spare cells.
+
+Not checked
+-----------
+
+The gate-level groups (``gatesim``, ``equiv``, ``rtl``, ``structure``,
+``crossings``) and every layout group did not run, because the layout of the
+change is not made yet. The flag 13 bounds leave out the extra period that a
+synchronizer resolving late may add, which simulation does not show.
