@@ -7,7 +7,7 @@ from. ``make base-layers`` compares those layers of ``BASE_LAYERS_CHANGED``
 (by default ``build/mauke_evb_deep-busy_tx/mauke_evb_deep_filled.gds``) with
 ``BASE_LAYERS_BASE`` (by default the derivative's own filled GDS) and passes
 only when every one of them is equal. The changed chip has not been built
-yet, so the check was tried at commit ``e477469`` on the filled GDS of the
+yet, so the check was tried at commit ``2c861bf`` on the filled GDS of the
 release 1.2 run (``f088d98``), against itself and against cases made from it.
 
 Layers

@@ -4,7 +4,7 @@ Release 1.3 function: busy_tx and flag 13
 Release 1.3 of the derivative adds ``busy_tx`` at ``0x0A``, status flag 13
 and the transmit-reset term of ``busy`` (``doc/specification.rst``,
 Release 1.3 of the derivative). This run record covers the functional part:
-the RTL, model and testbench patch ``eco/busy_tx.patch`` of ``5cb0379``, its
+the RTL, model and testbench patch ``eco/busy_tx.patch`` of ``2e1487c``, its
 failing cases and the synthesis reference. The layout of the change is not
 part of it.
 
@@ -12,7 +12,7 @@ Runs
 ----
 
 Sign-off's function groups ran on the changed chip and its bench group on
-release 1.2's derivative chip, from the checkout of ``5cb0379``:
+release 1.2's derivative chip, from the checkout of ``2e1487c``:
 
 .. code-block:: text
 
@@ -80,7 +80,7 @@ Failing cases
 ``make busy-tx-bad`` builds the bench on the derivative without the patch
 and on each wrong version in ``tests/cases/busy_tx_*.patch``, and passes
 only when each run fails with its own message. The first five cases failed
-as they should at ``e8018b9``, and ``tx_pin``, added in ``2669d31``, on its
+as they should at ``c484bce``, and ``tx_pin``, added in ``ab172d1``, on its
 own as ``make busy-tx-bad-tx_pin``:
 
 .. list-table::
