@@ -127,8 +127,9 @@ busy-tx-patch: $(DEEP_SOURCE)/applied
 # the patched sources of release 1.1, at both levels of the derivative and on release 1.3's patched derivative chip;
 # the partition and the chip through placement with their floorplan checks, equivalence of the placed partition
 # and the early sign-off of both levels; the derivative's partition through placement with its
-# floorplan check and early sign-off, the hot spot on a derivative with a stuck bank address bit, and
-# release 1.3's bench on the derivative without its change and on wrong versions of it
+# floorplan check and early sign-off, the hot spot on a derivative with a stuck bank address bit,
+# release 1.3's bench on the derivative without its change and on wrong versions of it, and the
+# failing cases of the strict antenna deck
 CI_OUT := $(BUILD)/ci
 # The derivative's configurations, the longest, start first, and the layout runs beside them in a
 # make of its own, one target at a time.
@@ -139,7 +140,7 @@ ci:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-layout-serial ci-function
 	$(MAKE) ci-early
 
-ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad busy-tx-bad
+ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad busy-tx-bad antenna-strict-bad
 
 ci-layout-serial: eco-source deep-source
 	$(MAKE) -j1 ci-layout
@@ -440,3 +441,42 @@ base-layers-metal: base-layers-cases
 	$(call base_layers_passes,metal2_shape,$(BASE_LAYERS_CASES)/metal2_shape.gds)
 
 .PHONY: base-layers base-layers-cases base-layers-bad base-layers-metal
+
+# antenna rules of the merged layouts by a stricter copy of the kit's deck, written under build/ at each
+# run; ANTENNA_LAYOUTS names another build folder to check, such as a release's
+ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ANTENNA_LEVELS := evb_port_deep mauke_evb_deep
+ANTENNA_LAYOUTS ?= $(BUILD)
+ANTENNA_CASE := $(BUILD)/antenna_case
+
+antenna_check = @mkdir -p $(3); \
+	$(ANTENNA_PYTHON) scripts/antenna_strict.py $(1) --top $(2) --out $(3) --threads $(THREADS) $(4) | tee $(3)/antenna.log; \
+	exit $${PIPESTATUS[0]}
+
+$(addprefix antenna-strict-,$(ANTENNA_LEVELS)): SHELL := /bin/bash
+$(addprefix antenna-strict-,$(ANTENNA_LEVELS)): antenna-strict-%:
+	$(call antenna_check,$(ANTENNA_LAYOUTS)/$*/$*_filled.gds,$*,$(BUILD)/$*/antenna_strict)
+
+# failing cases: an inverter's input on 400 um of Metal2 with no diffusion on its net, and the same
+# input whose driver joins it only through Metal4, which the kit's own deck passes
+$(ANTENNA_CASE)/antenna_gate_wire.gds: tests/cases/antenna_gate_wire.py
+	@mkdir -p $(dir $@)
+	$(ANTENNA_PYTHON) $< $@
+
+antenna-case-strict-% antenna-case-kit-%: SHELL := /bin/bash
+antenna-case-strict-%: $(ANTENNA_CASE)/antenna_gate_wire.gds
+	$(call antenna_check,$<,antenna_$*,$(ANTENNA_CASE)/strict_$*)
+
+antenna-case-kit-%: $(ANTENNA_CASE)/antenna_gate_wire.gds
+	$(call antenna_check,$<,antenna_$*,$(ANTENNA_CASE)/kit_$*,--kit)
+
+antenna-strict-bad: $(ANTENNA_CASE)/antenna_gate_wire.gds
+	@$(call check_case,$(MAKE) --no-print-directory antenna-case-strict-no_diode,$(ANTENNA_CASE)/strict_no_diode/antenna.log,antenna_no_diode,ANTENNA STRICT FAIL: .* [1-9][0-9]* over the allowance)
+	@$(call check_case,$(MAKE) --no-print-directory antenna-case-strict-late_driver,$(ANTENNA_CASE)/strict_late_driver/antenna.log,antenna_late_driver,ANTENNA STRICT FAIL: .* [1-9][0-9]* over the allowance)
+	@if $(MAKE) --no-print-directory antenna-case-kit-late_driver > $(ANTENNA_CASE)/kit_late_driver.out 2>&1; then \
+	  echo "antenna_late_driver passes the kit's own deck:"; grep "^ANTENNA KIT" $(ANTENNA_CASE)/kit_late_driver/antenna.log; \
+	else \
+	  echo "antenna_late_driver fails the kit's own deck too, see $(ANTENNA_CASE)/kit_late_driver/antenna.log"; exit 1; \
+	fi
+
+.PHONY: $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict-bad
