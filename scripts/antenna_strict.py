@@ -138,7 +138,7 @@ def judge_item(database, category, item, allowance):
         where += f" in {cell.name()}, {len(places)} placements"
     letter, layer = rule.groups()
     limit = float(limit.group(1))
-    found = {"rule": name, "where": where, "key": (cell.name(), str(shape)), "unparsed": False}
+    found = {"rule": name, "where": where, "key": (cell.name(), str(shape)), "places": places, "unparsed": False}
 
     if letter in WITHOUT_RATIO:
         found.update(ratio=None, over_limit=letter in "ac", over_allowance=True,
