@@ -3,15 +3,25 @@ name = "mauke_evb_deep-busy_tx"
 design = "designs/mauke_evb_deep-busy_tx.json"
 
 # release 1.3: the derivative chip with busy_tx and status flag 13, made with metal and vias
-# on release 1.2's routed chip and its spare cells
+# on the routed spare-cell base
 patience = 3
 
 [vars]
 partition_views = "build/evb_port_deep/abstract"
 
-# Layout of the change: its [files] (synthesis of the patched RTL, the ECO stage's DEF and
-# filled GDS), the [frozen] start database and the ECO's own goals go here. Until then only
-# the function groups can run.
+[files]
+synth = "build/mauke_evb_deep-busy_tx/synth.v"
+def = "build/mauke_evb_deep-busy_tx/eco.def"
+gds = "build/mauke_evb_deep-busy_tx/mauke_evb_deep_filled.gds"
+
+# The change starts from the signed-off base's routed and filled database, which make rebuilds
+# from the base's own scripts and holds to its checksums. Spare cells are joined to new nets by
+# metal and vias only, so no cell may be added, removed, moved or resized, and every base layer,
+# fill included, stays as it was.
+[frozen]
+start = "build/mauke_evb_deep/finish.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+reason = "a metal-only change on the spare-cell base: spare gates and one spare flop joined to the new nets, with incremental routing and metal fill renewed on the tiles it crosses"
 
 # the kit's views with the pads and their bond pads
 [platform]
@@ -106,3 +116,20 @@ modes = ["shift"]
 input_ns = [0.3, 24.0]
 output_ns = [0.0, 16.0]
 load_ff = 10000
+
+# a metal-only change adds, removes, moves and resizes no cell
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
