@@ -46,8 +46,14 @@ $(addprefix spares-bad-,$(DEEP_BLOCKS)): spares-bad-%: $(BUILD)/%/place.def
 	  fi; \
 	done
 
-pictures: doc/figures/mauke_evb_eco_region.png $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png) \
+pictures: doc/figures/mauke_evb_eco_region.png doc/figures/mauke_evb_deep_busy_tx_region.png $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png) \
   $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/finish.tcl),doc/figures/$(block)_routed.png))
+
+# the region of release 1.3's change: the spares it took, the free ones and its rerouted nets
+doc/figures/mauke_evb_deep_busy_tx_region.png: $(BUILD)/mauke_evb_deep-busy_tx/eco.def flow/mauke_evb_deep/eco_picture.py
+	@mkdir -p $(dir $@)
+	$(FILL_PYTHON) flow/mauke_evb_deep/eco_picture.py $< $(BUILD)/mauke_evb_deep-busy_tx/reports/eco.cells.rpt \
+	  $(BUILD)/mauke_evb_deep-busy_tx/reports/eco.nets.rpt $@
 
 doc/figures/%_placed.png: $(BUILD)/%/placed.png
 	@mkdir -p $(dir $@)
@@ -163,11 +169,15 @@ ci-early: early-evb_port early-mauke_evb early-evb_port_deep
 SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := evb_port evb_port_deep
-SIGNOFF_CHIPS := mauke_evb $(ECO) mauke_evb_deep
+SIGNOFF_CHIPS := mauke_evb $(ECO) mauke_evb_deep $(METAL_ECO)
+SIGNOFF_ANTENNA := antenna-strict-evb_port_deep antenna-strict-mauke_evb_deep antenna-strict-busy-tx
 
-signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep deep-source
+# The stricter antenna deck takes about an hour on a chip, so it runs beside the sign-off runs.
+signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep deep-source \
+  metal-eco synth-mauke_evb_deep-busy_tx busy-tx-source
 	@mkdir -p $(SIGNOFF_RUNS)
 	@status=0; \
+	$(MAKE) --no-print-directory $(SIGNOFF_ANTENNA) > $(SIGNOFF_RUNS)/antenna.log 2>&1 & antenna=$$!; \
 	jobs=""; \
 	for level in $(SIGNOFF_PARTITIONS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$$level > $(SIGNOFF_RUNS)/$$level.log 2>&1 & jobs="$$jobs $$!"; \
@@ -183,6 +193,9 @@ signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check checks-evb_port checks-mauke_evb checks-cases flat-timing ir-sum || status=1; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) checks-eco || status=1; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check-deep checks-deep || status=1; \
+	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) checks-busy-tx base-layers base-layers-bad || status=1; \
+	wait $$antenna || status=1; \
+	grep -h "^ANTENNA STRICT" $(BUILD)/*/antenna_strict/antenna.log; \
 	exit $$status
 
 # the project's own checks on the ECO chip: its layout, netlist, RTL and sign-off run in place of
@@ -300,7 +313,7 @@ define handoff_finish
 	@ls -l $(HANDOFF)/$(1) $(HANDOFF)/$(1)/timing
 endef
 
-handoff: handoff-evb_port handoff-mauke_evb handoff-eco handoff-evb_port_deep handoff-mauke_evb_deep
+handoff: handoff-evb_port handoff-mauke_evb handoff-eco handoff-evb_port_deep handoff-mauke_evb_deep handoff-busy-tx
 
 # The abstract is checked against the chip's run, which read it. It is copied first, because the
 # chip's timing reads it from the hand-off folder.
@@ -361,7 +374,18 @@ handoff-mauke_evb_deep: handoff-evb_port_deep
 	python3 scripts/pin_order.py --pads $(handoff_deep_pad_sdc) $(SIGNOFF_RUNS)/mauke_evb_deep/layout/final.def $(HANDOFF)/mauke_evb_deep.partial/mauke_evb_deep.pads.csv
 	$(call handoff_finish,mauke_evb_deep)
 
-.PHONY: signoff checks-eco handoff handoff-evb_port handoff-mauke_evb handoff-eco handoff-evb_port_deep handoff-mauke_evb_deep
+# release 1.3's changed chip on the derivative partition's views
+HANDOFF_GDS_$(METAL_ECO) ?= $(METAL_ECO_BUILD)/mauke_evb_deep_filled.gds
+handoff_busy_tx_pad_sdc := $(SIGNOFF_RUNS)/$(METAL_ECO)/timing/func/$(handoff_corner_slow)/effective.sdc
+
+handoff-busy-tx: handoff-evb_port_deep
+	$(call handoff_level_start,$(METAL_ECO))
+	$(call handoff_level,mauke_evb_deep,$(METAL_ECO))
+	@test -s $(handoff_busy_tx_pad_sdc) || { echo "$(handoff_busy_tx_pad_sdc) is missing: the sign-off run is not whole"; exit 1; }
+	python3 scripts/pin_order.py --pads $(handoff_busy_tx_pad_sdc) $(SIGNOFF_RUNS)/$(METAL_ECO)/layout/final.def $(HANDOFF)/$(METAL_ECO).partial/mauke_evb_deep.pads.csv
+	$(call handoff_finish,$(METAL_ECO))
+
+.PHONY: signoff checks-eco handoff handoff-evb_port handoff-mauke_evb handoff-eco handoff-evb_port_deep handoff-mauke_evb_deep handoff-busy-tx
 
 # released pin order of the derivative partition, from release 1.0's routed partition
 pin-order-deep: $(BUILD)/evb_port/finish.def $(BUILD)/evb_port_deep/synth.v
@@ -457,6 +481,11 @@ $(addprefix antenna-strict-,$(ANTENNA_LEVELS)): SHELL := /bin/bash
 $(addprefix antenna-strict-,$(ANTENNA_LEVELS)): antenna-strict-%:
 	$(call antenna_check,$(ANTENNA_LAYOUTS)/$*/$*_filled.gds,$*,$(BUILD)/$*/antenna_strict)
 
+# release 1.3's changed chip
+antenna-strict-busy-tx: SHELL := /bin/bash
+antenna-strict-busy-tx:
+	$(call antenna_check,$(BUILD)/mauke_evb_deep-busy_tx/mauke_evb_deep_filled.gds,mauke_evb_deep,$(BUILD)/mauke_evb_deep-busy_tx/antenna_strict)
+
 # failing cases: an inverter's input on 400 um of Metal2 with no diffusion on its net, and the same
 # input whose driver joins it only through Metal4, which the kit's own deck passes
 $(ANTENNA_CASE)/antenna_gate_wire.gds: tests/cases/antenna_gate_wire.py
@@ -479,4 +508,4 @@ antenna-strict-bad: $(ANTENNA_CASE)/antenna_gate_wire.gds
 	  echo "antenna_late_driver fails the kit's own deck too, see $(ANTENNA_CASE)/kit_late_driver/antenna.log"; exit 1; \
 	fi
 
-.PHONY: $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict-bad
+.PHONY: $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict-busy-tx antenna-strict-bad
