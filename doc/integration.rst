@@ -1103,3 +1103,75 @@ none are discarded and counted.
 
 A partition's read word ``xbar_data`` holds its value while its
 ``xbar_valid`` is low, which the derivative's top asserts.
+
+Release 1.3 of the derivative
+-----------------------------
+
+Release 1.3 replaces release 1.2 as the derivative's hand-off. Its base
+holds spare cells in both levels, and its chip carries one change made with
+metal and vias alone. ``make handoff`` builds the base's partition and chip
+(``handoff-evb_port_deep``, ``handoff-mauke_evb_deep``) and the changed chip
+(``handoff-busy-tx``, in ``build/handoff/mauke_evb_deep-busy_tx``). The
+changed chip uses the base partition's views, because the partition is not
+touched.
+
+Spare groups
+~~~~~~~~~~~~
+
+A spare group is a fixed block of three rows, 34.56 um wide and 11.34 um
+tall, named ``spare_<group>_<n>``. It holds two ``sg13g2_sdfrbpq_1``, two
+each of ``sg13g2_nand2_1``, ``sg13g2_nor2_1`` and ``sg13g2_inv_2``, one
+each of ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+``sg13g2_xor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1`` and
+``sg13g2_buf_4``, four ``sg13g2_antennanp`` (twelve in
+``spare_register_file``) and four ``sg13g2_tielo``. Every logic input is
+tied low, and no gate output drives a net. The flops are on the core clock
+tree, the synchronized core reset and the core scan chain, so their Q
+drives the next flop's scan input.
+
+.. list-table:: Spare groups of release 1.3
+   :header-rows: 1
+
+   * - level
+     - groups
+     - places
+   * - ``mauke_evb_deep``
+     - ``register_file``, ``free_space``, ``output0`` to ``output3``,
+       ``crossbar``, ``clock_reset``, ``deskew_release``
+     - beside the top unit of that name as placed
+   * - ``mauke_evb_deep``
+     - ``band0`` to ``band6``, ``strip0`` to ``strip5``
+     - along the middle of the south band and up the middle of the east
+       strip, at most 480 um apart
+   * - ``evb_port_deep``
+     - ``grid_<column>_<row>``, 15 groups
+     - on a 300 um grid over the core, moved off the banks and their
+       keep-outs
+
+A later change uses a spare by taking its inputs off the tie net and
+joining them and its output to its own nets; ``flow/lib/eco.tcl`` does this
+for gates by name, picking the free spare nearest to where the gate is
+needed. A spare flop keeps its clock, reset, scan enable and scan chain,
+and only its D input and Q fanout change. A net that a partition pin drives
+gets a free spare diode beside each gate that it reaches. Every logic cell
+lies within 300 um of a group (267 um in the chip top and 275 um in the
+partition, at most).
+
+The change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The change adds register ``busy_tx`` and status flag 13 (see
+``doc/interface.rst``). The stage ``flow/mauke_evb_deep/eco.tcl`` starts
+from the base's routed and filled database, once the rebuilt base has met
+the checksums in ``eco/busy_tx-base.sha256``, and builds the function from
+40 spare gates, the spare flop ``spare_register_file_1`` (``busy_tx``) and
+10 spare diodes. It rewires the D inputs of ``u_register_file``'s status word
+bits 0 and 13 and of ``u_free_space``'s busy register, reroutes the 104
+touched nets incrementally and renews the metal fill on the 20 um tiles that
+they cross. No cell is added, removed, moved or resized, and the base layers
+of both GDS files are equal (``make base-layers``). The change's region is
+shown in ``doc/figures/mauke_evb_deep_busy_tx_region.png``.
+
+An integrator sees the same pins, pin order, outline, pads and timing views
+of the partition as in the base. The chip's netlist, SPEF, GDS and timing
+reports are the changed chip's, from its own sign-off run.
