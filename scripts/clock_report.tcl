@@ -94,7 +94,7 @@ foreach clock [get_clocks *] {
       set result FAIL
     }
     if {$skew > $skew_limit} {
-      lappend failures [format "%s %s: skew %.3f ns over %.1f ns, %s to %s" $name $corner $skew $skew_limit $earliest_pin $latest_pin]
+      lappend failures [format "%s %s: skew %.3f ns over %.2f ns, %s to %s" $name $corner $skew $skew_limit $earliest_pin $latest_pin]
       set result FAIL
     }
     lappend rows [list $name $corner [llength $sinks] $macros $earliest $latest $skew $insertion_limit $skew_limit $result]
@@ -145,7 +145,7 @@ foreach clock [get_clocks *] {
       } else {
         set result [expr {$pair_skew > $skew_limit ? "FAIL" : "PASS"}]
         if {$result eq "FAIL"} {
-          lappend failures [format "%s %s: skew %.3f ns over %.1f ns between the two edges, %s" $name $corner $pair_skew $skew_limit $pair]
+          lappend failures [format "%s %s: skew %.3f ns over %.2f ns between the two edges, %s" $name $corner $pair_skew $skew_limit $pair]
         }
         lappend edge_pairs [format "%-10s %-6s %6d pairs between the edges, worst skew %.3f ns (%s)  %s" $name $corner $pairs $pair_skew $pair $result]
       }
@@ -160,7 +160,7 @@ foreach clock [get_clocks *] {
 puts ""
 puts [format "%-10s %-6s %6s %6s %9s %9s %9s %9s %9s  %s" clock corner sinks srams min_ns insert_ns skew_ns limit_in limit_sk result]
 foreach row $rows {
-  puts [format "%-10s %-6s %6d %6d %9.3f %9.3f %9.3f %9.1f %9.1f  %s" {*}$row]
+  puts [format "%-10s %-6s %6d %6d %9.3f %9.3f %9.3f %9.1f %9.2f  %s" {*}$row]
 }
 puts ""
 foreach line $edge_pairs {
