@@ -169,15 +169,17 @@ ci-early: early-evb_port early-mauke_evb early-evb_port_deep
 SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := evb_port evb_port_deep
-SIGNOFF_CHIPS := mauke_evb $(ECO) mauke_evb_deep $(METAL_ECO)
+SIGNOFF_CHIPS := mauke_evb $(ECO) mauke_evb_deep
+SIGNOFF_LATE := $(METAL_ECO)
 SIGNOFF_ANTENNA := antenna-strict-evb_port_deep antenna-strict-mauke_evb_deep antenna-strict-busy-tx
 
-# The stricter antenna deck takes about an hour on a chip, so it runs beside the sign-off runs.
+# Two chip runs of the derivative's size in their design rule checks at once ran out of memory,
+# so the changed chip is signed off after the other three, with the stricter antenna deck (about
+# an hour a chip) beside it.
 signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep deep-source \
   metal-eco synth-mauke_evb_deep-busy_tx busy-tx-source
 	@mkdir -p $(SIGNOFF_RUNS)
 	@status=0; \
-	$(MAKE) --no-print-directory $(SIGNOFF_ANTENNA) > $(SIGNOFF_RUNS)/antenna.log 2>&1 & antenna=$$!; \
 	jobs=""; \
 	for level in $(SIGNOFF_PARTITIONS); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$$level > $(SIGNOFF_RUNS)/$$level.log 2>&1 & jobs="$$jobs $$!"; \
@@ -190,6 +192,11 @@ signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for level in $(SIGNOFF_CHIPS); do cat $(SIGNOFF_RUNS)/$$level.log; done; \
+	$(MAKE) --no-print-directory $(SIGNOFF_ANTENNA) > $(SIGNOFF_RUNS)/antenna.log 2>&1 & antenna=$$!; \
+	for level in $(SIGNOFF_LATE); do \
+	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$$level > $(SIGNOFF_RUNS)/$$level.log 2>&1 || status=1; \
+	  cat $(SIGNOFF_RUNS)/$$level.log; \
+	done; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check checks-evb_port checks-mauke_evb checks-cases flat-timing ir-sum || status=1; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) checks-eco || status=1; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check-deep checks-deep || status=1; \
