@@ -16,7 +16,7 @@ EXTRA_LEFS_mauke_evb_deep = $(MAUKE_PLATFORM)/lef/sg13g2_io.lef $(DEEP_PARTITION
 
 # Release 1.0's chip exports its own partition views to every recipe, so each target of the
 # derivative names the derivative's.
-DEEP_CHIP_TARGETS := floorplan-check-mauke_evb_deep early-mauke_evb_deep correlation-mauke_evb_deep \
+DEEP_CHIP_TARGETS := floorplan-check-mauke_evb_deep spares-bad-mauke_evb_deep early-mauke_evb_deep correlation-mauke_evb_deep \
   $(foreach check,gray clocks scan,$(check)-mauke_evb_deep) doc/figures/mauke_evb_deep_placed.png
 $(BUILD)/mauke_evb_deep/%: export PARTITION_LEF = $(DEEP_PARTITION_LEF)
 $(BUILD)/mauke_evb_deep/%: export PARTITION_LIB = $(DEEP_PARTITION_LIB)
