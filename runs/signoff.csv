@@ -66,16 +66,16 @@ mauke_evb-status_read,wire_length_um,2.85936e+06
 mauke_evb_deep,bench_cycles,34321
 mauke_evb_deep,bench_lost_fragments,0
 mauke_evb_deep,bench_output_rate_pct,94.3
-mauke_evb_deep,cell_area_um2,336306
+mauke_evb_deep,cell_area_um2,340724
 mauke_evb_deep,core_area_um2,8.87587e+06
 mauke_evb_deep,die_area_um2,1.38384e+07
 mauke_evb_deep,excepted_endpoints,794
 mauke_evb_deep,exceptions,21
-mauke_evb_deep,hold_slack_ns,0.063443
+mauke_evb_deep,hold_slack_ns,0.077883
 mauke_evb_deep,max_delays_ns,4
 mauke_evb_deep,period_ns,8.316
-mauke_evb_deep,power_mw,151.388
-mauke_evb_deep,setup_slack_ns,0.160627
-mauke_evb_deep,synth_cells,10575
-mauke_evb_deep,timed_endpoints,15028
-mauke_evb_deep,wire_length_um,3.28253e+06
+mauke_evb_deep,power_mw,153.075
+mauke_evb_deep,setup_slack_ns,0.497709
+mauke_evb_deep,synth_cells,10606
+mauke_evb_deep,timed_endpoints,15160
+mauke_evb_deep,wire_length_um,3.25474e+06
