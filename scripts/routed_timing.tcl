@@ -133,6 +133,7 @@ if {$partial > 0} {
 if {$unannotated > 0} {
   with_output_to_variable listing {report_parasitic_annotation -report_unannotated}
   set pad_drivers 0
+  set open_outputs 0
   foreach line [split $listing \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} {
@@ -145,9 +146,16 @@ if {$unannotated > 0} {
       incr pad_drivers
       continue
     }
+    # a spare gate's output drives no net, or a net with no load
+    if {[llength $pin] == 1 && [string match spare_* [get_name [get_cells -of_objects $pin]]]
+        && ([catch {get_nets -of_objects $pin} nets] || ![llength $nets]
+            || ![llength [get_pins -quiet -of_objects $nets -filter "direction == input"]])} {
+      incr open_outputs
+      continue
+    }
     error "$name has no parasitics"
   }
-  puts "parasitics: $pad_drivers pad connections without parasitics"
+  puts "parasitics: $pad_drivers pad connections without parasitics, $open_outputs open spare outputs"
 }
 
 # Arrival of one edge of a clock at a pin, from the timer's arrival report, as {early late}.
