@@ -481,3 +481,28 @@ the failing cases (``runs/mauke_evb_deep-busy_tx.rst``).
      - passes: 12 of 12 runs, mutants 26 of 30 and 19 of 20; with
        ``busy_tx`` at ``0x09`` ``+test=registers`` fails as it should
        (``read 89 (write to an unlisted address) gives 1, expected 0``)
+   * - S2
+     - sign-off ``antenna`` on both levels of the base; the stricter deck on
+       the base partition's and chip's GDS
+     - partly: sign-off's antenna check passes on both levels and the
+       stricter deck finds no item on the partition (``runs/release-1.3-base.rst``);
+       on the chip's GDS it had not ended when the record was written, and it
+       has not run on the changed chip
+   * - S3
+     - ``make floorplan-check-deep`` with ``make spares-bad-evb_port_deep
+       spares-bad-mauke_evb_deep``
+     - passes: 22 groups in the chip top and 15 in the partition at their
+       places, every logic cell within 267 and 275 um of one; a group taken
+       out or moved 200 um fails
+   * - S4
+     - ``make clocks-mauke_evb_deep`` on the base's sign-off run
+     - core skew passes: 0.590 ns slow and 0.215 ns fast over 13,722 core
+       sinks, bank clock pins and spare flops included (0.75 ns), against
+       0.766 ns in release 1.2, which fails at 0.75 ns; the check fails on
+       ``tx_clk`` (0.591 ns of 0.5), an open item of the base
+   * - S5
+     - ``make base-layers`` on the changed chip and ``make base-layers-bad``
+     - passes: the 57 base layers of the base and the changed chip are
+       equal; the moved cell, pSD shape and Activ fill cases, made from
+       release 1.2's GDS, fail on their
+       layers (``runs/base-layers.rst``)
