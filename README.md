@@ -12,10 +12,10 @@ and the registers, which are written in-band on lane 0. The core runs at
 120.24 MHz. Release 1.1 adds a status read at `0x94` as an ECO on release
 1.0's routed chip. Release 1.2 is the deep-buffer derivative
 (`evb_port_deep`, `mauke_evb_deep`), a second product with 1024-word banks.
-Release 1.3 of the derivative adds the register `busy_tx`, with which `busy`
-also rises while the transmit side is in reset, and status flag 13, as a
-metal-only change of the derivative chip. Its RTL and testbench patch is in
-place, and its layout is still to come.
+Release 1.3 of the derivative gives both its levels spare cells and adds the
+register `busy_tx`, with which `busy` also rises while the transmit side is
+in reset, and status flag 13, as a metal-only change of the derivative
+chip.
 
 ![routed chip](doc/figures/mauke_evb_routed.png)
 
@@ -72,8 +72,24 @@ chip's mutants (`--seed 2`) catches 28 of 30 and 19 of 20 on all three
 chips, and `test=admission` passes at bench seeds 1 to 20. Both came after
 the release 1.2 run, which used the bench before them.
 
+Release 1.3 of the derivative is in work and not yet released. Its base
+(spare cells in both levels and a reworked core tree, layout of `b3e5f86`)
+has SIGNOFF PASS at `evb_port_deep` and `mauke_evb_deep`, with core skew
+0.590 ns against 0.75 ns (release 1.2: 0.766 ns), and its metal-only change
+(`busy_tx` and status flag 13, 40 spare gates, one spare flop and 10 spare
+diodes, no cell added, removed, moved or resized) is built on it with the
+base layers of both GDS files equal. Records:
+[runs/release-1.3-base.rst](runs/release-1.3-base.rst),
+[runs/mauke_evb_deep-busy_tx.rst](runs/mauke_evb_deep-busy_tx.rst) and
+[runs/base-layers.rst](runs/base-layers.rst).
+
 Open:
 
+- release 1.3: the project's clocks check fails on the base's transmit tree
+  (0.591 ns against 0.5 ns), the changed chip's whole sign-off run (twice
+  stopped for lack of memory in its design rule checks), the stricter
+  antenna deck on the two chips' GDS, and the release run of all six
+  configurations
 - four limits of the testbench, each in [signoff/pending](signoff/pending)
   with its reason
 - the partition's mutants 0, 13, 24 and 25, argued in
@@ -103,9 +119,11 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources, testbench, coverage and mutants at both levels, on the patched sources of release 1.1, at both derivative levels and on release 1.3's patched derivative chip, four configurations at a time, the hot spot on a derivative with a stuck bank address bit and release 1.3's failing cases; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check, early sign-off of the three placed levels |
-| `make signoff` | every level to its filled GDS, sign-off of the two partitions and then of the three chips into `build/signoff/NAME`, and every project check on the three chips; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make handoff` | after `make signoff`, the hand-off views of all five levels in `build/handoff` (listed in [doc/integration.rst](doc/integration.rst)) |
+| `make ci` | the test command: sources, testbench, coverage and mutants at both levels, on the patched sources of release 1.1, at both derivative levels and on release 1.3's patched derivative chip, four configurations at a time, the hot spot on a derivative with a stuck bank address bit, release 1.3's bench cases and the stricter antenna deck's cases; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check and spare group cases, early sign-off of the three placed levels |
+| `make signoff` | every level to its filled GDS and release 1.3's changed chip, sign-off of the two partitions, then of the three other chips and then of the changed chip into `build/signoff/NAME`, the stricter antenna deck on the derivative's layouts, the base-layer check, and every project check on the four chips; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make handoff` | after `make signoff`, the hand-off views of all six levels in `build/handoff` (listed in [doc/integration.rst](doc/integration.rst)) |
+| `make metal-eco`, `make checks-busy-tx`, `make base-checksums` | release 1.3's metal-only change on the derivative's routed spare-cell base, held to the checksums in `eco/busy_tx-base.sha256`, with its GDS in `build/mauke_evb_deep-busy_tx`; its project checks; the base's checksums written again |
+| `make spares-bad-LEVEL`, `make antenna-strict-LEVEL`, `make antenna-strict-busy-tx`, `make antenna-strict-bad` | the floorplan check of the spare groups with a group taken out and one moved, each of which must fail; the kit's antenna deck in a stricter copy on a derivative level's or the changed chip's GDS, and its failing cases |
 | `make eco`, `make checks-eco` | release 1.1's ECO chip in `build/mauke_evb-status_read` and its project checks |
 | `make deep-source` | the derivative's sources in `build/deep/src` |
 | `make busy-tx-source`, `make busy-tx-work`, `make busy-tx-patch` | release 1.3's sources in `build/mauke_evb_deep-busy_tx/src`, a working copy of them to edit, and `eco/busy_tx.patch` written again from that copy |
