@@ -32,8 +32,9 @@ Verdicts
      - **fails**: core skew passes (0.590 ns of 0.75), but ``tx_clk`` spreads
        0.591 ns at the slow corner against the project's 0.5 ns, and the
        pairs between its edges 0.572 ns (see Transmit tree below)
-   * - scan shift, partition
-     - pass, 3,431 flops on one chain, the 30 spare flops among them
+   * - scan shift, partition and chip
+     - pass: 3,431 flops on the partition's chain, 17,007 on the chip's
+       five chains, the spare flops among them
    * - four-state reset (``xprop``)
      - pass
    * - flat timing
@@ -117,21 +118,53 @@ Resynthesis against the new partition views let the tree builder clone the
 falling branch's inverter into 24 copies, and the release 1.0 delay line
 on that branch then put the serializers' port registers 0.63 ns after the
 mean of the transmit registers in a sign-off slow corner (limit 0.5). The
-derivative drops the line and counts falling leaves late in the leaf
-evening: 0.3 ns made them 0.56 ns early, 0.15 ns 0.448 ns early, which
-sign-off passes. The project's clocks check is stricter, holding every
-transmit sink within 0.5 ns, and fails with 0.591 ns between
+derivative drops the line and shifts the falling leaves in the leaf
+evening. Counting them 0.3 ns late made them 0.56 ns early, and 0.15 ns late
+0.448 ns early, which sign-off passes and which the signed-off base above
+has. The project's clocks check is stricter, holding every transmit sink
+within 0.5 ns, and fails there with 0.591 ns between
 ``g_output[1].u_path.u_serializer.data_q[0]`` (on an inverter clone without
-a leaf buffer, 1.843 ns) and a rising register at 2.434 ns. The falling
+a leaf buffer, 1.843 ns) and a rising register at 2.434 ns: the falling
 branch routes faster than its placement estimate, so counting its leaves
-late moves it the wrong way. An offset of -0.15 ns is being tried on a
-scratch copy; the signed-off base keeps 0.15 ns, and this check stays open.
+late moved it the wrong way.
+
+The flow now counts falling leaves 0.15 ns (slow) and 0.08 ns (fast)
+early. On that layout a sign-off run of ``slack`` and ``clocks`` alone and
+the project's clocks check on its parasitics give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - falling leaves 0.15 ns late (signed off)
+     - 0.15 ns early (current flow)
+   * - port registers against the mean, slow, typical, fast
+     - 0.448, 0.165, 0.117 ns
+     - 0.178, 0.145, 0.214 ns
+   * - transmit sinks, slow and fast (project, 0.5 ns)
+     - 0.591 (fails), 0.198 ns
+     - 0.346, 0.329 ns
+   * - pairs between the edges, slow (project, 0.5 ns)
+     - 0.572 ns (fails)
+     - 0.253 ns
+   * - core skew, slow and fast (0.75 ns)
+     - 0.590, 0.215 ns
+     - 0.657, 0.234 ns
+   * - chip setup, hold
+     - +0.498, +0.078 ns
+     - +0.107, +0.084 ns
+
+The current base has not had a whole sign-off run. Its core skew keeps
+0.093 ns of the 0.75 ns, and its setup slack is the one of sign-off's slack
+group alone.
 
 Not run or not finished
 -----------------------
 
-- The chip's scan shift simulation was started after the clocks check
-  stopped ``make checks-deep``; see the next record for its result.
+- The chip's scan shift simulation ran on its own after the clocks check
+  stopped ``make checks-deep``.
+- A whole sign-off run of the current base, whose transmit tree differs
+  from the signed-off one.
 - The stricter antenna deck on the chip's GDS had not ended when this
   record was written.
 - No gate-level simulation with delays.

@@ -75,7 +75,11 @@ the release 1.2 run, which used the bench before them.
 Release 1.3 of the derivative is in work and not yet released. Its base
 (spare cells in both levels and a reworked core tree, layout of `b3e5f86`)
 has SIGNOFF PASS at `evb_port_deep` and `mauke_evb_deep`, with core skew
-0.590 ns against 0.75 ns (release 1.2: 0.766 ns), and its metal-only change
+0.590 ns against 0.75 ns (release 1.2: 0.766 ns). That layout's transmit
+tree failed the project's clocks check (0.591 ns against 0.5 ns), and the
+flow's transmit tree was changed after the run: on the changed layout a
+sign-off run of slack and clocks and the project's clocks check pass
+(transmit 0.346 ns, core 0.657 ns). The metal-only change
 (`busy_tx` and status flag 13, 40 spare gates, one spare flop and 10 spare
 diodes, no cell added, removed, moved or resized) is built on it with the
 base layers of both GDS files equal. Records:
@@ -85,11 +89,10 @@ base layers of both GDS files equal. Records:
 
 Open:
 
-- release 1.3: the project's clocks check fails on the base's transmit tree
-  (0.591 ns against 0.5 ns), the changed chip's whole sign-off run (twice
-  stopped for lack of memory in its design rule checks), the stricter
-  antenna deck on the two chips' GDS, and the release run of all six
-  configurations
+- release 1.3: a whole sign-off run of the current base, the changed
+  chip's whole sign-off run (twice stopped for lack of memory in its design
+  rule checks, every group before them passing), the stricter antenna deck
+  on the two chips' GDS, and the release run of all six configurations
 - four limits of the testbench, each in [signoff/pending](signoff/pending)
   with its reason
 - the partition's mutants 0, 13, 24 and 25, argued in
