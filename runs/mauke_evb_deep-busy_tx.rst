@@ -158,10 +158,78 @@ against 10,579 cells and 3,239 registers for release 1.2's chip. The one
 new register is ``busy_tx_q``. The cell difference is that of a new
 synthesis, not of the change, which the layout makes from spare cells.
 
+Layout of the change
+--------------------
+
+The ECO stage (``make metal-eco``, ``flow/mauke_evb_deep/eco.tcl``) builds the
+change on the base's routed and filled chip from spares alone: 16
+``sg13g2_nor2_1``, 12 ``sg13g2_nand2_1``, 3 ``sg13g2_and2_1``, 2
+``sg13g2_or2_1``, 3 ``sg13g2_a21oi_1``, 3 ``sg13g2_inv_2``, one
+``sg13g2_mux2_1``, the flop ``spare_register_file_1`` for ``busy_tx`` and 10
+``sg13g2_antennanp`` beside the gates that ``u_port0``'s ``cfg_valid`` and
+``cfg_word`` pins drive. The write decode stands near ``u_port0``'s pins and
+the register file (groups ``band0``, ``band1``, ``deskew_release``), the
+read decodes in the register file's groups, the four transmit buffers'
+ready terms beside each output path (``output0`` to ``output3``,
+``band3`` to ``band6``), and the last two gates of each register at the
+register. The D inputs of ``u_register_file.status_word_q[0]``,
+``status_word_q[13]`` and ``u_free_space.busy_q`` move to the new gates;
+their old nets feed the new AND-OR gates. 104 nets are rerouted, the tie
+nets of the taken spares among them, with metal fill renewed on the 20 um
+tiles that their guides cross. The region is in
+``doc/figures/mauke_evb_deep_busy_tx_region.png``.
+
+.. list-table:: ECO runs on the base, slack at the stage's extraction, slow corner
+   :header-rows: 1
+
+   * - run
+     - placement of the gates
+     - worst of the four registers
+   * - 1
+     - stopped: a spare held against repair cannot be disconnected
+       (ODB-0370); the stage now releases the spares it takes
+     -
+   * - 2
+     - nearest free spare to a named group
+     - -2.65 ns at ``status_word_q[13]``, gates zig-zagging over 1.3 mm
+   * - 3
+     - nearest to the mean of the inputs' sources
+     - +0.14 ns
+   * - 4
+     - the flag moved into each register's last gate
+     - -0.39 ns: the old D logic of bit 13 gained a long wire
+   * - 5
+     - the last gates taken at their register first
+     - +0.10 ns
+   * - final
+     - the same, on the base with the reworked transmit tree
+     - +0.13 ns (``status_word_q[13]``), busy +0.78, bit 0 +2.87,
+       ``busy_tx`` +3.92; hold +0.45 ns at least
+
+The stage's end checks (placement, routing, route violations, antennas)
+pass, with no violation after detailed routing. ``make base-layers``
+passes: all 57 base layers of the base's and the changed chip's GDS are
+equal.
+
+Whole sign-off
+--------------
+
+A whole ``signoff run signoff/mauke_evb_deep-busy_tx.toml --record`` on the
+signed-off base was killed twice for lack of memory, both times in its
+design rule checks, whose decks took 36 GB beside the other runs. Before
+that the second run passed every group it reached: lock, design, size,
+structure, crossings, equiv (the spare flop matched to ``busy_tx_q``),
+placement, grid, bench, parasitics, frozen (ports, pins, pin order,
+outline, base layers and clock tree), electrical, slack, antenna, macros,
+corners, coverage, constrained, clocks, rtl, exceptions, sdc, routing,
+gatesim, power, ir and mutants. The design rules, LVS, levels, goals and
+record did not run, and no run has taken the change on the current base.
+``make signoff`` now signs the changed chip off after the other chips.
+
 Not checked
 -----------
 
-The gate-level groups (``gatesim``, ``equiv``, ``rtl``, ``structure``,
-``crossings``) and every layout group did not run, because the layout of the
-change is not made yet. The flag 13 bounds leave out the extra period that a
+The whole sign-off run, the project's checks on the changed chip
+(``make checks-busy-tx``, which needs that run), and the stricter antenna deck
+on its GDS did not run. The flag 13 bounds leave out the extra period that a
 synchronizer resolving late may add, which simulation does not show.
