@@ -291,3 +291,35 @@ utilization of the core.
      -
      -
      - 10,641 cells synthesized
+   * - release 1.3 spare-cell base (release-1.3-base.rst)
+     - ``b3e5f86``
+     - both derivative levels
+     - sign-off, SIGNOFF PASS at both; project checks, the chip's clocks
+       check failing on the transmit tree
+     - +0.498 chip, +0.117 partition
+     - 0
+     - +0.078, +0.061
+     -
+     - 0
+     - 340,724 and 319,080 um2
+   * - release 1.3 base, transmit tree reworked (release-1.3-base.rst)
+     - ``8f9c6db``
+     - derivative chip
+     - sign-off's slack and clocks groups, the project's clocks check
+     - +0.107
+     - 0
+     - +0.084
+     -
+     -
+     -
+   * - release 1.3 metal-only change (mauke_evb_deep-busy_tx.rst)
+     - ``8f9c6db``
+     - derivative chip
+     - ECO stage on the base, base-layer check; whole sign-off killed twice
+       in its design rule checks
+     - +0.13 at the changed registers
+     - 0
+     - +0.45 at the changed registers
+     -
+     - 0
+     - no cell added
