@@ -497,9 +497,12 @@ the failing cases (``runs/mauke_evb_deep-busy_tx.rst``).
    * - S4
      - ``make clocks-mauke_evb_deep`` on the base's sign-off run
      - core skew passes: 0.590 ns slow and 0.215 ns fast over 13,722 core
-       sinks, bank clock pins and spare flops included (0.75 ns), against
-       0.766 ns in release 1.2, which fails at 0.75 ns; the check fails on
-       ``tx_clk`` (0.591 ns of 0.5), an open item of the base
+       sinks, bank clock pins and spare flops included (0.75 ns), on the
+       signed-off base, against 0.766 ns in release 1.2, which fails at
+       0.75 ns. That base failed the check on ``tx_clk`` (0.591 ns of 0.5);
+       with the transmit tree reworked the check passes on sign-off's slack
+       and clocks groups alone (core 0.657 ns, transmit 0.346 ns), and that
+       base has no whole sign-off run yet
    * - S5
      - ``make base-layers`` on the changed chip and ``make base-layers-bad``
      - passes: the 57 base layers of the base and the changed chip are
