@@ -479,9 +479,11 @@ ANTENNA_PYTHON ?= $(or $(PYTHON_EXE),python3)
 ANTENNA_LEVELS := evb_port_deep mauke_evb_deep
 ANTENNA_LAYOUTS ?= $(BUILD)
 ANTENNA_CASE := $(BUILD)/antenna_case
+ANTENNA_TIMEOUT ?= 18000
 
 antenna_check = @mkdir -p $(3); \
-	$(ANTENNA_PYTHON) scripts/antenna_strict.py $(1) --top $(2) --out $(3) --threads $(THREADS) $(4) | tee $(3)/antenna.log; \
+	$(ANTENNA_PYTHON) scripts/antenna_strict.py $(1) --top $(2) --out $(3) --threads $(THREADS) --timeout $(ANTENNA_TIMEOUT) $(4) \
+	  | tee $(3)/antenna.log; \
 	exit $${PIPESTATUS[0]}
 
 $(addprefix antenna-strict-,$(ANTENNA_LEVELS)): SHELL := /bin/bash

@@ -189,7 +189,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--timeout", type=int, default=3 * 3600)
+    parser.add_argument("--timeout", type=int, default=5 * 3600, help="seconds; the chip takes about 3 hours")
     parser.add_argument("--kit", action="store_true", help="run the kit's deck unchanged, for comparison")
     parser.add_argument("--report", type=Path, help="judge this report without running the deck")
     parser.add_argument("--allowance", type=float, default=ALLOWANCE)
