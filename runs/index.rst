@@ -323,3 +323,13 @@ utilization of the core.
      -
      - 0
      - no cell added
+   * - strict antenna deck on the released derivative (antenna-strict.rst)
+     - ``e87e421``
+     - both derivative levels
+     - filled layouts of release 1.2, the strict copy and the kit's own antenna deck
+     - no antenna item at either level, by either deck
+     -
+     -
+     -
+     - 0 antenna items
+     -

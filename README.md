@@ -70,7 +70,10 @@ sign-off's corner factors and read sign-off's worst endpoints within
 throttle is timed from the bank write to the pin. A second draw of the
 chip's mutants (`--seed 2`) catches 28 of 30 and 19 of 20 on all three
 chips, and `test=admission` passes at bench seeds 1 to 20. Both came after
-the release 1.2 run, which used the bench before them.
+the release 1.2 run, which used the bench before them. A stricter copy
+of the kit's antenna deck, which no longer counts a driver that only a
+higher metal joins, finds no violation on either level of the released
+derivative ([runs/antenna-strict.rst](runs/antenna-strict.rst)).
 
 Release 1.3 of the derivative is in work and not yet released. Its base
 (spare cells in both levels and a reworked core tree, layout of `b3e5f86`)
@@ -135,6 +138,7 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 | `make floorplan-check`, `make checks-evb_port`, `make checks-mauke_evb`, `make checks-cases`, `make flat-timing`, `make ir-sum` | the project's own checks and their failing cases |
 | `make floorplan-check-deep`, `make checks-deep`, `make hotspot-bad` | the same on the derivative after its sign-off runs, and the hot spot's failing case |
 | `make sim-bench`, `make sim-run-N SIM_SEED=S` | every testbench run in the simulator, or run N of the list in `design.json` with the traffic and start state of seed S (1 by default, the seed sign-off runs) |
+| `make antenna-strict-evb_port_deep`, `make antenna-strict-mauke_evb_deep`, `make antenna-strict-bad` | the derivative's filled layout of either level against a stricter copy of the kit's antenna deck (`ANTENNA_LAYOUTS=DIR` checks the levels of another build folder), and its failing cases |
 | `make correlation-mauke_evb_deep`, `make pin-order-deep`, `make pictures` | the derivative chip's layout slack beside its sign-off run's, the derivative partition's pin order from release 1.0's partition, the layout pictures in `doc/figures` |
 | `make base-layers`, `make base-layers-bad`, `make base-layers-metal` | every base layer (the front-end layers with the Activ and GatPoly fill) of `BASE_LAYERS_CHANGED` against `BASE_LAYERS_BASE`, by default the derivative chip's metal-only change in `build/mauke_evb_deep-busy_tx` against the derivative chip, its failing cases, and two metal changes that must pass ([runs/base-layers.rst](runs/base-layers.rst)) |
 
