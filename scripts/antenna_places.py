@@ -134,7 +134,10 @@ def main():
             if instance is None:
                 print(f"{where}: no component there")
                 continue
-            master = components[instance][0]
+            master, box = components[instance]
+            if not master.startswith("sg13g2_"):
+                print(f"{where} inside {instance} ({master}) at ({point.x - box[0]:.2f}, {point.y - box[1]:.2f}) in its own coordinates")
+                continue
             driven = [f"{pin} {describe_net(pins_of[instance][pin], nets, components)}"
                       for pin in sorted(inputs.get(master, ())) if pin in pins_of[instance]]
             print(f"{where} in {instance} ({master}): " + ("; ".join(driven) if driven else "no input net"))
