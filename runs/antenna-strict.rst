@@ -146,6 +146,53 @@ core, so the four threads change little (347 s of processor time in 342 s
 of the partition's deck). The first time-out of 3 hours would have failed
 the chip on a loaded machine, so the check now waits 5 hours.
 
+Chip without its partition diodes
+---------------------------------
+
+To see that the strict copy finds the partitions' edges at all, a scratch
+copy of the released chip layout was written with its 1180
+``partition_diode_*`` instances taken out of the top cell (matched by
+their DEF placements, not committed) and checked as above. It fails with
+282 gate shapes, 252 of them over 220, and every one of them is on a net
+that crosses a partition edge:
+
+.. code-block:: text
+
+   deck .../antenna_strict.drc on .../mauke_evb_deep_no_partition_diodes.gds (mauke_evb_deep), 4 threads, 9808 s
+   ANTENNA STRICT FAIL: 1182 items at 282 gate shapes, 1182 over the limit, 1062 over the allowance (1.1 times the limit, 220 for Ant.b), 0 unread, worst ratio 1585.2
+
+``scripts/antenna_places.py`` on that report and the released DEF (the
+DEF still lists the diodes):
+
+.. code-block:: text
+
+   Ant.b_Metal4 and 3 above, worst 1585.2, at (513.24, 649.36) in hold505 (sg13g2_dlygate4sd2_1): A _00505_ (3 pins, 1 diodes, block pin u_port0/xbar_data[73])
+   Ant.b_Metal4 and 3 above, worst 1066.0, at (1861.57, 552.91) in hold644 (sg13g2_buf_1): A _00737_ (3 pins, 1 diodes, block pin u_port3/xbar_data[75])
+   Ant.b_Metal3 and 4 above, worst 952.8, at (797.88, 2032.62) inside u_port1 (evb_port_deep) at (407.64, 10.32) in its own coordinates
+
+.. list-table::
+   :header-rows: 1
+
+   * - where the gate is
+     - gate shapes
+     - nets
+   * - top cells driven by a partition output (``xbar_data``, ``xbar_len``,
+       ``xbar_valid``, ``xbar_ready``, ``cfg_count``, ``cfg_k_fair``,
+       ``fs_held``, ``scan_out``)
+     - 210 (40, 62, 52 and 56 at ``u_port0`` to ``u_port3``)
+     - 105
+   * - inside a partition on one of its input nets, 66 within 21 um of
+       its edge and 6 at 56 to 104 um
+     - 72 (2, 18, 32 and 20 in ``u_port0`` to ``u_port3``)
+     -
+
+The first metal over the limit is Metal4 for 196 gate shapes, Metal3 for
+64, Metal5 for 18 and Metal2 for 4. So the released chip passes only
+because of its partition diodes, and the strict check would name the pins
+of any that were missing. This run took 2 h 43 min (2.45 GB). The kit's
+own deck was not run on this copy, so how many of the 282 it would pass
+is not known.
+
 Failing cases
 -------------
 
@@ -201,4 +248,5 @@ unjudged. None occurred.
 
 The check is not part of ``make signoff`` or of CI, because the chip takes
 about three hours. CI runs only the failing cases. No real layout with a
-diode taken out is committed as a failing case.
+diode taken out is committed as a failing case, since its check takes
+close to three hours.
