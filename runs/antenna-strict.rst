@@ -181,8 +181,8 @@ DEF still lists the diodes):
        ``fs_held``, ``scan_out``)
      - 210 (40, 62, 52 and 56 at ``u_port0`` to ``u_port3``)
      - 105
-   * - inside a partition on one of its input nets, 66 within 21 um of
-       its edge and 6 at 56 to 104 um
+   * - inside a partition on a net that leaves it (the partition alone
+       passes), 66 within 21 um of its edge and 6 at 56 to 104 um
      - 72 (2, 18, 32 and 20 in ``u_port0`` to ``u_port3``)
      -
 

@@ -327,7 +327,8 @@ utilization of the core.
      - ``e87e421``
      - both derivative levels
      - filled layouts of release 1.2, the strict copy and the kit's own antenna deck
-     - no antenna item at either level, by either deck
+     - no antenna item at either level, by either deck; 282 gate shapes on
+       partition nets once the 1180 partition diodes are taken out
      -
      -
      -
