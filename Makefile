@@ -171,11 +171,11 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := evb_port evb_port_deep
 SIGNOFF_CHIPS := mauke_evb $(ECO) mauke_evb_deep
 SIGNOFF_LATE := $(METAL_ECO)
-SIGNOFF_ANTENNA := antenna-strict-evb_port_deep antenna-strict-mauke_evb_deep antenna-strict-busy-tx
 
 # Two chip runs of the derivative's size in their design rule checks at once ran out of memory,
-# so the changed chip is signed off after the other three, with the stricter antenna deck (about
-# an hour a chip) beside it.
+# so the changed chip is signed off after the other three. The stricter antenna deck is no part of
+# this target: it takes about three hours a chip, longer than the rest of the run after the
+# partitions, and its own target 'make antenna-strict' checks the same GDS files.
 signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep deep-source \
   metal-eco synth-mauke_evb_deep-busy_tx busy-tx-source
 	@mkdir -p $(SIGNOFF_RUNS)
@@ -192,7 +192,6 @@ signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for level in $(SIGNOFF_CHIPS); do cat $(SIGNOFF_RUNS)/$$level.log; done; \
-	$(MAKE) --no-print-directory $(SIGNOFF_ANTENNA) > $(SIGNOFF_RUNS)/antenna.log 2>&1 & antenna=$$!; \
 	for level in $(SIGNOFF_LATE); do \
 	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$$level > $(SIGNOFF_RUNS)/$$level.log 2>&1 || status=1; \
 	  cat $(SIGNOFF_RUNS)/$$level.log; \
@@ -201,8 +200,6 @@ signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) checks-eco || status=1; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check-deep checks-deep || status=1; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) checks-busy-tx base-layers base-layers-bad || status=1; \
-	wait $$antenna || status=1; \
-	grep -h "^ANTENNA STRICT" $(BUILD)/*/antenna_strict/antenna.log; \
 	exit $$status
 
 # the project's own checks on the ECO chip: its layout, netlist, RTL and sign-off run in place of
@@ -495,6 +492,17 @@ antenna-strict-busy-tx: SHELL := /bin/bash
 antenna-strict-busy-tx:
 	$(call antenna_check,$(BUILD)/mauke_evb_deep-busy_tx/mauke_evb_deep_filled.gds,mauke_evb_deep,$(BUILD)/mauke_evb_deep-busy_tx/antenna_strict)
 
+# all three after 'make signoff' (or on its GDS files), side by side, about 4 GB each
+ANTENNA_ALL := $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict-busy-tx
+antenna-strict:
+	@status=0; jobs=""; \
+	for target in $(ANTENNA_ALL); do \
+	  $(MAKE) --no-print-directory $$target > /dev/null 2>&1 & jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	grep -h "^ANTENNA STRICT" $(BUILD)/*/antenna_strict/antenna.log || status=1; \
+	exit $$status
+
 # failing cases: an inverter's input on 400 um of Metal2 with no diffusion on its net, and the same
 # input whose driver joins it only through Metal4, which the kit's own deck passes
 $(ANTENNA_CASE)/antenna_gate_wire.gds: tests/cases/antenna_gate_wire.py
@@ -517,4 +525,4 @@ antenna-strict-bad: $(ANTENNA_CASE)/antenna_gate_wire.gds
 	  echo "antenna_late_driver fails the kit's own deck too, see $(ANTENNA_CASE)/kit_late_driver/antenna.log"; exit 1; \
 	fi
 
-.PHONY: $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict-busy-tx antenna-strict-bad
+.PHONY: $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict-busy-tx antenna-strict antenna-strict-bad

@@ -126,9 +126,10 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sources, testbench, coverage and mutants at both levels, on the patched sources of release 1.1, at both derivative levels and on release 1.3's patched derivative chip, four configurations at a time, the hot spot on a derivative with a stuck bank address bit, release 1.3's bench cases and the stricter antenna deck's cases; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check and spare group cases, early sign-off of the three placed levels |
-| `make signoff` | every level to its filled GDS and release 1.3's changed chip, sign-off of the two partitions, then of the three other chips and then of the changed chip into `build/signoff/NAME`, the stricter antenna deck on the derivative's layouts, the base-layer check, and every project check on the four chips; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every level to its filled GDS and release 1.3's changed chip, sign-off of the two partitions, then of the three other chips and then of the changed chip into `build/signoff/NAME`, the base-layer check, and every project check on the four chips; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, the hand-off views of all six levels in `build/handoff` (listed in [doc/integration.rst](doc/integration.rst)) |
 | `make metal-eco`, `make checks-busy-tx`, `make base-checksums` | release 1.3's metal-only change on the derivative's routed spare-cell base, held to the checksums in `eco/busy_tx-base.sha256`, with its GDS in `build/mauke_evb_deep-busy_tx`; its project checks; the base's checksums written again |
+| `make antenna-strict` | after `make signoff`, the stricter antenna deck on both derivative levels' GDS and the changed chip's, side by side (about three hours a chip) |
 | `make spares-bad-LEVEL`, `make antenna-strict-LEVEL`, `make antenna-strict-busy-tx`, `make antenna-strict-bad` | the floorplan check of the spare groups with a group taken out and one moved, each of which must fail; the kit's antenna deck in a stricter copy on a derivative level's or the changed chip's GDS, and its failing cases |
 | `make eco`, `make checks-eco` | release 1.1's ECO chip in `build/mauke_evb-status_read` and its project checks |
 | `make deep-source` | the derivative's sources in `build/deep/src` |
