@@ -2,6 +2,7 @@
 # and the bench on wrong versions of it. A case passes only when its run fails with its message.
 BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09
 BUSY_TX_CASE_DIR := $(BUSY_TX_BUILD)/cases
+BUSY_TX_CASE_THREADS ?= 4
 BUSY_TX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BUSY_TX_MODELS := $(BUSY_TX_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(BUSY_TX_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
@@ -49,18 +50,22 @@ $(BUSY_TX_CASE_DIR)/$(1)/src/applied: $(BUSY_TX_SOURCE)/applied $(DEEP_SOURCE)/a
 	$$(busy_tx_case_change_$(1))
 	touch $$@
 
+# The bench's C++ is compiled unoptimized, because at -Os its largest file takes about three
+# minutes to compile, and a run at -O0 still takes only some 15 s.
 $(BUSY_TX_CASE_DIR)/$(1)/verilator/Vtb_mauke_evb: $(BUSY_TX_CASE_DIR)/$(1)/src/applied
 	mkdir -p $(BUSY_TX_CASE_DIR)/$(1)/verilator
-	verilator --binary --timing -j 4 --top-module tb_mauke_evb -DFUNCTIONAL \
+	verilator --binary --timing -j $(BUSY_TX_CASE_THREADS) -MAKEFLAGS OPT_FAST=-O0 --top-module tb_mauke_evb -DFUNCTIONAL \
 		--x-initial unique --x-assign unique \
 		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
 		--Mdir $(BUSY_TX_CASE_DIR)/$(1)/verilator -o Vtb_mauke_evb $(BUSY_TX_MODELS) $$(call busy_tx_case_files,$(1)) \
 		> $(BUSY_TX_CASE_DIR)/$(1)/verilator/build.log 2>&1 || (tail -30 $(BUSY_TX_CASE_DIR)/$(1)/verilator/build.log; exit 1)
 
-# The run's log is removed first, so that a build that fails leaves no old log to match.
+# The run's log is removed first, so that a build that fails leaves no old log to match. With
+# BUSY_TX_CASE_BUILT set the bench is taken as built, and a build that failed shows its log.
 busy-tx-case-$(1):
 	@rm -f $(BUSY_TX_CASE_DIR)/$(1)/run.log
-	@$(MAKE) --no-print-directory $(BUSY_TX_CASE_DIR)/$(1)/verilator/Vtb_mauke_evb
+	@$(if $(BUSY_TX_CASE_BUILT),test -x $(BUSY_TX_CASE_DIR)/$(1)/verilator/Vtb_mauke_evb \
+	  || { tail -30 $(BUSY_TX_CASE_DIR)/$(1)/verilator/build.log; exit 1; },$(MAKE) --no-print-directory $(BUSY_TX_CASE_DIR)/$(1)/verilator/Vtb_mauke_evb)
 	@$(BUSY_TX_CASE_DIR)/$(1)/verilator/Vtb_mauke_evb +verilator+seed+1 +verilator+rand+reset+2 +seed=1 \
 	  +test=$$(busy_tx_case_test_$(1)) +max_errors=100 +period_ns=8.316 > $(BUSY_TX_CASE_DIR)/$(1)/run.log 2>&1; \
 	last=$$$$(grep -v '^- ' $(BUSY_TX_CASE_DIR)/$(1)/run.log | tail -1); echo "busy_tx case $(1): $$$$last"; \
@@ -74,13 +79,17 @@ endef
 
 $(foreach case,$(BUSY_TX_CASES),$(eval $(call busy_tx_case_rules,$(case))))
 
-# One case at a time, since each builds the bench on four threads. The sources are made first,
-# so that no case's make remakes them beside another target that reads them.
+# The cases are built four at a time on one thread each, in one make, so that the sources'
+# stamps are made once. Their runs take the benches as built and go four at a time as well,
+# since a run's make then reads no stamp.
+BUSY_TX_CASE_JOBS ?= 4
+
 busy-tx-bad: busy-tx-source
-	@status=0; \
-	for case in $(BUSY_TX_CASES); do \
-	  $(MAKE) --no-print-directory busy-tx-bad-$$case || status=1; \
-	done; \
-	exit $$status
+	@mkdir -p $(BUSY_TX_CASE_DIR)
+	@$(MAKE) --no-print-directory -k -j $(BUSY_TX_CASE_JOBS) BUSY_TX_CASE_THREADS=1 \
+	  $(foreach case,$(BUSY_TX_CASES),$(BUSY_TX_CASE_DIR)/$(case)/verilator/Vtb_mauke_evb) \
+	  > $(BUSY_TX_CASE_DIR)/build.log 2>&1 || true
+	@$(MAKE) --no-print-directory -k -j $(BUSY_TX_CASE_JOBS) --output-sync=target BUSY_TX_CASE_BUILT=1 \
+	  $(addprefix busy-tx-bad-,$(BUSY_TX_CASES))
 
 .PHONY: busy-tx-bad
