@@ -1,6 +1,6 @@
 # Failing cases of release 1.3's bench: the busy_tx test on the derivative without the change,
 # and the bench on wrong versions of it. A case passes only when its run fails with its message.
-BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09
+BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09 reset_one sticky
 BUSY_TX_CASE_DIR := $(BUSY_TX_BUILD)/cases
 BUSY_TX_CASE_THREADS ?= 4
 BUSY_TX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -38,6 +38,14 @@ busy_tx_case_says_no_reset := read 8a .busy_tx after the core reset. gives 1, ex
 # busy_tx written and read at 0x09, the address that the registers test writes as unlisted
 busy_tx_case_test_address_09 := registers
 busy_tx_case_says_address_09 := read 89 .write to an unlisted address. gives 1, expected 0
+
+# busy_tx set by the core reset
+busy_tx_case_test_reset_one := busy_tx
+busy_tx_case_says_reset_one := read 8a .reset value of busy_tx. gives 1, expected 0
+
+# writes of 0 ignored, so busy_tx stays 1 once written
+busy_tx_case_test_sticky := busy_tx
+busy_tx_case_says_sticky := read 8a .busy_tx written to FFFE. gives 1, expected 0
 
 define busy_tx_case_rules
 busy_tx_case_source_$(1) ?= tests/cases/busy_tx_$(1).patch
