@@ -1,6 +1,6 @@
 # Failing cases of release 1.3's bench: the busy_tx test on the derivative without the change,
 # and the bench on wrong versions of it. A case passes only when its run fails with its message.
-BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09 reset_one sticky
+BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09 reset_one sticky flag_only register_only late_rise
 BUSY_TX_CASE_DIR := $(BUSY_TX_BUILD)/cases
 BUSY_TX_CASE_THREADS ?= 4
 BUSY_TX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -46,6 +46,18 @@ busy_tx_case_says_reset_one := read 8a .reset value of busy_tx. gives 1, expecte
 # writes of 0 ignored, so busy_tx stays 1 once written
 busy_tx_case_test_sticky := busy_tx
 busy_tx_case_says_sticky := read 8a .busy_tx written to FFFE. gives 1, expected 0
+
+# flag 13 raises busy whatever busy_tx holds
+busy_tx_case_test_flag_only := busy_tx
+busy_tx_case_says_flag_only := busy is 1 with busy_tx written to 0 in the transmit reset, expected 0
+
+# busy_tx raises busy without flag 13, also with the transmit side out of reset
+busy_tx_case_test_register_only := busy_tx
+busy_tx_case_says_register_only := busy is 1 with busy_tx 1 and the transmit side out of reset, expected 0
+
+# the term three core cycles late, so busy rises late after tx_rst_n falls
+busy_tx_case_test_late_rise := busy_tx
+busy_tx_case_says_late_rise := busy rose [0-9]* cycles after tx_rst_n fell with busy_tx 1, expected at most 5
 
 define busy_tx_case_rules
 busy_tx_case_source_$(1) ?= tests/cases/busy_tx_$(1).patch
