@@ -1,6 +1,7 @@
 # Failing cases of release 1.3's bench: the busy_tx test on the derivative without the change,
 # and the bench on wrong versions of it. A case passes only when its run fails with its message.
-BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09 reset_one sticky flag_only register_only late_rise
+BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09 reset_one sticky flag_only register_only late_rise \
+	config_not_live lane_clear all_live
 BUSY_TX_CASE_DIR := $(BUSY_TX_BUILD)/cases
 BUSY_TX_CASE_THREADS ?= 4
 BUSY_TX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -58,6 +59,20 @@ busy_tx_case_says_register_only := busy is 1 with busy_tx 1 and the transmit sid
 # the term three core cycles late, so busy rises late after tx_rst_n falls
 busy_tx_case_test_late_rise := busy_tx
 busy_tx_case_says_late_rise := busy rose [0-9]* cycles after tx_rst_n fell with busy_tx 1, expected at most 5
+
+# Lane 0's configuration words are taken while it is out of the live set, so the write and read
+# in the first lane cycle after the core reset get through. The transmit reset is held then, so
+# the answer leaves after it, in place of the status read that follows.
+busy_tx_case_test_config_not_live := busy_tx
+busy_tx_case_says_config_not_live := status word 8a000001 answers read 94
+
+# busy_tx cleared while lane 0 is unaligned, as after its reset
+busy_tx_case_test_lane_clear := busy_tx
+busy_tx_case_says_lane_clear := read 8a .busy_tx after a write lost to the reset of lane 0. gives 0, expected 1
+
+# register accesses lost while any lane is out of the live set, as in the first cycle after a lane's reset
+busy_tx_case_test_all_live := busy_tx
+busy_tx_case_says_all_live := read 8a .busy_tx written in the first lane cycle after the reset of lane 1. gives -1, expected 1
 
 define busy_tx_case_rules
 busy_tx_case_source_$(1) ?= tests/cases/busy_tx_$(1).patch
