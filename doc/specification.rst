@@ -2017,8 +2017,8 @@ configuration ``designs/mauke_evb_deep-busy_tx.json`` runs it after the
 status test in the run ``+test=status,busy_tx``, because sign-off takes at
 most twelve runs and the derivative already has twelve. The status test
 states flag 13's expectation through the model. ``make busy-tx-bad`` runs
-the test on the derivative without the patch and the bench on five wrong
-versions of the change in ``tests/cases/busy_tx_*.patch``, each of which
+the test on the derivative without the patch and the bench on thirteen
+wrong versions of the change in ``tests/cases/busy_tx_*.patch``, each of which
 must fail with its own message.
 
 The function groups of sign-off run on ``signoff/mauke_evb_deep-busy_tx.toml``

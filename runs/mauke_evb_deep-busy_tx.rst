@@ -80,8 +80,8 @@ Failing cases
 ``make busy-tx-bad`` builds the bench on the derivative without the patch
 and on each wrong version in ``tests/cases/busy_tx_*.patch``, and passes
 only when each run fails with its own message. The first five cases failed
-as they should at ``c484bce``, and ``tx_pin``, added in ``ab172d1``, on its
-own as ``make busy-tx-bad-tx_pin``:
+as they should at ``c484bce`` and ``tx_pin`` at ``ab172d1``. All fourteen
+failed as they should at ``2ea4cc0``, in one run of ``make busy-tx-bad``:
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +109,38 @@ own as ``make busy-tx-bad-tx_pin``:
    * - ``busy_tx`` written and read at ``0x09`` (``address_09``)
      - ``test=registers``
      - ``read 89 (write to an unlisted address) gives 1, expected 0``
+   * - ``busy_tx`` set by the core reset (``reset_one``)
+     - ``test=busy_tx``
+     - ``read 8a (reset value of busy_tx) gives 1, expected 0``
+   * - writes of 0 ignored, so ``busy_tx`` stays 1 once written
+       (``sticky``)
+     - ``test=busy_tx``
+     - ``read 8a (busy_tx written to FFFE) gives 1, expected 0``
+   * - flag 13 raises busy whatever ``busy_tx`` holds (``flag_only``)
+     - ``test=busy_tx``
+     - ``busy is 1 with busy_tx written to 0 in the transmit reset,
+       expected 0``
+   * - ``busy_tx`` raises busy without flag 13 (``register_only``)
+     - ``test=busy_tx``
+     - ``busy is 1 with busy_tx 1 and the transmit side out of reset,
+       expected 0``
+   * - the term three core cycles late (``late_rise``)
+     - ``test=busy_tx``
+     - ``busy rose 6 cycles after tx_rst_n fell with busy_tx 1, expected at
+       most 5``
+   * - lane 0's configuration words taken while it is out of the live set
+       (``config_not_live``)
+     - ``test=busy_tx``
+     - ``status word 8a000001 answers read 94``
+   * - ``busy_tx`` cleared while lane 0 is unaligned (``lane_clear``)
+     - ``test=busy_tx``
+     - ``read 8a (busy_tx after a write lost to the reset of lane 0) gives
+       0, expected 1``
+   * - register accesses dropped while a lane is out of the live set
+       (``all_live``)
+     - ``test=busy_tx``
+     - ``read 8a (busy_tx written in the first lane cycle after the reset
+       of lane 1) gives -1, expected 1``
 
 Without the change ``test=busy_tx`` ends on 20 errors, among them every
 read of ``busy_tx`` that expects 1, ``busy`` low in every transmit reset with
@@ -117,12 +149,70 @@ read of ``busy_tx`` that expects 1, ``busy`` low in every transmit reset with
 test also sees ``busy`` held high in its threshold check under a held
 transmit reset, as the review's finding S1 says.
 
-Checks that no case made fail: the reset value of ``busy_tx`` and its
-writes of 0, ``busy`` staying low with ``busy_tx`` at 0 or with the
-transmit side out of reset, the reads lost after the reset of lane 0 and the
-core reset, and the bound on the rise of ``busy`` after ``tx_rst_n`` falls.
-The derivative without the change passes each of them by holding
-``busy_tx`` at 0, and no wrong version was made for them.
+The first error of ``flag_only`` and ``register_only`` is the pin check
+against the model, ``busy is 1, the model has it 0 (F 16376..16384)``,
+which every wrong version of the term gives and the table therefore leaves
+out. ``flag_only`` also fails the rise check with ``busy_tx`` at 0
+(``busy rose 3 cycles after tx_rst_n fell with busy_tx 0, expected it
+low``), and ``sticky`` fails the same checks once ``busy_tx`` cannot return
+to 0. In ``config_not_live`` the write after the core reset gets through as
+well and raises ``busy`` inside the transmit reset (``busy is 1 after the
+core reset inside the transmit reset, expected 0``).
+
+Checks that no case made fail: the check that no status word answers the
+read in the first lane cycle after the core reset, and the same check after
+the reset of lane 0. The first cannot fail as the test stands. The transmit
+reset is held through that core reset, so output 0 sends nothing during the
+600 cycles in which the test waits for an answer. In ``config_not_live`` the
+read is answered, but its status word leaves only after the transmit reset
+is released, and the status read that follows reports it. After the reset
+of lane 0 the access is lost twice, because lane 0 must find its word
+boundary and then rejoin the live set, and no single wrong version removes
+both. ``lane_clear`` makes the read of ``busy_tx`` that follows that reset
+fail instead. The testbench was not changed for either.
+
+The bound on the rise of ``busy`` is 5 core cycles after ``tx_rst_n``
+falls (``TX_SEEN_MAX`` and ``BUSY_LAG``), and on the changed chip ``busy``
+rises after 3. The term delayed by two cycles in place of three was built
+once and passes ``test=busy_tx``, rising at the bound, so a delay inside
+the interface's spread of the flag is not seen.
+
+Run time
+~~~~~~~~
+
+``make busy-tx-bad`` builds the cases four at a time on one thread each and
+then runs them four at a time. The bench's C++ is compiled at ``-O0``. At
+``-Os`` its largest file, the testbench's, took 2 min 52 s to compile and
+at ``-O0`` it takes 21 s, while a run takes 14.5 s in place of 3.3 s. The
+fourteen run logs of the ``-O0`` builds equal those of the ``-Os`` builds
+but for the simulator's speed lines. Other runs shared the machine, with a
+load average of 4 at the start of the first run below, 27 later in it, and
+16 to 38 during the others.
+
+.. list-table:: Wall time of the failing cases
+   :header-rows: 1
+
+   * - commit
+     - cases
+     - builds
+     - wall time
+   * - ``1fdcc24``
+     - 6
+     - one at a time on four threads, ``-Os``
+     - 20 min 7 s
+   * - ``2ea4cc0``
+     - 14
+     - four at a time on one thread each, ``-O0``
+     - 6 min 29 s (5 min 25 s in a run of the same cases before the
+       commit)
+   * - before ``2ea4cc0``, builds alone
+     - 14
+     - two at a time on two threads each, ``-O0``
+     - 8 min 27 s
+   * - before ``2ea4cc0``, builds alone
+     - 8 new cases
+     - four at a time on one thread each, ``-Os``
+     - 8 min 41 s
 
 Cause and fix in the bench
 --------------------------
@@ -232,4 +322,7 @@ Not checked
 The whole sign-off run, the project's checks on the changed chip
 (``make checks-busy-tx``, which needs that run), and the stricter antenna deck
 on its GDS did not run. The flag 13 bounds leave out the extra period that a
-synchronizer resolving late may add, which simulation does not show.
+synchronizer resolving late may add, which simulation does not show. No
+wrong version makes ``test=busy_tx`` fail its check that the read after the
+core reset or after the reset of lane 0 goes unanswered, and the first of
+these cannot fail while the transmit reset is held (Failing cases).
