@@ -60,11 +60,10 @@ busy_tx_case_says_register_only := busy is 1 with busy_tx 1 and the transmit sid
 busy_tx_case_test_late_rise := busy_tx
 busy_tx_case_says_late_rise := busy rose [0-9]* cycles after tx_rst_n fell with busy_tx 1, expected at most 5
 
-# Lane 0's configuration words are taken while it is out of the live set, so the write and read
-# in the first lane cycle after the core reset get through. The transmit reset is held then, so
-# the answer leaves after it, in place of the status read that follows.
+# Lane 0's configuration words are taken while it is out of the live set, so the write in the
+# first lane cycle after the core reset gets through and raises busy in the held transmit reset.
 busy_tx_case_test_config_not_live := busy_tx
-busy_tx_case_says_config_not_live := status word 8a000001 answers read 94
+busy_tx_case_says_config_not_live := busy is 1 after the core reset inside the transmit reset, expected 0
 
 # busy_tx cleared while lane 0 is unaligned, as after its reset
 busy_tx_case_test_lane_clear := busy_tx

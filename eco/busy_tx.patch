@@ -523,7 +523,7 @@
      info($sformatf("%0d status reads with every flag sure, %0d with some flag either way", status_exact, status_either));
      for (int b = 0; b < 13; b++) begin
        if (sure_one[b] == 0) error($sformatf("status flag %0d never read as a sure 1", b));
-@@ -1891,6 +1915,201 @@
+@@ -1891,6 +1915,226 @@
      end
    endtask
  
@@ -534,6 +534,10 @@
 +  // its last byte even behind a whole deskew window. The hold outlasts it.
 +  localparam int SAMPLE_LATEST = 200;
 +  localparam int HOLD_CYCLES = 300;
++
++  // With output 0 idle a status word leaves some 33 cycles after its read is sent, also in the
++  // first lane cycles after a core reset, so a read not answered in this time was lost.
++  localparam int ANSWER_CYCLES = 600;
 +
 +  task automatic check_busy_rise(bit raised, string what);
 +    if (!raised) begin
@@ -580,11 +584,21 @@
 +      expect_register(address, value, what);
 +      return;
 +    end
++
++    // An answer held behind a transmit reset would leave only after the wait, so a lost read is
++    // judged only with the transmit side running.
++    if (tx_rst_n !== 1'b1) begin
++      error($sformatf("read %02h (%s) cannot be judged lost inside a transmit reset", address, what));
++      return;
++    end
 +    status_words.delete();
 +    lane_source[0].config_words.push_back({address[7:0], 8'h00, 16'h0000});
-+    wait_cycles(600);
++    wait_cycles(ANSWER_CYCLES);
 +    if (status_words.size() > 0) begin
-+      error($sformatf("read %02h (%s) answered with %08h, expected no status word", address, what, status_words[0]));
++      error($sformatf("read %02h (%s) answered with %08h, %0d cycles after it was sent, expected no status word", address,
++                      what, status_words[0], status_cycle - read_sent));
++    end else begin
++      info($sformatf("read %02h (%s) not answered in %0d cycles", address, what, ANSWER_CYCLES));
 +    end
 +    status_words.delete();
 +  endtask
@@ -701,6 +715,7 @@
 +
 +    // A core reset inside a transmit reset held with busy_tx 1 clears busy_tx, and the write in
 +    // its first lane cycle is lost, so busy stays low while the transmit side is still in reset.
++    // A stray answer to a read would be taken by the status read inside the held reset.
 +    hold_tx_reset();
 +    wait_cycles(40);
 +    expect_busy(1, "in the transmit reset with busy_tx 1");
@@ -709,7 +724,7 @@
 +    wait_word_end(0);
 +    release_core_reset();
 +    release_cycle = cycle;
-+    first_cycle_access(1, 0, "first lane cycle after the core reset");
++    lane_source[0].config_words.push_back({ADDR_BUSY_TX[7:0], 8'h00, 16'h0001});
 +    wait_cycles((MARKER_PERIOD + 20) * WORD_CYCLES);
 +    expect_busy(0, "after the core reset inside the transmit reset");
 +    if (busy_rise_at > release_cycle) error("busy rose after the core reset inside the transmit reset");
@@ -718,6 +733,16 @@
 +    expect_register(ADDR_READ + ADDR_BUSY_TX, 0, "busy_tx after the core reset");
 +    read_status("after the transmit and core resets");
 +
++    // the core reset again, with the transmit side running
++    assert_core_reset();
++    wait_cycles(40);
++    wait_word_end(0);
++    release_core_reset();
++    first_cycle_access(1, 0, "first lane cycle after the core reset");
++    wait_cycles((MARKER_PERIOD + 20) * WORD_CYCLES);
++    expect_register(ADDR_READ + ADDR_BUSY_TX, 0, "busy_tx after a write lost to the core reset");
++    read_status("lanes back after the core reset");
++
 +    if (sure_one[STATUS_TX_RESET] == 0) error("status flag 13 never read as a sure 1");
 +    if (sure_zero[STATUS_TX_RESET] == 0) error("status flag 13 never read as a sure 0");
 +  endtask
@@ -725,7 +750,7 @@
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -2145,6 +2364,18 @@
+@@ -2145,6 +2389,18 @@
      int skews [4];
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -744,7 +769,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("max_errors=%d", error_limit));
      void'($value$plusargs("trace_lane=%d", trace_lane));
-@@ -2170,21 +2401,24 @@
+@@ -2170,21 +2426,24 @@
                     skews[3]));
  
      bring_up();
