@@ -1,7 +1,7 @@
 # Failing cases of release 1.3's bench: the busy_tx test on the derivative without the change,
 # and the bench on wrong versions of it. A case passes only when its run fails with its message.
 BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09 reset_one sticky flag_only register_only late_rise \
-	config_not_live lane_clear all_live
+	config_not_live config_early lane_clear all_live
 BUSY_TX_CASE_DIR := $(BUSY_TX_BUILD)/cases
 BUSY_TX_CASE_THREADS ?= 4
 BUSY_TX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -64,6 +64,11 @@ busy_tx_case_says_late_rise := busy rose [0-9]* cycles after tx_rst_n fell with 
 # first lane cycle after the core reset gets through and raises busy in the held transmit reset.
 busy_tx_case_test_config_not_live := busy_tx
 busy_tx_case_says_config_not_live := busy is 1 after the core reset inside the transmit reset, expected 0
+
+# configuration words taken as they leave the elastic buffer, ahead of the deskew buffer, so the
+# read in the first lane cycle after the core reset is answered
+busy_tx_case_test_config_early := busy_tx
+busy_tx_case_says_config_early := read 8a .first lane cycle after the core reset. answered with 8a000001, [0-9]* cycles after it was sent, expected no status word
 
 # busy_tx cleared while lane 0 is unaligned, as after its reset
 busy_tx_case_test_lane_clear := busy_tx
