@@ -1,7 +1,7 @@
 # Failing cases of release 1.3's bench: the busy_tx test on the derivative without the change,
 # and the bench on wrong versions of it. A case passes only when its run fails with its message.
 BUSY_TX_CASES := base ignored at_pin tx_pin no_reset address_09 reset_one sticky flag_only register_only late_rise \
-	config_not_live config_early lane_clear all_live
+	config_not_live config_early lane_clear all_live lane_reset_open
 BUSY_TX_CASE_DIR := $(BUSY_TX_BUILD)/cases
 BUSY_TX_CASE_THREADS ?= 4
 BUSY_TX_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -77,6 +77,10 @@ busy_tx_case_says_lane_clear := read 8a .busy_tx after a write lost to the reset
 # register accesses lost while any lane is out of the live set, as in the first cycle after a lane's reset
 busy_tx_case_test_all_live := busy_tx
 busy_tx_case_says_all_live := read 8a .busy_tx written in the first lane cycle after the reset of lane 1. gives -1, expected 1
+
+# lane 0's reset pin not wired to its partition, so lane 0 stays aligned and live
+busy_tx_case_test_lane_reset_open := busy_tx
+busy_tx_case_says_lane_reset_open := read 8a .first lane cycle after the reset of lane 0. answered with 8a000000, [0-9]* cycles after it was sent, expected no status word
 
 define busy_tx_case_rules
 busy_tx_case_source_$(1) ?= tests/cases/busy_tx_$(1).patch
