@@ -2012,12 +2012,15 @@ rest, for a transmit reset alone with ``busy_tx`` at 1 and at 0 and with
 writes of ``busy_tx`` inside it, with fragments held behind the reset so
 that ``busy`` stays raised by the hysteresis after the handshake, in
 mid-traffic, and around a core reset inside a transmit reset. It writes and
-reads ``busy_tx`` in the first lane cycle after each reset ends. The
+reads ``busy_tx`` in the first lane cycle after each reset ends, and checks
+the read after a core reset that comes with the transmit side running,
+because a status word held behind a transmit reset cannot be told from a
+read that was lost. The
 configuration ``designs/mauke_evb_deep-busy_tx.json`` runs it after the
 status test in the run ``+test=status,busy_tx``, because sign-off takes at
 most twelve runs and the derivative already has twelve. The status test
 states flag 13's expectation through the model. ``make busy-tx-bad`` runs
-the test on the derivative without the patch and the bench on thirteen
+the test on the derivative without the patch and the bench on fifteen
 wrong versions of the change in ``tests/cases/busy_tx_*.patch``, each of which
 must fail with its own message.
 
