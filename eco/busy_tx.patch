@@ -514,7 +514,29 @@
        if (must[b]) sure_one[b]++;
        if (!may[b]) sure_zero[b]++;
      end
-@@ -1883,7 +1907,7 @@
+@@ -1779,12 +1803,17 @@
+     status_words.delete();
+   endtask
+ 
+-  // the last edge of a lane clock before a word slot without a marker, so that a read queued
+-  // now goes out in the lane's next cycle
+-  task automatic wait_word_end(int lane);
++  // the last edge of a lane clock before the given number of word slots without a marker, so
++  // that a read queued now goes out in the lane's next cycle
++  task automatic wait_word_end(int lane, int words = 1);
++    bit marker_near;
+     do begin
+       @(posedge in_clk[lane]);
+-    end while (lane_tick[lane] % 4 != 3 || ((lane_tick[lane] + 1) / 4) % MARKER_PERIOD == lane_source[lane].skew);
++      marker_near = 0;
++      for (int k = 1; k <= words; k++) begin
++        if (((lane_tick[lane] + 4 * k - 3) / 4) % MARKER_PERIOD == lane_source[lane].skew) marker_near = 1;
++      end
++    end while (lane_tick[lane] % 4 != 3 || marker_near);
+     #(2.0);
+   endtask
+ 
+@@ -1883,7 +1912,7 @@
      read_status("at rest after traffic");
  
      // Every flag must have been read as a sure 1 and a sure 0. Lane 0 is the exception: a read
@@ -523,7 +545,7 @@
      info($sformatf("%0d status reads with every flag sure, %0d with some flag either way", status_exact, status_either));
      for (int b = 0; b < 13; b++) begin
        if (sure_one[b] == 0) error($sformatf("status flag %0d never read as a sure 1", b));
-@@ -1891,6 +1915,226 @@
+@@ -1891,6 +1920,227 @@
      end
    endtask
  
@@ -733,10 +755,11 @@
 +    expect_register(ADDR_READ + ADDR_BUSY_TX, 0, "busy_tx after the core reset");
 +    read_status("after the transmit and core resets");
 +
-+    // the core reset again, with the transmit side running
++    // The core reset again, with the transmit side running. Lane 0's marker must not fall
++    // between the write and the read, because it can open a window and let the read through.
 +    assert_core_reset();
 +    wait_cycles(40);
-+    wait_word_end(0);
++    wait_word_end(0, 2);
 +    release_core_reset();
 +    first_cycle_access(1, 0, "first lane cycle after the core reset");
 +    wait_cycles((MARKER_PERIOD + 20) * WORD_CYCLES);
@@ -750,7 +773,7 @@
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -2145,6 +2389,18 @@
+@@ -2145,6 +2395,18 @@
      int skews [4];
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -769,7 +792,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("max_errors=%d", error_limit));
      void'($value$plusargs("trace_lane=%d", trace_lane));
-@@ -2170,21 +2426,24 @@
+@@ -2170,21 +2432,24 @@
                     skews[3]));
  
      bring_up();
