@@ -74,14 +74,32 @@ new test runs after the status test in one run. A configuration with a
 and one with the test as an ``[[extra_bench]]`` ran only the twelve runs in
 ``bench``, which would have left the new test out of that group.
 
+With the check of the read after the core reset changed (Failing cases),
+the bench group ran again on the patched sources of ``cdc6a62``:
+
+.. code-block:: text
+
+   signoff run signoff/mauke_evb_deep-busy_tx.toml --only bench -j 4 --out build/signoff-bench
+   PASS  bench        20 of 20 items passed, 238 s
+           note: the runs took 49 s in all; over 40 s makes gatesim and mutants slow
+   SIGNOFF PARTIAL mauke_evb_deep-busy_tx (not signed off): 1 passed
+
+``test=status,busy_tx`` now simulates 236 us. The group also passed on the
+first form of the check (below), with the runs taking 35 s, so their time
+follows the load of the machine, which other runs shared. Built alone at ``-O0``, the bench passes ``test=busy_tx`` at
+seeds 1 to 10 and ``test=registers`` and ``test=status`` at seed 1. The
+coverage and mutants groups did not run again.
+
 Failing cases
 -------------
 
 ``make busy-tx-bad`` builds the bench on the derivative without the patch
 and on each wrong version in ``tests/cases/busy_tx_*.patch``, and passes
 only when each run fails with its own message. The first five cases failed
-as they should at ``c484bce`` and ``tx_pin`` at ``ab172d1``. All fourteen
-failed as they should at ``2ea4cc0``, in one run of ``make busy-tx-bad``:
+as they should at ``c484bce`` and ``tx_pin`` at ``ab172d1``, and fourteen
+at ``2ea4cc0``. With the bench's check of the read after the core reset
+changed (below), all sixteen failed as they should at ``cdc6a62``, in one
+run of ``make busy-tx-bad`` of 7 min 2 s:
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +149,13 @@ failed as they should at ``2ea4cc0``, in one run of ``make busy-tx-bad``:
    * - lane 0's configuration words taken while it is out of the live set
        (``config_not_live``)
      - ``test=busy_tx``
-     - ``status word 8a000001 answers read 94``
+     - ``busy is 1 after the core reset inside the transmit reset, expected
+       0``
+   * - configuration words taken as they leave the elastic buffer, ahead of
+       the deskew buffer (``config_early``)
+     - ``test=busy_tx``
+     - ``read 8a (first lane cycle after the core reset) answered with
+       8a000001, 32 cycles after it was sent, expected no status word``
    * - ``busy_tx`` cleared while lane 0 is unaligned (``lane_clear``)
      - ``test=busy_tx``
      - ``read 8a (busy_tx after a write lost to the reset of lane 0) gives
@@ -141,6 +165,10 @@ failed as they should at ``2ea4cc0``, in one run of ``make busy-tx-bad``:
      - ``test=busy_tx``
      - ``read 8a (busy_tx written in the first lane cycle after the reset
        of lane 1) gives -1, expected 1``
+   * - lane 0's reset pin not wired to its partition (``lane_reset_open``)
+     - ``test=busy_tx``
+     - ``read 8a (first lane cycle after the reset of lane 0) answered with
+       8a000000, 33 cycles after it was sent, expected no status word``
 
 Without the change ``test=busy_tx`` ends on 20 errors, among them every
 read of ``busy_tx`` that expects 1, ``busy`` low in every transmit reset with
@@ -149,33 +177,94 @@ read of ``busy_tx`` that expects 1, ``busy`` low in every transmit reset with
 test also sees ``busy`` held high in its threshold check under a held
 transmit reset, as the review's finding S1 says.
 
-The first error of ``flag_only`` and ``register_only`` is the pin check
-against the model, ``busy is 1, the model has it 0 (F 16376..16384)``,
-which every wrong version of the term gives and the table therefore leaves
-out. ``flag_only`` also fails the rise check with ``busy_tx`` at 0
+The first error of ``flag_only``, ``register_only``, ``config_not_live``
+and ``config_early`` is the pin check against the model, ``busy is 1, the
+model has it 0 (F 16376..16384)``, which every wrong version that raises
+``busy`` gives and the table therefore leaves out. ``flag_only`` also fails the rise check with ``busy_tx`` at 0
 (``busy rose 3 cycles after tx_rst_n fell with busy_tx 0, expected it
 low``), and ``sticky`` fails the same checks once ``busy_tx`` cannot return
-to 0. In ``config_not_live`` the write after the core reset gets through as
-well and raises ``busy`` inside the transmit reset (``busy is 1 after the
-core reset inside the transmit reset, expected 0``).
-
-Checks that no case made fail: the check that no status word answers the
-read in the first lane cycle after the core reset, and the same check after
-the reset of lane 0. The first cannot fail as the test stands. The transmit
-reset is held through that core reset, so output 0 sends nothing during the
-600 cycles in which the test waits for an answer. In ``config_not_live`` the
-read is answered, but its status word leaves only after the transmit reset
-is released, and the status read that follows reports it. After the reset
-of lane 0 the access is lost twice, because lane 0 must find its word
-boundary and then rejoin the live set, and no single wrong version removes
-both. ``lane_clear`` makes the read of ``busy_tx`` that follows that reset
-fail instead. The testbench was not changed for either.
+to 0. ``config_not_live`` and ``config_early`` let both the write and the
+read after a core reset through, so each fails the check of ``busy`` inside
+the held transmit reset, the read of ``busy_tx`` after that reset and the
+lost-read check after the second core reset. ``lane_reset_open`` also fails
+the read of ``busy_tx`` after lane 0's reset, which gives 0, and ``busy``
+then stays low in the next transmit reset.
 
 The bound on the rise of ``busy`` is 5 core cycles after ``tx_rst_n``
 falls (``TX_SEEN_MAX`` and ``BUSY_LAG``), and on the changed chip ``busy``
 rises after 3. The term delayed by two cycles in place of three was built
 once and passes ``test=busy_tx``, rising at the bound, so a delay inside
 the interface's spread of the flag is not seen.
+
+Every check of the first lane cycle after a reset now has a failing case.
+A wrong version that removes only one of the two losses after lane 0's
+reset (its word boundary and its return to the live set) still loses the
+access, as the interface requires, so only a lane 0
+that ignores its reset is seen. Likewise, a register file held in reset a
+cycle longer after the core reset, or a write dropped in its first cycle,
+loses only accesses that the interface already counts as lost, and no
+case can show it at the pins.
+
+Read after the core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to ``2ea4cc0``, ``test=busy_tx`` sent the write and the read of the first
+lane cycle after the core reset while the transmit reset was held, and then
+waited 600 cycles for a status word. Output 0 sends nothing in a transmit
+reset, so a read answered by mistake left only after the release, and that
+check could not fail. ``config_not_live`` was caught by the status read that
+followed, whose answer was the stray one (``status word 8a000001 answers
+read 94``). After the reset of lane 0 the access is lost twice, because
+lane 0 must find its word boundary and then rejoin the live set, and no
+wrong version had removed both.
+
+The test now sends only the write inside the held transmit reset and checks
+it through ``busy``. A second core reset follows with the transmit side
+running. The read sent after the write in its first lane cycle must stay
+unanswered for 600 cycles (``ANSWER_CYCLES``), and ``busy_tx`` must read 0
+once the lanes are back. With output 0 idle, the three wrong versions that
+answer such a read send their status word 32 to 38 cycles after it, well
+inside that wait. The bench reports an error in place of a result when it
+is asked to judge a read lost while the transmit reset is held.
+``doc/interface.rst`` needed no change, since it already states that both
+accesses are lost and that no status word is sent.
+
+The first form of this check failed ``test=busy_tx`` at bench seed 3 on the
+correct sources:
+
+.. code-block:: text
+
+   error: 120295.1 ns cycle 14465: read 8a (first lane cycle after the core reset) answered with 8a000000, 116 cycles after it was sent, expected no status word
+
+The read goes out in the word after the write, and lane 0's marker had
+taken the slot between them. With no lane live that marker opened a window,
+lane 0 rejoined and the read was answered, which the interface allows,
+since only the first lane cycle is lost. The second core reset is now
+released only before two word slots of lane 0 without a marker
+(``wait_word_end(0, 2)``), and ``test=busy_tx`` passes at seeds 1 to 10.
+
+.. list-table:: Checks of the first lane cycle after a reset
+   :header-rows: 1
+
+   * - check
+     - up to ``2ea4cc0``
+     - at ``cdc6a62``
+   * - read after the core reset unanswered
+     - transmit reset held, no case can fail it
+     - transmit side running, fails in ``config_not_live`` and
+       ``config_early``
+   * - write after the core reset lost, ``busy`` low in the transmit reset
+     - ``config_not_live``
+     - ``config_not_live`` and ``config_early``
+   * - read after lane 0's reset unanswered
+     - no case
+     - ``lane_reset_open``
+   * - ``test=busy_tx`` alone, simulated time
+     - 112 us
+     - 122 us
+   * - ``make busy-tx-bad``
+     - 14 cases, 6 min 29 s
+     - 16 cases, 7 min 2 s
 
 Run time
 ~~~~~~~~
@@ -213,6 +302,10 @@ load average of 4 at the start of the first run below, 27 later in it, and
      - 8 new cases
      - four at a time on one thread each, ``-Os``
      - 8 min 41 s
+   * - ``cdc6a62``
+     - 16
+     - four at a time on one thread each, ``-O0``
+     - 7 min 2 s, at a load average of about 7
 
 Cause and fix in the bench
 --------------------------
@@ -322,7 +415,9 @@ Not checked
 The whole sign-off run, the project's checks on the changed chip
 (``make checks-busy-tx``, which needs that run), and the stricter antenna deck
 on its GDS did not run. The flag 13 bounds leave out the extra period that a
-synchronizer resolving late may add, which simulation does not show. No
-wrong version makes ``test=busy_tx`` fail its check that the read after the
-core reset or after the reset of lane 0 goes unanswered, and the first of
-these cannot fail while the transmit reset is held (Failing cases).
+synchronizer resolving late may add, which simulation does not show. After
+the reset of lane 0 only the loss of the whole reset is seen, not the loss
+of one of its two causes (Failing cases). The interface gives no upper
+bound for the answer to a read, so the 600 cycles in which a lost read must
+stay unanswered rest on the 32 to 38 cycles measured in the wrong versions.
+The coverage and mutants groups did not run on the changed bench.
