@@ -193,6 +193,50 @@ of any that were missing. This run took 2 h 43 min (2.45 GB). The kit's
 own deck was not run on this copy, so how many of the 282 it would pass
 is not known.
 
+Release 1.3's layouts
+---------------------
+
+The strict copy ran on release 1.3's base (spare cells in both levels, the
+reworked transmit tree) and on its changed chip, with the GDS files of the
+build at ``97d543e``. Their databases match the base checksums in
+``eco/busy_tx-base.sha256``, and ``scripts/gds_content.py`` reads each of
+the three GDS files as equal in content to the one that the release run
+at ``1fdcc24`` built (the GDS merge writes a cell's elements in a varying
+order, so the files differ byte for byte). The base chip's and the changed
+chip's GDS differ in that reading, as they must.
+
+.. list-table::
+   :header-rows: 1
+
+   * - GDS
+     - items
+     - verdict
+     - wall time
+   * - base partition ``evb_port_deep``
+     - 0
+     - ``ANTENNA STRICT PASS``
+     - 14 min 11 s
+   * - base chip ``mauke_evb_deep``
+     - 0
+     - ``ANTENNA STRICT PASS``
+     - 2 h 38 min 56 s
+   * - changed chip ``mauke_evb_deep-busy_tx``
+     - 0
+     - ``ANTENNA STRICT PASS``
+     - 2 h 40 min 42 s
+
+.. code-block:: text
+
+   deck build/mauke_evb_deep/antenna_strict/antenna_strict.drc on build/mauke_evb_deep/mauke_evb_deep_filled.gds (mauke_evb_deep), 4 threads, 9536 s
+   ANTENNA STRICT PASS: 0 items at 0 gate shapes, 0 over the limit, 0 over the allowance (1.1 times the limit, 220 for Ant.b), 0 unread
+   deck build/mauke_evb_deep-busy_tx/antenna_strict/antenna_strict.drc on build/mauke_evb_deep-busy_tx/mauke_evb_deep_filled.gds (mauke_evb_deep), 4 threads, 9642 s
+   ANTENNA STRICT PASS: 0 items at 0 gate shapes, 0 over the limit, 0 over the allowance (1.1 times the limit, 220 for Ant.b), 0 unread
+
+The two chip runs went side by side, by ``make antenna-strict-mauke_evb_deep``
+and ``make antenna-strict-busy-tx``, beside the release run's build and its
+chip sign-off runs. No ratio over 200 was found, so no diode was added to
+the base. The kit's own deck was not run on these layouts.
+
 Failing cases
 -------------
 

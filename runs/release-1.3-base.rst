@@ -165,6 +165,8 @@ Not run or not finished
   stopped ``make checks-deep``.
 - A whole sign-off run of the current base, whose transmit tree differs
   from the signed-off one.
-- The stricter antenna deck on the chip's GDS had not ended when this
-  record was written.
+- The stricter antenna deck on this layout's chip GDS had not ended when
+  this record was written and was not run again on it. The current base's
+  chip and the changed chip pass it with no item
+  (``antenna-strict.rst``).
 - No gate-level simulation with delays.
