@@ -460,3 +460,131 @@ proc eco_spare_diodes {used} {
   }
   return $diodes
 }
+
+# Wire shapes of a net as {layer xMin yMin xMax yMax}, a via on both of its metals. The router
+# also rips up and reroutes untouched neighbours, so the wires that an ECO moved are found by
+# comparing these lists before and after detailed routing.
+proc eco_wire_shapes {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return {} }
+  set shapes {}
+  set walk [odb::dbWireShapeItr]
+  $walk begin $wire
+  set shape [odb::dbShape]
+  while {[$walk next $shape]} {
+    set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    if {[$shape isVia]} {
+      set via [expr {[$shape getType] == $odb::dbShape_TECH_VIA ? [$shape getTechVia] : [$shape getVia]}]
+      lappend shapes [list [[$via getBottomLayer] getName] {*}$box] [list [[$via getTopLayer] getName] {*}$box]
+    } else {
+      lappend shapes [list [[$shape getTechLayer] getName] {*}$box]
+    }
+  }
+  return $shapes
+}
+
+proc eco_wire_snapshot {} {
+  set snapshot [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set snapshot [$net getName] [eco_wire_shapes $net]
+  }
+  return $snapshot
+}
+
+# shapes that are in no net's wires of the snapshot, and the number of nets that hold them
+proc eco_new_shapes {snapshot} {
+  set shapes {}
+  set nets 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set now [eco_wire_shapes $net]
+    set before [expr {[dict exists $snapshot $name] ? [dict get $snapshot $name] : {}}]
+    if {$now eq $before} continue
+    incr nets
+    set old [dict create]
+    foreach shape $before { dict set old $shape 1 }
+    foreach shape $now {
+      if {![dict exists $old $shape]} { lappend shapes $shape }
+    }
+  }
+  return [list $nets $shapes]
+}
+
+# tile indices that the shapes cover when grown by the margin, both in database units
+proc eco_shape_tiles {shapes tile margin} {
+  set tiles [dict create]
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    for {set x [expr {($x0 - $margin) / $tile}]} {$x <= ($x1 + $margin) / $tile} {incr x} {
+      for {set y [expr {($y0 - $margin) / $tile}]} {$y <= ($y1 + $margin) / $tile} {incr y} {
+        dict set tiles "$x $y" 1
+      }
+    }
+  }
+  return [dict keys $tiles]
+}
+
+proc eco_tile_boxes {tiles tile} {
+  lmap key $tiles {
+    lassign $key x y
+    list [expr {$x * $tile}] [expr {$y * $tile}] [expr {($x + 1) * $tile}] [expr {($y + 1) * $tile}]
+  }
+}
+
+# fill shapes closer than space to a shape of the list on its layer, by the grown boxes, which
+# errs on the safe side at corners
+proc eco_fill_clearance {shapes space} {
+  set tile [ord::microns_to_dbu 20.0]
+  set grid [dict create]
+  foreach fill [[ord::get_db_block] getFills] {
+    set rect [$fill getRect]
+    set layer [[$fill getTechLayer] getName]
+    for {set x [expr {[$rect xMin] / $tile}]} {$x <= [$rect xMax] / $tile} {incr x} {
+      for {set y [expr {[$rect yMin] / $tile}]} {$y <= [$rect yMax] / $tile} {incr y} {
+        dict lappend grid "$layer $x $y" [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+  }
+  set close [dict create]
+  foreach shape $shapes {
+    lassign $shape layer x0 y0 x1 y1
+    set x0 [expr {$x0 - $space}]
+    set y0 [expr {$y0 - $space}]
+    set x1 [expr {$x1 + $space}]
+    set y1 [expr {$y1 + $space}]
+    for {set x [expr {$x0 / $tile}]} {$x <= $x1 / $tile} {incr x} {
+      for {set y [expr {$y0 / $tile}]} {$y <= $y1 / $tile} {incr y} {
+        if {![dict exists $grid "$layer $x $y"]} continue
+        foreach rect [dict get $grid "$layer $x $y"] {
+          lassign $rect fx0 fy0 fx1 fy1
+          if {$fx1 > $x0 && $fx0 < $x1 && $fy1 > $y0 && $fy0 < $y1} {
+            dict set close "$layer $rect" [list $layer {*}$rect]
+          }
+        }
+      }
+    }
+  }
+  return [dict values $close]
+}
+
+proc eco_remove_fill_tiles {tiles tile} {
+  set wanted [dict create]
+  foreach key $tiles { dict set wanted $key 1 }
+  set removed 0
+  foreach fill [[ord::get_db_block] getFills] {
+    set rect [$fill getRect]
+    set hit 0
+    for {set x [expr {[$rect xMin] / $tile}]} {$x <= ([$rect xMax] - 1) / $tile && !$hit} {incr x} {
+      for {set y [expr {[$rect yMin] / $tile}]} {$y <= ([$rect yMax] - 1) / $tile} {incr y} {
+        if {[dict exists $wanted "$x $y"]} { set hit 1; break }
+      }
+    }
+    if {$hit} {
+      odb::dbFill_destroy $fill
+      incr removed
+    }
+  }
+  return $removed
+}

@@ -127,10 +127,33 @@ set touched_nets [eco_touched_nets]
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set fill_tiles [eco_guide_tiles $touched_nets [ord::microns_to_dbu 20.0]]
+set fill_tile [ord::microns_to_dbu 20.0]
+set fill_tiles [eco_guide_tiles $touched_nets $fill_tile]
 puts "metal fill: [eco_remove_fill $fill_tiles] shapes taken off [llength $fill_tiles] tiles"
+set wires_before [eco_wire_snapshot]
 detailed_route -or_seed 7 -droute_time_limit 1200 -output_drc $reports/eco.drc.rpt
-puts "metal fill: [eco_refill $fill_tiles flow/lib/fill_rules_chip.json] shapes put back"
+
+# fill beside moved wires
+# The router also reroutes some untouched neighbours, and their new wires can pass beside fill
+# outside the guides' tiles (Metal3 0.41 um from fill against the kit's 0.42 um). Every tile within
+# 2 um of a new wire shape is filled again as well, and the stage stops if fill is still too close.
+set fill_space [ord::microns_to_dbu 0.42]
+lassign [eco_new_shapes $wires_before] moved_nets new_shapes
+set close [eco_fill_clearance $new_shapes $fill_space]
+puts "metal fill: $moved_nets nets with new wires, [llength $new_shapes] new wire shapes, [llength $close] fill shapes within 0.42 um of them"
+set guide_keys [lmap box $fill_tiles { list [expr {[lindex $box 0] / $fill_tile}] [expr {[lindex $box 1] / $fill_tile}] }]
+set more_tiles {}
+foreach key [eco_shape_tiles $new_shapes $fill_tile [ord::microns_to_dbu 2.0]] {
+  if {$key ni $guide_keys} { lappend more_tiles $key }
+}
+puts "metal fill: [eco_remove_fill_tiles $more_tiles $fill_tile] shapes taken off [llength $more_tiles] more tiles"
+set fill_boxes [concat $fill_tiles [eco_tile_boxes $more_tiles $fill_tile]]
+puts "metal fill: [eco_refill $fill_boxes flow/lib/fill_rules_chip.json] shapes put back"
+set close [eco_fill_clearance $new_shapes $fill_space]
+if {[llength $close]} {
+  error "[llength $close] fill shapes within 0.42 um of a new wire, first [lindex $close 0]"
+}
+puts "metal fill: no fill shape within 0.42 um of a new wire"
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
