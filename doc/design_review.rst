@@ -464,8 +464,10 @@ the budgets. Findings S1 to S5 are fixed in the plan and the design.
        with one cell moved, one pSD shape changed and one Activ fill shape
        changed (``make base-layers-bad``)
 
-The results come from sign-off's function groups on the changed chip and
-the failing cases (``runs/mauke_evb_deep-busy_tx.rst``).
+The results come from the first release 1.3 run at ``1fdcc24``
+(``runs/release-1.3.rst``), the failing cases
+(``runs/mauke_evb_deep-busy_tx.rst``) and the strict antenna runs
+(``runs/antenna-strict.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -484,10 +486,10 @@ the failing cases (``runs/mauke_evb_deep-busy_tx.rst``).
    * - S2
      - sign-off ``antenna`` on both levels of the base; the stricter deck on
        the base partition's and chip's GDS
-     - partly: sign-off's antenna check passes on both levels and the
-       stricter deck finds no item on the partition (``runs/release-1.3-base.rst``);
-       on the chip's GDS it had not ended when the record was written, and it
-       has not run on the changed chip
+     - passes: sign-off's antenna check passes on both levels of the base
+       and on the changed chip in the release run, and the stricter deck
+       finds no item on the base partition's, the base chip's and the
+       changed chip's GDS, each equal in content to the release run's
    * - S3
      - ``make floorplan-check-deep`` with ``make spares-bad-evb_port_deep
        spares-bad-mauke_evb_deep``
@@ -496,16 +498,14 @@ the failing cases (``runs/mauke_evb_deep-busy_tx.rst``).
        out or moved 200 um fails
    * - S4
      - ``make clocks-mauke_evb_deep`` on the base's sign-off run
-     - core skew passes: 0.590 ns slow and 0.215 ns fast over 13,722 core
-       sinks, bank clock pins and spare flops included (0.75 ns), on the
-       signed-off base, against 0.766 ns in release 1.2, which fails at
-       0.75 ns. That base failed the check on ``tx_clk`` (0.591 ns of 0.5);
-       with the transmit tree reworked the check passes on sign-off's slack
-       and clocks groups alone (core 0.657 ns, transmit 0.346 ns), and that
-       base has no whole sign-off run yet
+     - passes in the release run: core skew 0.657 ns slow and 0.234 ns
+       fast over 13,722 core sinks, bank clock pins and spare flops included
+       (0.75 ns), against 0.766 ns in release 1.2, which fails at 0.75 ns;
+       ``tx_clk`` 0.346 ns (0.5 ns). The earlier base with 0.590 ns of core
+       skew failed on ``tx_clk`` (0.591 ns) and was replaced
    * - S5
      - ``make base-layers`` on the changed chip and ``make base-layers-bad``
      - passes: the 57 base layers of the base and the changed chip are
-       equal; the moved cell, pSD shape and Activ fill cases, made from
-       release 1.2's GDS, fail on their
-       layers (``runs/base-layers.rst``)
+       equal in the release run and after the ECO's fill fix; the moved
+       cell, pSD shape and Activ fill cases, made from release 1.2's GDS,
+       fail on their layers (``runs/base-layers.rst``)

@@ -334,3 +334,24 @@ utilization of the core.
      -
      - 0 antenna items
      -
+   * - strict antenna deck on release 1.3 (antenna-strict.rst)
+     - ``97d543e``
+     - base partition, base chip, changed chip
+     - filled layouts, the strict copy
+     - no antenna item on any of the three
+     -
+     -
+     -
+     - 0 antenna items
+     -
+   * - first release 1.3 run (release-1.3.rst)
+     - ``1fdcc24``
+     - all six configurations
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: five
+       SIGNOFF PASS, the changed chip SIGNOFF FAIL on design rules
+     - +0.107 derivative chip, +0.106 changed chip
+     - 0
+     - +0.084
+     -
+     - 7 fill markers (M3Fil.c, M5Fil.c) on the changed chip
+     -

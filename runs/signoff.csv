@@ -66,16 +66,32 @@ mauke_evb-status_read,wire_length_um,2.85936e+06
 mauke_evb_deep,bench_cycles,34321
 mauke_evb_deep,bench_lost_fragments,0
 mauke_evb_deep,bench_output_rate_pct,94.3
-mauke_evb_deep,cell_area_um2,340724
+mauke_evb_deep,cell_area_um2,334958
 mauke_evb_deep,core_area_um2,8.87587e+06
 mauke_evb_deep,die_area_um2,1.38384e+07
 mauke_evb_deep,excepted_endpoints,794
 mauke_evb_deep,exceptions,21
-mauke_evb_deep,hold_slack_ns,0.077883
+mauke_evb_deep,hold_slack_ns,0.083516
 mauke_evb_deep,max_delays_ns,4
 mauke_evb_deep,period_ns,8.316
-mauke_evb_deep,power_mw,153.075
-mauke_evb_deep,setup_slack_ns,0.497709
+mauke_evb_deep,power_mw,151.678
+mauke_evb_deep,setup_slack_ns,0.107096
 mauke_evb_deep,synth_cells,10606
 mauke_evb_deep,timed_endpoints,15160
-mauke_evb_deep,wire_length_um,3.25474e+06
+mauke_evb_deep,wire_length_um,3.25145e+06
+mauke_evb_deep-busy_tx,bench_cycles,34321
+mauke_evb_deep-busy_tx,bench_lost_fragments,0
+mauke_evb_deep-busy_tx,bench_output_rate_pct,94.3
+mauke_evb_deep-busy_tx,cell_area_um2,334958
+mauke_evb_deep-busy_tx,core_area_um2,8.87587e+06
+mauke_evb_deep-busy_tx,die_area_um2,1.38384e+07
+mauke_evb_deep-busy_tx,excepted_endpoints,794
+mauke_evb_deep-busy_tx,exceptions,21
+mauke_evb_deep-busy_tx,hold_slack_ns,0.083505
+mauke_evb_deep-busy_tx,max_delays_ns,4
+mauke_evb_deep-busy_tx,period_ns,8.316
+mauke_evb_deep-busy_tx,power_mw,151.68
+mauke_evb_deep-busy_tx,setup_slack_ns,0.106156
+mauke_evb_deep-busy_tx,synth_cells,10630
+mauke_evb_deep-busy_tx,timed_endpoints,15162
+mauke_evb_deep-busy_tx,wire_length_um,3.2662e+06

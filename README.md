@@ -56,8 +56,8 @@ Every figure of these runs is in the run records: release 1.0 in
 1.2 in [runs/release-1.2.rst](runs/release-1.2.rst), with the derivative's
 closure in [runs/deep-closure.rst](runs/deep-closure.rst).
 [runs/index.rst](runs/index.rst) lists every run that decided something and
-[runs/signoff.csv](runs/signoff.csv) holds the figures of the release 1.2
-run.
+[runs/signoff.csv](runs/signoff.csv) holds the figures of the first
+release 1.3 run.
 
 ## Closed and open
 
@@ -75,27 +75,28 @@ of the kit's antenna deck, which no longer counts a driver that only a
 higher metal joins, finds no violation on either level of the released
 derivative ([runs/antenna-strict.rst](runs/antenna-strict.rst)).
 
-Release 1.3 of the derivative is in work and not yet released. Its base
-(spare cells in both levels and a reworked core tree, layout of `b3e5f86`)
-has SIGNOFF PASS at `evb_port_deep` and `mauke_evb_deep`, with core skew
-0.590 ns against 0.75 ns (release 1.2: 0.766 ns). That layout's transmit
-tree failed the project's clocks check (0.591 ns against 0.5 ns), and the
-flow's transmit tree was changed after the run: on the changed layout a
-sign-off run of slack and clocks and the project's clocks check pass
-(transmit 0.346 ns, core 0.657 ns). The metal-only change
-(`busy_tx` and status flag 13, 40 spare gates, one spare flop and 10 spare
-diodes, no cell added, removed, moved or resized) is built on it with the
-base layers of both GDS files equal. Records:
+Release 1.3 of the derivative is in work and not yet released. The first
+release run (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+`1fdcc24`, [runs/release-1.3.rst](runs/release-1.3.rst)) rebuilt every level
+and gave SIGNOFF PASS at `evb_port`, `mauke_evb`, `mauke_evb-status_read`,
+`evb_port_deep` and the spare-cell base `mauke_evb_deep` (setup +0.107 ns,
+hold +0.084 ns, core skew 0.657 ns against 0.75 ns, release 1.2: 0.766 ns),
+with every project check passing on the four chips and release 1.0's
+checksums met. The changed chip `mauke_evb_deep-busy_tx` (40 spare gates,
+one spare flop and 10 spare diodes, no cell added, removed, moved or
+resized, base layers equal) failed only its design rule checks there, on
+metal fill 0.41 um from two rerouted wires. The ECO stage now renews the
+fill beside every new wire. The stricter antenna deck finds no item on
+the base's and the changed chip's GDS
+([runs/antenna-strict.rst](runs/antenna-strict.rst)). Records of the parts:
 [runs/release-1.3-base.rst](runs/release-1.3-base.rst),
 [runs/mauke_evb_deep-busy_tx.rst](runs/mauke_evb_deep-busy_tx.rst) and
 [runs/base-layers.rst](runs/base-layers.rst).
 
 Open:
 
-- release 1.3: a whole sign-off run of the current base, the changed
-  chip's whole sign-off run (twice stopped for lack of memory in its design
-  rule checks, every group before them passing), the stricter antenna deck
-  on the two chips' GDS, and the release run of all six configurations
+- release 1.3: the release run repeated with the ECO stage's fill fix, all
+  six configurations to pass, and the hand-off views built from it
 - four limits of the testbench, each in [signoff/pending](signoff/pending)
   with its reason
 - the partition's mutants 0, 13, 24 and 25, argued in
@@ -104,15 +105,16 @@ Open:
   at the pins ([runs/chip-mutants-seed2.rst](runs/chip-mutants-seed2.rst))
 - the status read's test, which reads lane 0's aligned and live flags only
   as 1 ([runs/mauke_evb-status_read.rst](runs/mauke_evb-status_read.rst))
-- the derivative chip's core skew of 0.766 ns against 0.8 ns, its
-  `in3_throttle` path at placement (-2.03 ns until the tree stage lets
-  repeaters into the channels), the output paths' read word muxes still
+- the released derivative chip's core skew of 0.766 ns against 0.8 ns
+  (0.657 ns in release 1.3's base), its `in3_throttle` path at placement
+  (-2.03 ns until the tree stage lets repeaters into the channels), the output paths' read word muxes still
   driving long wires with small cells, and the layout tool's reading of the
   pad nets, which stays pessimistic against sign-off
   ([runs/deep-closure.rst](runs/deep-closure.rst))
-- no whole sign-off run yet of the testbench additions made after the
-  release 1.2 run, and the derivative's bench runs of 43 s, over the 40 s at
-  which sign-off notes that its mutant runs grow slow
+- no whole sign-off run yet of the `test=busy_tx` changes made after
+  `1fdcc24` (CI runs their function groups), and the derivative's bench
+  runs of 43 to 52 s, over the 40 s at which sign-off notes that its mutant
+  runs grow slow
 
 ## Building and testing
 
