@@ -156,11 +156,23 @@ chip's and the changed chip's GDS of a build whose databases meet the base
 checksums. ``scripts/gds_content.py`` reads those three files as equal in
 content to this run's (``antenna-strict.rst``).
 
+Hand-off
+--------
+
+``make handoff`` in the same checkout then built the views of all six
+levels (07:16 to 07:31 UTC), every copied input matching a checksum of its
+run's report. The changed chip's views are those of the layout that failed
+its design rules, and will be built again from the repeated run. Both
+derivative chips' functional timing reports give the throttle latency:
+
+.. code-block:: text
+
+   THROTTLE PASS: 4.92 core cycles from the bank write to the pin, limit 6 (49.896 ns)
+
 Not run
 -------
 
-The hand-off views were not built from this run while the changed chip
-fails. No gate-level simulation with cell delays was run. The testbench
+No gate-level simulation with cell delays was run. The testbench
 changes after ``1fdcc24`` (the wrong versions of ``make busy-tx-bad`` and
 the check of the read after a core reset in ``test=busy_tx``) are not in
 this run.
