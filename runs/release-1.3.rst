@@ -160,7 +160,7 @@ Hand-off
 --------
 
 ``make handoff`` in the same checkout then built the views of all six
-levels (07:16 to 07:31 UTC), every copied input matching a checksum of its
+levels in under two minutes, every copied input matching a checksum of its
 run's report. The changed chip's views are those of the layout that failed
 its design rules, and will be built again from the repeated run. Both
 derivative chips' functional timing reports give the throttle latency:
