@@ -355,3 +355,15 @@ utilization of the core.
      -
      - 7 fill markers (M3Fil.c, M5Fil.c) on the changed chip
      -
+   * - changed chip after the fill fix (mauke_evb_deep-busy_tx.rst)
+     - ``79d98d0``
+     - changed chip
+     - whole sign-off without ``--record`` in the working build: SIGNOFF
+       FAIL, 31 groups passed (slack, drc and lvs among them), mutants an
+       error of the run ("Text file busy") with no result
+     -
+     -
+     -
+     -
+     - 0, three decks
+     -

@@ -358,9 +358,22 @@ ready terms beside each output path (``output0`` to ``output3``,
 register. The D inputs of ``u_register_file.status_word_q[0]``,
 ``status_word_q[13]`` and ``u_free_space.busy_q`` move to the new gates;
 their old nets feed the new AND-OR gates. 104 nets are rerouted, the tie
-nets of the taken spares among them, with metal fill renewed on the 20 um
-tiles that their guides cross. The region is in
+nets of the taken spares among them. The region is in
 ``doc/figures/mauke_evb_deep_busy_tx_region.png``.
+
+Metal fill is renewed on every 20 um tile that the touched nets' guides
+cross and on every tile within 2 um of a wire shape that detailed routing
+added. The stage takes each net's wire shapes before and after detailed
+routing and compares them: 107 nets changed, the 104 touched and three
+untouched neighbours. Before commit ``79d98d0`` fill was renewed on the
+guides' tiles alone, and the first release run's design rule check failed
+on two touched nets routed beside old fill outside those tiles
+(``_00607_`` on Metal3, M3Fil.c, 5 markers; ``eco_write_high`` on Metal5,
+M5Fil.c, 2 markers; 0.41 um against 0.42 um). The stage now also renews
+the 55 further tiles near new shapes (2,467 fill shapes removed, 33,685
+put back) and stops if any fill shape is within 0.42 um of a new wire
+shape: 6 such shapes before the renewal, which shows the check failing, and
+0 after.
 
 .. list-table:: ECO runs on the base, slack at the stage's extraction, slow corner
    :header-rows: 1
@@ -397,27 +410,35 @@ equal.
 Whole sign-off
 --------------
 
-A whole ``signoff run signoff/mauke_evb_deep-busy_tx.toml --record`` on the
-signed-off base was killed twice for lack of memory, both times in its
-design rule checks, whose decks took 36 GB beside the other runs. Before
-that the second run passed every group it reached: lock, design, size,
-structure, crossings, equiv (the spare flop matched to ``busy_tx_q``),
-placement, grid, bench, parasitics, frozen (ports, pins, pin order,
-outline, base layers and clock tree), electrical, slack, antenna, macros,
-corners, coverage, constrained, clocks, rtl, exceptions, sdc, routing,
-gatesim, power, ir and mutants. The design rules, LVS, levels, goals and
-record did not run, and no run has taken the change on the current base.
-``make signoff`` now signs the changed chip off after the other chips.
+Two whole ``signoff run signoff/mauke_evb_deep-busy_tx.toml --record`` on an
+earlier base were killed for lack of memory in their design rule checks,
+whose decks took 36 GB beside the other runs; ``make signoff`` has since
+signed the changed chip off after the other chips.
+
+The first release run, from commit ``1fdcc24``, passed every group of the
+changed chip but its design rules (``runs/release-1.3.rst``), which failed
+on the fill beside two rerouted wires (Layout of the change).
+
+After the fill fix (commit ``79d98d0``) a whole ``signoff run`` of the
+changed chip, without ``--record``, on the layouts of a full rebuild in the
+working build gave SIGNOFF FAIL with 31 groups passed and one failed:
+design rules passed (three decks, 4,506 s) and LVS passed (24 of 24). The
+failed group was ``mutants``, which reported an error of the run and no
+result: the bench of the first mutant did not start, since its script was
+still open for writing when it was run ("Text file busy"). The clean-clone
+CI run was building beside it. That run is not a sign-off of the change;
+the release run from a clean checkout (``runs/release-1.3.rst``) is.
 
 Not checked
 -----------
 
-The whole sign-off run, the project's checks on the changed chip
-(``make checks-busy-tx``, which needs that run), and the stricter antenna deck
-on its GDS did not run. The flag 13 bounds leave out the extra period that a
+The run after the fill fix above gave no result for mutants, and
+``make checks-busy-tx`` was not run on it; both are part of the release
+run. The flag 13 bounds leave out the extra period that a
 synchronizer resolving late may add, which simulation does not show. After
 the reset of lane 0 only the loss of the whole reset is seen, not the loss
 of one of its two causes (Failing cases). The interface gives no upper
 bound for the answer to a read, so the 600 cycles in which a lost read must
 stay unanswered rest on the 32 to 38 cycles measured in the wrong versions.
-The coverage and mutants groups did not run on the changed bench.
+The coverage and mutants groups ran on the changed bench in CI (commit
+``1889eb5``), not yet in a whole release run.

@@ -86,8 +86,11 @@ checksums met. The changed chip `mauke_evb_deep-busy_tx` (40 spare gates,
 one spare flop and 10 spare diodes, no cell added, removed, moved or
 resized, base layers equal) failed only its design rule checks there, on
 metal fill 0.41 um from two rerouted wires. The ECO stage now renews the
-fill beside every new wire. The stricter antenna deck finds no item on
-the base's and the changed chip's GDS
+fill beside every new wire; a whole sign-off of the changed chip after
+that fix (commit `79d98d0`, working build) passed 31 groups, design rules
+and LVS among them, and gave no mutants result, its run stopping on an
+error of its own ("Text file busy"). The stricter antenna deck finds no
+item on the base's GDS and the changed chip's GDS before the fill fix
 ([runs/antenna-strict.rst](runs/antenna-strict.rst)). Records of the parts:
 [runs/release-1.3-base.rst](runs/release-1.3-base.rst),
 [runs/mauke_evb_deep-busy_tx.rst](runs/mauke_evb_deep-busy_tx.rst) and
@@ -96,7 +99,8 @@ the base's and the changed chip's GDS
 Open:
 
 - release 1.3: the release run repeated with the ECO stage's fill fix, all
-  six configurations to pass, and the hand-off views built from it
+  six configurations to pass, and the hand-off views built from it; the
+  stricter antenna deck on the changed chip's GDS after the fill fix
 - four limits of the testbench, each in [signoff/pending](signoff/pending)
   with its reason
 - the partition's mutants 0, 13, 24 and 25, argued in
