@@ -464,8 +464,9 @@ the budgets. Findings S1 to S5 are fixed in the plan and the design.
        with one cell moved, one pSD shape changed and one Activ fill shape
        changed (``make base-layers-bad``)
 
-The results come from the first release 1.3 run at ``1fdcc24``
-(``runs/release-1.3.rst``), the failing cases
+The results come from the release 1.3 run at ``48aab66``
+(``runs/release-1.3.rst``; its first attempt at ``1fdcc24`` gave the same
+figures), the failing cases
 (``runs/mauke_evb_deep-busy_tx.rst``) and the strict antenna runs
 (``runs/antenna-strict.rst``).
 
@@ -488,8 +489,8 @@ The results come from the first release 1.3 run at ``1fdcc24``
        the base partition's and chip's GDS
      - passes: sign-off's antenna check passes on both levels of the base
        and on the changed chip in the release run, and the stricter deck
-       finds no item on the base partition's, the base chip's and the
-       changed chip's GDS, each equal in content to the release run's
+       finds no item on the base partition's and the base chip's GDS, nor
+       on the changed chip's GDS of the release run, after the fill fix
    * - S3
      - ``make floorplan-check-deep`` with ``make spares-bad-evb_port_deep
        spares-bad-mauke_evb_deep``
@@ -506,6 +507,6 @@ The results come from the first release 1.3 run at ``1fdcc24``
    * - S5
      - ``make base-layers`` on the changed chip and ``make base-layers-bad``
      - passes: the 57 base layers of the base and the changed chip are
-       equal in the release run and after the ECO's fill fix; the moved
+       equal in the release run, after the ECO's fill fix; the moved
        cell, pSD shape and Activ fill cases, made from release 1.2's GDS,
        fail on their layers (``runs/base-layers.rst``)

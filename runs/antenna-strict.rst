@@ -237,6 +237,24 @@ and ``make antenna-strict-busy-tx``, beside the release run's build and its
 chip sign-off runs. No ratio over 200 was found, so no diode was added to
 the base. The kit's own deck was not run on these layouts.
 
+After the fill fix
+------------------
+
+The changed chip's metal fill was renewed after these runs (commit
+``79d98d0``, ``mauke_evb_deep-busy_tx.rst``), so its GDS changed. The strict
+copy ran again on the changed chip of the release run from a clean
+checkout of ``48aab66`` (``release-1.3.rst``), by
+``make antenna-strict-busy-tx`` at the lowest memory priority beside that
+run's sign-off, started once the run's filled GDS existed:
+
+.. code-block:: text
+
+   deck build/mauke_evb_deep-busy_tx/antenna_strict/antenna_strict.drc on build/mauke_evb_deep-busy_tx/mauke_evb_deep_filled.gds (mauke_evb_deep), 4 threads, 5758 s
+   ANTENNA STRICT PASS: 0 items at 0 gate shapes, 0 over the limit, 0 over the allowance (1.1 times the limit, 220 for Ant.b), 0 unread
+
+The base's two levels were not checked again, since their databases meet
+the same base checksums as before.
+
 Failing cases
 -------------
 

@@ -172,9 +172,9 @@ and 270 s on the three failing cases.
 Not checked
 -----------
 
-- The check has not yet compared a real metal-only change, since
-  ``build/mauke_evb_deep-busy_tx`` does not exist. ``make base-layers``
-  with its defaults fails on the missing file in this clone.
+- When this record was written the changed chip did not exist, and
+  ``make base-layers`` with its defaults failed on the missing file. Its
+  comparison of the real change is in the next section.
 - Drawn layers are compared, not the masks made from them. A derived mask
   (nSD as the complement of pSD, for example) follows from the compared
   layers, but the recognition and marker layers (Recog, TRANS, DigiBnd,
@@ -187,3 +187,25 @@ Not checked
   one on the three failing cases only. It used about one of its four
   threads (user time close to the wall time).
 - Neither target is part of ``make ci`` or ``make signoff``.
+
+The real change
+---------------
+
+In the release 1.3 run from a clean checkout of ``48aab66``
+(``release-1.3.rst``), ``make signoff`` ran ``make base-layers`` on the
+changed chip's filled GDS (after the ECO's fill fix) against the base
+chip's, and the failing cases after it:
+
+.. code-block:: text
+
+   compared after 35 s, hierarchical, 4 threads
+   layer                    GDS        base     changed      XOR um2
+   Activ.drawing            1/0     9561254     9561254       0.0000 PASS
+   Activ.filler            1/22       49821       49821       0.0000 PASS
+   GatPoly.filler          5/22       15819       15819       0.0000 PASS
+   pSD.drawing             14/0     2101523     2101523       0.0000 PASS
+   ...
+   BASE LAYERS PASS
+
+All 57 layers passed; the lines shown are four of them. Each failing case
+failed in the same run.

@@ -367,3 +367,25 @@ utilization of the core.
      -
      - 0, three decks
      -
+   * - release 1.3 run (release-1.3.rst)
+     - ``48aab66``
+     - all six configurations
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: six
+       SIGNOFF PASS, every project check passing on the four chips,
+       ``make handoff`` building all six levels' views
+     - +0.107 derivative chip, +0.106 changed chip
+     - 0
+     - +0.084
+     -
+     - 0, three decks on each level
+     -
+   * - strict antenna deck on the changed chip after the fill fix (antenna-strict.rst)
+     - ``48aab66``
+     - changed chip
+     - filled layout of the release 1.3 run, the strict copy
+     -
+     -
+     -
+     -
+     - 0 antenna items
+     -

@@ -426,19 +426,24 @@ design rules passed (three decks, 4,506 s) and LVS passed (24 of 24). The
 failed group was ``mutants``, which reported an error of the run and no
 result: the bench of the first mutant did not start, since its script was
 still open for writing when it was run ("Text file busy"). The clean-clone
-CI run was building beside it. That run is not a sign-off of the change;
-the release run from a clean checkout (``runs/release-1.3.rst``) is.
+CI run was building beside it. That run is not a sign-off of the change.
+
+The release run from a clean checkout of ``48aab66``
+(``runs/release-1.3.rst``) signed the changed chip off: SIGNOFF PASS with
+31 groups passed, design rules (three decks, 2,204 s), LVS (24 of 24) and
+mutants (26 of 30 and 19 of 20) among them, and every project check of
+the changed chip passing (flat timing, clocks, scan shift, four-state
+reset, IR sum, Gray buses, base layers). The strict antenna deck found no
+item on its GDS (``runs/antenna-strict.rst``).
 
 Not checked
 -----------
 
-The run after the fill fix above gave no result for mutants, and
-``make checks-busy-tx`` was not run on it; both are part of the release
-run. The flag 13 bounds leave out the extra period that a
+The flag 13 bounds leave out the extra period that a
 synchronizer resolving late may add, which simulation does not show. After
 the reset of lane 0 only the loss of the whole reset is seen, not the loss
 of one of its two causes (Failing cases). The interface gives no upper
 bound for the answer to a read, so the 600 cycles in which a lost read must
 stay unanswered rest on the 32 to 38 cycles measured in the wrong versions.
-The coverage and mutants groups ran on the changed bench in CI (commit
-``1889eb5``), not yet in a whole release run.
+The bench changes made after ``1fdcc24`` ran in the release run at
+``48aab66``.

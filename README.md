@@ -26,81 +26,64 @@ for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Results
 
-The release 1.1 and release 1.2 columns are from the release 1.2 run, one
+The release 1.1 and release 1.3 columns are from the release 1.3 run, one
 `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of commit
-`f088d98`, which rebuilt every level from synthesis, signed off all five
+`48aab66`, which rebuilt every level from synthesis, signed off all six
 configurations with SIGNOFF PASS and met release 1.0's checksums. Release
-1.1's figures in it equal those of its own run at `dbdaa2e`. Slack is the
-worst of both modes and every corner, with 5% OCV.
+1.1's figures in it equal those of its own run at `dbdaa2e`; its throttle
+figure is release 1.0's hand-off timing, not timed again. Where the changed
+chip of release 1.3 differs from its base, its figure is in brackets. Slack
+is the worst of both modes and every corner, with 5% OCV.
 
-| target | specification | release 1.1 | release 1.2 (derivative) |
+| target | specification | release 1.1 | release 1.3 (derivative) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | partition, chip and ECO chip | partition and chip |
+| sign-off verdict | SIGNOFF PASS | partition, chip and ECO chip | partition, base chip and changed chip |
 | lost fragments, sustained workload | 0 | 0 | 0 |
 | output rate, sustained workload | at least 90% | 95.2% | 94.3% |
-| partition setup, hold | no negative slack | +0.900, +0.082 ns | +0.102, +0.076 ns |
-| chip setup, hold | no negative slack | +0.410, +0.092 ns | +0.161, +0.063 ns |
-| flat timing setup, hold | no negative slack | +0.159, +0.082 ns | +0.101, +0.064 ns |
-| throttle, bank write to pin | 6 core cycles | 4.94 cycles | 4.91 cycles |
-| `core_clk` insertion, skew | 6.0 ns, 0.8 ns | 3.216, 0.465 ns | 3.407, 0.766 ns |
+| partition setup, hold | no negative slack | +0.900, +0.082 ns | +0.117, +0.061 ns |
+| chip setup, hold | no negative slack | +0.410, +0.092 ns | +0.107 (+0.106), +0.084 ns |
+| flat timing setup, hold | no negative slack | +0.159, +0.082 ns | +0.106 (+0.105), +0.061 ns |
+| throttle, bank write to pin | 6 core cycles | 4.94 cycles | 4.92 cycles |
+| `core_clk` insertion, skew | 6.0 ns, 0.8 ns (derivative 0.75 ns) | 3.216, 0.465 ns | 3.071 (3.072), 0.657 ns |
 | first throttle of the hot spot at 64 words | twice release 1.0's 2982 cycles | | 6308 to 6366 cycles |
-| static IR drop, VDD, sum of both levels | 3% | 0.510% | 0.560% |
+| static IR drop, VDD, sum of both levels | 3% | 0.510% | 0.577% |
 | drawn mutants caught, chip | 26 of 30 | 27 of 30 | 26 of 30 |
-| ECO cells added | at most 40 | 36 | |
+| ECO cells added | at most 40 | 36 | 0 (41 spare cells and 10 spare diodes used) |
 | die | derived | 3330 x 3330 um | 3720 x 3720 um, its goal |
-| power, `+test=workload`, typical | | 153.405 mW | 151.388 mW |
+| power, `+test=workload`, typical | | 153.405 mW | 151.678 (151.680) mW |
 
 Every figure of these runs is in the run records: release 1.0 in
 [runs/release.rst](runs/release.rst), release 1.1 in
-[runs/mauke_evb-status_read.rst](runs/mauke_evb-status_read.rst) and release
-1.2 in [runs/release-1.2.rst](runs/release-1.2.rst), with the derivative's
-closure in [runs/deep-closure.rst](runs/deep-closure.rst).
+[runs/mauke_evb-status_read.rst](runs/mauke_evb-status_read.rst), release
+1.2 in [runs/release-1.2.rst](runs/release-1.2.rst) and release 1.3, with
+the derivative against release 1.2, in
+[runs/release-1.3.rst](runs/release-1.3.rst).
 [runs/index.rst](runs/index.rst) lists every run that decided something and
-[runs/signoff.csv](runs/signoff.csv) holds the figures of the first
-release 1.3 run.
+[runs/signoff.csv](runs/signoff.csv) holds the figures of the release 1.3
+run.
 
 ## Closed and open
 
 Release 1.0 (commit `6579941`, RTL frozen at `c3d098b`), release 1.1
-(`dbdaa2e`) and release 1.2 (`f088d98`, the derivative's RTL frozen at
-`39e4386`) are signed off, and `make handoff` builds the hand-off views of
-all five levels. The derivative's layout stages time their wires with
-sign-off's corner factors and read sign-off's worst endpoints within
-0.05 ns, its partition's TopMetal1 straps cross the whole core, and its
-throttle is timed from the bank write to the pin. A second draw of the
-chip's mutants (`--seed 2`) catches 28 of 30 and 19 of 20 on all three
-chips, and `test=admission` passes at bench seeds 1 to 20. Both came after
-the release 1.2 run, which used the bench before them. A stricter copy
-of the kit's antenna deck, which no longer counts a driver that only a
-higher metal joins, finds no violation on either level of the released
-derivative ([runs/antenna-strict.rst](runs/antenna-strict.rst)).
-
-Release 1.3 of the derivative is in work and not yet released. The first
-release run (`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-`1fdcc24`, [runs/release-1.3.rst](runs/release-1.3.rst)) rebuilt every level
-and gave SIGNOFF PASS at `evb_port`, `mauke_evb`, `mauke_evb-status_read`,
-`evb_port_deep` and the spare-cell base `mauke_evb_deep` (setup +0.107 ns,
-hold +0.084 ns, core skew 0.657 ns against 0.75 ns, release 1.2: 0.766 ns),
-with every project check passing on the four chips and release 1.0's
-checksums met. The changed chip `mauke_evb_deep-busy_tx` (40 spare gates,
+(`dbdaa2e`), release 1.2 (`f088d98`, the derivative's RTL frozen at
+`39e4386`) and release 1.3 (`48aab66`) are signed off, and `make handoff`
+builds the hand-off views of all six levels. Release 1.3 replaces release
+1.2 as the derivative's hand-off; release 1.2 is rebuilt from its own
+commit. Its spare-cell base has spare groups in both levels and a core
+skew of 0.657 ns against 0.75 ns (release 1.2: 0.766 ns). Its changed chip
+`mauke_evb_deep-busy_tx` adds `busy_tx` and flag 13 with 40 spare gates,
 one spare flop and 10 spare diodes, no cell added, removed, moved or
-resized, base layers equal) failed only its design rule checks there, on
-metal fill 0.41 um from two rerouted wires. The ECO stage now renews the
-fill beside every new wire; a whole sign-off of the changed chip after
-that fix (commit `79d98d0`, working build) passed 31 groups, design rules
-and LVS among them, and gave no mutants result, its run stopping on an
-error of its own ("Text file busy"). The stricter antenna deck finds no
-item on the base's GDS and the changed chip's GDS before the fill fix
-([runs/antenna-strict.rst](runs/antenna-strict.rst)). Records of the parts:
-[runs/release-1.3-base.rst](runs/release-1.3-base.rst),
+resized, and base layers equal to the base's. The stricter copy of the
+kit's antenna deck finds no item on either base level or on the changed
+chip ([runs/antenna-strict.rst](runs/antenna-strict.rst)). Records of the
+parts: [runs/release-1.3-base.rst](runs/release-1.3-base.rst),
 [runs/mauke_evb_deep-busy_tx.rst](runs/mauke_evb_deep-busy_tx.rst) and
-[runs/base-layers.rst](runs/base-layers.rst).
+[runs/base-layers.rst](runs/base-layers.rst). The first release 1.3 run, at
+`1fdcc24`, failed the changed chip's design rules on metal fill beside two
+rerouted wires; the ECO stage now renews the fill beside every new wire.
 
 Open:
 
-- release 1.3: the release run repeated with the ECO stage's fill fix, all
-  six configurations to pass, and the hand-off views built from it; the
-  stricter antenna deck on the changed chip's GDS after the fill fix
 - four limits of the testbench, each in [signoff/pending](signoff/pending)
   with its reason
 - the partition's mutants 0, 13, 24 and 25, argued in
@@ -109,16 +92,21 @@ Open:
   at the pins ([runs/chip-mutants-seed2.rst](runs/chip-mutants-seed2.rst))
 - the status read's test, which reads lane 0's aligned and live flags only
   as 1 ([runs/mauke_evb-status_read.rst](runs/mauke_evb-status_read.rst))
-- the released derivative chip's core skew of 0.766 ns against 0.8 ns
-  (0.657 ns in release 1.3's base), its `in3_throttle` path at placement
-  (-2.03 ns until the tree stage lets repeaters into the channels), the output paths' read word muxes still
-  driving long wires with small cells, and the layout tool's reading of the
-  pad nets, which stays pessimistic against sign-off
+- release 1.3's thin margins: +0.13 ns at the changed register
+  `status_word_q[13]` at the ECO's extraction, and a transmit tree offset
+  chosen from three layouts; flag 13's bounds leave out a late
+  synchronizer period, and the interface gives no bound for the answer to a
+  read ([runs/mauke_evb_deep-busy_tx.rst](runs/mauke_evb_deep-busy_tx.rst))
+- release 1.1's ECO renews fill only on its nets' guide tiles, the weakness
+  that failed release 1.3's first run; it passed its design rules and is
+  unchanged
+- the derivative chip's `in3_throttle` path at placement (-2.03 ns until
+  the tree stage lets repeaters into the channels), the output paths' read
+  word muxes still driving long wires with small cells, and the layout
+  tool's reading of the pad nets, which stays pessimistic against sign-off
   ([runs/deep-closure.rst](runs/deep-closure.rst))
-- no whole sign-off run yet of the `test=busy_tx` changes made after
-  `1fdcc24` (CI runs their function groups), and the derivative's bench
-  runs of 43 to 52 s, over the 40 s at which sign-off notes that its mutant
-  runs grow slow
+- the derivative's bench runs of 43 to 52 s, over the 40 s at which
+  sign-off notes that its mutant runs grow slow
 
 ## Building and testing
 
