@@ -1,13 +1,23 @@
 set design evb_port_deep
 
-# pin shapes from overlapping wires
+# pin shapes from joining wires
 # The chip's router takes every obstruction for another net's. A partition wire that crosses the
-# middle of its own pin then left the chip no clean way in (core_rst_n, Metal4), so obstruction
-# rectangles that overlap a pin on the pin's layer are written as shapes of that pin.
-proc overlaps {a b} {
+# middle of its own pin then left the chip no clean way in (core_rst_n, Metal4), and one that
+# only abuts the end of such a wire kept a top wire at cfg_word[31] too close to it. Wire
+# rectangles that overlap or abut a pin on the pin's layer, directly or through other such
+# rectangles, are written as shapes of that pin.
+proc joins {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
-  expr {$ax0 < $bx1 && $ax1 > $bx0 && $ay0 < $by1 && $ay1 > $by0}
+  if {$ax0 > $bx1 || $ax1 < $bx0 || $ay0 > $by1 || $ay1 < $by0} {
+    return 0
+  }
+  expr {min($ax1, $bx1) > max($ax0, $bx0) || min($ay1, $by1) > max($ay0, $by0)}
+}
+
+proc wire_like {rect} {
+  lassign $rect x0 y0 x1 y1
+  expr {min($x1 - $x0, $y1 - $y0) <= 1.0}
 }
 
 proc finish_abstract_lef {file} {
@@ -33,7 +43,43 @@ proc finish_abstract_lef {file} {
     }
   }
 
-  # obstruction rectangles that join a pin
+  # obstruction rectangles that join a pin, repeated until no more join
+  set obstructions {}
+  set in_obs 0
+  foreach line $lines {
+    if {[regexp {^  OBS} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^  END} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+    } elseif {$in_obs && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      set rect [list $x0 $y0 $x1 $y1]
+      if {$layer in {Metal2 Metal3 Metal4 Metal5} && [wire_like $rect]} {
+        lappend obstructions [list $layer $rect]
+      }
+    }
+  }
+  set owners {}
+  set growing 1
+  while {$growing} {
+    set growing 0
+    foreach shape $obstructions {
+      if {[dict exists $owners $shape]} {
+        continue
+      }
+      lassign $shape layer rect
+      foreach entry $pin_rects {
+        lassign $entry name pin_layer pin_rect
+        if {$pin_layer eq $layer && [joins $rect $pin_rect]} {
+          dict set owners $shape $name
+          lappend pin_rects [list $name $layer $rect]
+          set growing 1
+          break
+        }
+      }
+    }
+  }
+
   set joined {}
   set kept {}
   set in_obs 0
@@ -44,17 +90,9 @@ proc finish_abstract_lef {file} {
       set in_obs 0
     } elseif {$in_obs && [regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
     } elseif {$in_obs && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
-      set rect [list $x0 $y0 $x1 $y1]
-      set owner ""
-      foreach entry $pin_rects {
-        lassign $entry name pin_layer pin_rect
-        if {$pin_layer eq $layer && [overlaps $rect $pin_rect]} {
-          set owner $name
-          break
-        }
-      }
-      if {$owner ne ""} {
-        dict lappend joined $owner [list $layer $rect]
+      set shape [list $layer [list $x0 $y0 $x1 $y1]]
+      if {[dict exists $owners $shape]} {
+        dict lappend joined [dict get $owners $shape] $shape
         continue
       }
     }
