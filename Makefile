@@ -7,7 +7,7 @@ BLOCKS += $(DEEP_BLOCKS)
 SDC_evb_port_deep := constraints/evb_port.func.sdc
 SDC_mauke_evb_deep := constraints/mauke_evb.func.sdc
 
-# release 1.3 of the derivative, a metal-only change of its chip
+# the derivative chip's sources with busy_tx
 BUSY_TX := mauke_evb_deep-busy_tx
 BUSY_TX_BUILD := $(BUILD)/$(BUSY_TX)
 BUSY_TX_SOURCE := $(BUSY_TX_BUILD)/src
@@ -46,14 +46,8 @@ $(addprefix spares-bad-,$(DEEP_BLOCKS)): spares-bad-%: $(BUILD)/%/place.def
 	  fi; \
 	done
 
-pictures: doc/figures/mauke_evb_eco_region.png doc/figures/mauke_evb_deep_busy_tx_region.png $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png) \
+pictures: $(foreach block,$(BLOCKS),doc/figures/$(block)_placed.png) \
   $(foreach block,$(BLOCKS),$(if $(wildcard flow/$(block)/finish.tcl),doc/figures/$(block)_routed.png))
-
-# the region of release 1.3's change: the spares it took, the free ones and its rerouted nets
-doc/figures/mauke_evb_deep_busy_tx_region.png: $(BUILD)/mauke_evb_deep-busy_tx/eco.def flow/mauke_evb_deep/eco_picture.py
-	@mkdir -p $(dir $@)
-	$(FILL_PYTHON) flow/mauke_evb_deep/eco_picture.py $< $(BUILD)/mauke_evb_deep-busy_tx/reports/eco.cells.rpt \
-	  $(BUILD)/mauke_evb_deep-busy_tx/reports/eco.nets.rpt $@
 
 doc/figures/%_placed.png: $(BUILD)/%/placed.png
 	@mkdir -p $(dir $@)
@@ -129,26 +123,55 @@ busy-tx-patch: $(DEEP_SOURCE)/applied
 -include deep/bench.mk
 -include eco/busy_tx.mk
 
-# continuous integration: sources against the limits, the testbench with its coverage and mutants at both levels, on
-# the patched sources of release 1.1, at both levels of the derivative and on release 1.3's patched derivative chip;
-# the partition and the chip through placement with their floorplan checks, equivalence of the placed partition
-# and the early sign-off of both levels; the derivative's partition through placement with its
-# floorplan check and early sign-off, the hot spot on a derivative with a stuck bank address bit,
-# release 1.3's bench on the derivative without its change and on wrong versions of it, and the
-# failing cases of the strict antenna deck
+# The chip is laid out from release 1.0's sources with the status read, and the derivative chip
+# from the derivative's with busy_tx, each from a copy of its patched sources.
+$(ECO_SOURCE)/rtl/%.sv $(ECO_SOURCE)/tb/%.sv: $(ECO_SOURCE)/applied ;
+
+# lane receiver alone on random legal streams, reset at random byte phases, and its failing cases:
+# the first-match receiver of releases 1.0 to 1.3, and an illegal word in the stream
+LANE_RECEIVER := $(BUILD)/lane_receiver
+LANE_RECEIVER_RESETS ?= 3000
+
+$(LANE_RECEIVER)/%/Vtb_lane_receiver: tests/unit/tb_lane_receiver.sv rtl/evb_pkg.sv rtl/lane_receiver.sv tests/cases/lane_receiver_first_match.sv
+	mkdir -p $(dir $@)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane_receiver \
+	  --Mdir $(dir $@) -o Vtb_lane_receiver $(abspath rtl/evb_pkg.sv) \
+	  $(abspath $(if $(filter first_match,$*),tests/cases/lane_receiver_first_match.sv,rtl/lane_receiver.sv)) \
+	  $(abspath tests/unit/tb_lane_receiver.sv) > $(dir $@)build.log 2>&1 || (tail -20 $(dir $@)build.log; exit 1)
+
+lane_receiver_run = $(LANE_RECEIVER)/$(1)/Vtb_lane_receiver +seed=1 +resets=$(LANE_RECEIVER_RESETS) $(2) \
+	| grep -v '^- ' > $(LANE_RECEIVER)/$(1)/run$(3).log; tail -1 $(LANE_RECEIVER)/$(1)/run$(3).log; \
+	grep -q "^LANE RECEIVER PASS" $(LANE_RECEIVER)/$(1)/run$(3).log
+
+lane-receiver: $(LANE_RECEIVER)/repaired/Vtb_lane_receiver
+	@$(call lane_receiver_run,repaired)
+
+lane-receiver-bad: $(LANE_RECEIVER)/first_match/Vtb_lane_receiver $(LANE_RECEIVER)/repaired/Vtb_lane_receiver
+	@$(call check_case,$(call lane_receiver_run,first_match),$(LANE_RECEIVER)/first_match/run.log,tests/cases/lane_receiver_first_match.sv,ERROR code error entry)
+	@$(call check_case,$(call lane_receiver_run,repaired,+inject_every=997,_inject),$(LANE_RECEIVER)/repaired/run_inject.log,an illegal word every 997 words,ERROR code error entry)
+
+.PHONY: lane-receiver lane-receiver-bad
+
+# continuous integration: sources against the limits, the testbench with its coverage and mutants at
+# both levels of both products; the partition and the chip through placement with their floorplan
+# checks, equivalence of the placed partition and the early sign-off of both levels; the
+# derivative's partition through placement with its floorplan check and early sign-off, the hot spot
+# on a derivative with a stuck bank address bit, the busy_tx bench on the derivative without the
+# change and on wrong versions of it, the lane receiver alone, and the failing cases of the lane
+# receiver and of the strict antenna deck
 CI_OUT := $(BUILD)/ci
 # The derivative's configurations, the longest, start first, and the layout runs beside them in a
 # make of its own, one target at a time.
-CI_CONFIGS := evb_port_deep mauke_evb_deep $(BUSY_TX) evb_port mauke_evb $(ECO)
+CI_CONFIGS := evb_port_deep mauke_evb_deep evb_port mauke_evb
 CI_JOBS ?= 5
 
 ci:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-layout-serial ci-function
 	$(MAKE) ci-early
 
-ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad busy-tx-bad antenna-strict-bad
+ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad busy-tx-bad antenna-strict-bad lane-receiver lane-receiver-bad
 
-ci-layout-serial: eco-source deep-source
+ci-layout-serial: eco-source deep-source busy-tx-source
 	$(MAKE) -j1 ci-layout
 
 $(addprefix ci-function-,$(CI_CONFIGS)): ci-function-%: eco-source deep-source busy-tx-source
@@ -161,23 +184,19 @@ ci-early: early-evb_port early-mauke_evb early-evb_port_deep
 
 .PHONY: ci ci-function ci-layout ci-layout-serial ci-early $(addprefix ci-function-,$(CI_CONFIGS))
 
-# sign-off from a clean checkout: every layout to GDS, release 1.0's chip, the ECO chip of
-# release 1.1 and both levels of the derivative, the sign-off command on each (the partitions first,
-# since the chips' levels checks read their runs, then the three chips side by side), then the
+# sign-off from a clean checkout: every level to GDS, the sign-off command on each (the partitions
+# first, since the chips' levels checks read their runs, then both chips side by side), then the
 # project's own checks; every part runs, and the target fails if any part failed
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_RUNS := $(BUILD)/signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARTITIONS := evb_port evb_port_deep
-SIGNOFF_CHIPS := mauke_evb $(ECO) mauke_evb_deep
-SIGNOFF_LATE := $(METAL_ECO)
+SIGNOFF_CHIPS := mauke_evb mauke_evb_deep
 
-# Two chip runs of the derivative's size in their design rule checks at once ran out of memory,
-# so the changed chip is signed off after the other three. The stricter antenna deck is no part of
-# this target: it takes about three hours a chip, longer than the rest of the run after the
-# partitions, and its own target 'make antenna-strict' checks the same GDS files.
-signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep deep-source \
-  metal-eco synth-mauke_evb_deep-busy_tx busy-tx-source
+# The stricter antenna deck is no part of this target: it takes about three hours a chip, longer
+# than the rest of the run after the partitions, and its own target 'make antenna-strict' checks
+# the same GDS files.
+signoff: fill-evb_port fill-mauke_evb fill-evb_port_deep fill-mauke_evb_deep eco-source deep-source busy-tx-source
 	@mkdir -p $(SIGNOFF_RUNS)
 	@status=0; \
 	jobs=""; \
@@ -192,47 +211,9 @@ signoff: fill-evb_port fill-mauke_evb eco fill-evb_port_deep fill-mauke_evb_deep
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for level in $(SIGNOFF_CHIPS); do cat $(SIGNOFF_RUNS)/$$level.log; done; \
-	for level in $(SIGNOFF_LATE); do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_RUNS)/$$level > $(SIGNOFF_RUNS)/$$level.log 2>&1 || status=1; \
-	  cat $(SIGNOFF_RUNS)/$$level.log; \
-	done; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check checks-evb_port checks-mauke_evb checks-cases flat-timing ir-sum || status=1; \
-	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) checks-eco || status=1; \
 	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check-deep checks-deep || status=1; \
-	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) checks-busy-tx base-layers base-layers-bad || status=1; \
 	exit $$status
-
-# the project's own checks on the ECO chip: its layout, netlist, RTL and sign-off run in place of
-# release 1.0's
-ECO_CHECKS := CHECK_LAYOUT=$(ECO) CHECK_STAGE=eco CHECKS=$(BUILD)/scripts/$(ECO)
-
-checks-eco:
-	@status=0; \
-	$(MAKE) --no-print-directory gray-mauke_evb clocks-mauke_evb $(ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory scan-mauke_evb $(ECO_CHECKS) SCAN_NETLISTS_mauke_evb="$(BUILD)/evb_port/finish.v $(ECO_BUILD)/eco.v" || status=1; \
-	$(MAKE) --no-print-directory xprop $(ECO_CHECKS) XPROP_RTL="$(ECO_RTL)" || status=1; \
-	$(MAKE) --no-print-directory flat-timing $(ECO_CHECKS) FLAT=$(BUILD)/flat/$(ECO) || status=1; \
-	$(MAKE) --no-print-directory ir-sum FLAT=$(BUILD)/flat/$(ECO) IR_CHIP=$(SIGNOFF_REPORTS)/$(ECO)/report.json IR_CHIP_NAME=$(ECO) || status=1; \
-	exit $$status
-
-# the project's own checks on release 1.3's changed chip: its layout, netlist, RTL and sign-off run
-# in place of the derivative chip's, on the derivative partition's
-METAL_ECO_CHECKS := CHECK_LAYOUT=mauke_evb_deep-busy_tx CHECK_STAGE=eco CHECKS=$(BUILD)/scripts/mauke_evb_deep-busy_tx
-METAL_ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mauke_evb_deep-busy_tx.json"))["files"]))')
-
-checks-busy-tx: busy-tx-source
-	@status=0; \
-	$(MAKE) --no-print-directory gray-mauke_evb_deep clocks-mauke_evb_deep $(METAL_ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory scan-mauke_evb_deep $(METAL_ECO_CHECKS) \
-	  SCAN_NETLISTS_mauke_evb_deep="$(BUILD)/evb_port_deep/finish.v $(BUILD)/mauke_evb_deep-busy_tx/eco.v" || status=1; \
-	$(MAKE) --no-print-directory xprop $(METAL_ECO_CHECKS) XPROP_RTL="$(METAL_ECO_RTL)" XPROP_DEFINES=-DCHIP_MODULE=mauke_evb_deep || status=1; \
-	$(MAKE) --no-print-directory flat-timing $(DEEP_FLAT) FLAT=$(BUILD)/flat/mauke_evb_deep-busy_tx $(METAL_ECO_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory ir-sum $(DEEP_FLAT) FLAT=$(BUILD)/flat/mauke_evb_deep-busy_tx IR_PARTITION=$(SIGNOFF_REPORTS)/evb_port_deep/report.json \
-	  IR_CHIP=$(SIGNOFF_REPORTS)/mauke_evb_deep-busy_tx/report.json IR_CHIP_NAME=mauke_evb_deep-busy_tx IR_PARTITION_NAME=evb_port_deep \
-	  IR_PARTITION_LIMITS=signoff/evb_port_deep.limits.toml IR_CHIP_LIMITS=signoff/mauke_evb_deep.limits.toml || status=1; \
-	exit $$status
-
-.PHONY: checks-busy-tx
 
 # hand-off views of both levels from the databases of one sign-off run
 # Each file that the run read from outside its folder is copied only when its checksum is one that
@@ -317,7 +298,7 @@ define handoff_finish
 	@ls -l $(HANDOFF)/$(1) $(HANDOFF)/$(1)/timing
 endef
 
-handoff: handoff-evb_port handoff-mauke_evb handoff-eco handoff-evb_port_deep handoff-mauke_evb_deep handoff-busy-tx
+handoff: handoff-evb_port handoff-mauke_evb handoff-evb_port_deep handoff-mauke_evb_deep
 
 # The abstract is checked against the chip's run, which read it. It is copied first, because the
 # chip's timing reads it from the hand-off folder.
@@ -335,17 +316,6 @@ handoff-mauke_evb: handoff-evb_port
 	@test -s $(handoff_pad_sdc) || { echo "$(handoff_pad_sdc) is missing: the sign-off run is not whole"; exit 1; }
 	python3 scripts/pin_order.py --pads $(handoff_pad_sdc) $(SIGNOFF_RUNS)/mauke_evb/layout/final.def $(HANDOFF)/mauke_evb.partial/mauke_evb.pads.csv
 	$(call handoff_finish,mauke_evb)
-
-# the ECO chip of release 1.1 on release 1.0's partition views
-HANDOFF_GDS_$(ECO) ?= $(ECO_BUILD)/mauke_evb_filled.gds
-handoff_eco_pad_sdc := $(SIGNOFF_RUNS)/$(ECO)/timing/func/$(handoff_corner_slow)/effective.sdc
-
-handoff-eco: handoff-evb_port
-	$(call handoff_level_start,$(ECO))
-	$(call handoff_level,mauke_evb,$(ECO))
-	@test -s $(handoff_eco_pad_sdc) || { echo "$(handoff_eco_pad_sdc) is missing: the sign-off run is not whole"; exit 1; }
-	python3 scripts/pin_order.py --pads $(handoff_eco_pad_sdc) $(SIGNOFF_RUNS)/$(ECO)/layout/final.def $(HANDOFF)/$(ECO).partial/mauke_evb.pads.csv
-	$(call handoff_finish,$(ECO))
 
 # the deep-buffer derivative's two levels, on release 1.0's constraints
 HANDOFF_ABSTRACT_DEEP ?= $(BUILD)/evb_port_deep/abstract
@@ -378,18 +348,7 @@ handoff-mauke_evb_deep: handoff-evb_port_deep
 	python3 scripts/pin_order.py --pads $(handoff_deep_pad_sdc) $(SIGNOFF_RUNS)/mauke_evb_deep/layout/final.def $(HANDOFF)/mauke_evb_deep.partial/mauke_evb_deep.pads.csv
 	$(call handoff_finish,mauke_evb_deep)
 
-# release 1.3's changed chip on the derivative partition's views
-HANDOFF_GDS_$(METAL_ECO) ?= $(METAL_ECO_BUILD)/mauke_evb_deep_filled.gds
-handoff_busy_tx_pad_sdc := $(SIGNOFF_RUNS)/$(METAL_ECO)/timing/func/$(handoff_corner_slow)/effective.sdc
-
-handoff-busy-tx: handoff-evb_port_deep
-	$(call handoff_level_start,$(METAL_ECO))
-	$(call handoff_level,mauke_evb_deep,$(METAL_ECO))
-	@test -s $(handoff_busy_tx_pad_sdc) || { echo "$(handoff_busy_tx_pad_sdc) is missing: the sign-off run is not whole"; exit 1; }
-	python3 scripts/pin_order.py --pads $(handoff_busy_tx_pad_sdc) $(SIGNOFF_RUNS)/$(METAL_ECO)/layout/final.def $(HANDOFF)/$(METAL_ECO).partial/mauke_evb_deep.pads.csv
-	$(call handoff_finish,$(METAL_ECO))
-
-.PHONY: signoff checks-eco handoff handoff-evb_port handoff-mauke_evb handoff-eco handoff-evb_port_deep handoff-mauke_evb_deep handoff-busy-tx
+.PHONY: signoff handoff handoff-evb_port handoff-mauke_evb handoff-evb_port_deep handoff-mauke_evb_deep
 
 # released pin order of the derivative partition, from release 1.0's routed partition
 pin-order-deep: $(BUILD)/evb_port/finish.def $(BUILD)/evb_port_deep/synth.v
@@ -487,13 +446,8 @@ $(addprefix antenna-strict-,$(ANTENNA_LEVELS)): SHELL := /bin/bash
 $(addprefix antenna-strict-,$(ANTENNA_LEVELS)): antenna-strict-%:
 	$(call antenna_check,$(ANTENNA_LAYOUTS)/$*/$*_filled.gds,$*,$(BUILD)/$*/antenna_strict)
 
-# release 1.3's changed chip
-antenna-strict-busy-tx: SHELL := /bin/bash
-antenna-strict-busy-tx:
-	$(call antenna_check,$(BUILD)/mauke_evb_deep-busy_tx/mauke_evb_deep_filled.gds,mauke_evb_deep,$(BUILD)/mauke_evb_deep-busy_tx/antenna_strict)
-
-# all three after 'make signoff' (or on its GDS files), side by side, about 4 GB each
-ANTENNA_ALL := $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict-busy-tx
+# both after 'make signoff' (or on its GDS files), side by side, about 4 GB each
+ANTENNA_ALL := $(addprefix antenna-strict-,$(ANTENNA_LEVELS))
 antenna-strict:
 	@status=0; jobs=""; \
 	for target in $(ANTENNA_ALL); do \
@@ -525,4 +479,4 @@ antenna-strict-bad: $(ANTENNA_CASE)/antenna_gate_wire.gds
 	  echo "antenna_late_driver fails the kit's own deck too, see $(ANTENNA_CASE)/kit_late_driver/antenna.log"; exit 1; \
 	fi
 
-.PHONY: $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict-busy-tx antenna-strict antenna-strict-bad
+.PHONY: $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict antenna-strict-bad

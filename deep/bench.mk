@@ -11,14 +11,14 @@ HOTSPOT_MODELS := $(HOTSPOT_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavior
 	$(HOTSPOT_KIT)/sg13g2_io/verilog/sg13g2_io.v
 HOTSPOT_FILES = $(shell python3 -c 'import json, sys; d = json.load(open("designs/mauke_evb_deep.json")); \
 	print(" ".join(f.replace(sys.argv[1], sys.argv[2], 1) for f in d["files"] + d["bench"]["files"]))' \
-	$(DEEP_SOURCE) $(HOTSPOT_CASE)/src)
+	$(BUSY_TX_SOURCE) $(HOTSPOT_CASE)/src)
 
 .PHONY: hotspot-bad hotspot-case
 
-$(HOTSPOT_CASE)/src/applied: $(DEEP_SOURCE)/applied $(HOTSPOT_PATCH)
+$(HOTSPOT_CASE)/src/applied: $(BUSY_TX_SOURCE)/applied $(HOTSPOT_PATCH)
 	rm -rf $(HOTSPOT_CASE)/src
 	mkdir -p $(HOTSPOT_CASE)
-	cp -r $(DEEP_SOURCE) $(HOTSPOT_CASE)/src
+	cp -r $(BUSY_TX_SOURCE) $(HOTSPOT_CASE)/src
 	patch -d $(HOTSPOT_CASE)/src -p1 --no-backup-if-mismatch --quiet < $(HOTSPOT_PATCH)
 	touch $@
 

@@ -1,31 +1,31 @@
 {
   "top": "mauke_evb_deep",
   "files": [
-    "build/deep/src/rtl/evb_pkg.sv",
-    "build/deep/src/rtl/sync_bit.sv",
-    "build/deep/src/rtl/reset_sync.sv",
-    "build/deep/src/rtl/clock_gate.sv",
-    "build/deep/src/rtl/fifo_reset_handshake.sv",
-    "build/deep/src/rtl/cdc_fifo.sv",
-    "build/deep/src/rtl/sram_bank.sv",
-    "build/deep/src/rtl/lane_receiver.sv",
-    "build/deep/src/rtl/deskew_buffer.sv",
-    "build/deep/src/rtl/header_parser.sv",
-    "build/deep/src/rtl/admission.sv",
-    "build/deep/src/rtl/queue_manager.sv",
-    "build/deep/src/rtl/port_counters.sv",
-    "build/deep/src/rtl/evb_port_deep.sv",
-    "build/deep/src/rtl/pad_in.sv",
-    "build/deep/src/rtl/pad_out.sv",
-    "build/deep/src/rtl/scan_out_mux.sv",
-    "build/deep/src/rtl/clock_forward.sv",
-    "build/deep/src/rtl/free_space.sv",
-    "build/deep/src/rtl/deskew_release.sv",
-    "build/deep/src/rtl/register_file.sv",
-    "build/deep/src/rtl/output_arbiter.sv",
-    "build/deep/src/rtl/output_path.sv",
-    "build/deep/src/rtl/output_serializer.sv",
-    "build/deep/src/rtl/mauke_evb_deep.sv"
+    "build/mauke_evb_deep-busy_tx/src/rtl/evb_pkg.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/sync_bit.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/reset_sync.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/clock_gate.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/fifo_reset_handshake.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/cdc_fifo.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/sram_bank.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/lane_receiver.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/deskew_buffer.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/header_parser.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/admission.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/queue_manager.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/port_counters.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/evb_port_deep.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/pad_in.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/pad_out.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/scan_out_mux.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/clock_forward.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/free_space.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/deskew_release.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/register_file.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/output_arbiter.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/output_path.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/output_serializer.sv",
+    "build/mauke_evb_deep-busy_tx/src/rtl/mauke_evb_deep.sv"
   ],
   "inc": [],
   "clocks": [
@@ -95,8 +95,8 @@
   "bench": {
     "top": "tb_mauke_evb",
     "files": [
-      "build/deep/src/tb/evb_model.sv",
-      "build/deep/src/tb/tb_mauke_evb.sv"
+      "build/mauke_evb_deep-busy_tx/src/tb/evb_model.sv",
+      "build/mauke_evb_deep-busy_tx/src/tb/tb_mauke_evb.sv"
     ],
     "inc": [],
     "data": [],
@@ -112,12 +112,12 @@
       "+test=abort",
       "+test=registers",
       "+test=drr",
-      "+test=status",
+      "+test=status,busy_tx",
       "+test=hotspot"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/deep/src/tb/evb_model.sv",
+  "model": "build/mauke_evb_deep-busy_tx/src/tb/evb_model.sv",
   "macros": [
     "RM_IHPSG13_1P_1024x32_c2_bm_bist",
     "evb_port_deep"

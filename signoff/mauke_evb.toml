@@ -1,7 +1,7 @@
 include = "signoff/mauke_evb.limits.toml"
-design = "design.json"
+design = "designs/mauke_evb.json"
 
-# a 3.3 mm die with 132,000 instances, filled
+# release 1.0's chip with the status read, a 3.3 mm die with 132,000 instances, filled
 patience = 3
 
 [vars]
