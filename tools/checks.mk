@@ -17,6 +17,7 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 
 checks-evb_port: gray-evb_port clocks-evb_port scan-evb_port
 checks-mauke_evb: gray-mauke_evb clocks-mauke_evb scan-mauke_evb xprop
+xprop xprop-case: eco-source
 checks-cases: gray-evb_port-bad clocks-evb_port-bad scan-evb_port-bad xprop-bad flat-timing-bad ir-sum-bad
 
 # Gray buses and clock trees, timed on the routed layout at both corners
@@ -103,7 +104,7 @@ scan-evb_port-bad:
 	@$(call check_case,$(MAKE) --no-print-directory scan-evb_port CHECKS=$(CHECKS)/case SCAN_NETLISTS_evb_port=tests/cases/scan_closed_gate_evb_port.v,$(CHECKS)/case/evb_port/scan/sim.log,tests/cases/scan_closed_gate_evb_port.v,SCAN FAIL)
 
 # four-state chip RTL with every reset pin pulsed, control pins watched in reset and after
-XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mauke_evb.json"))["files"]))')
 XPROP_DEFINES ?=
 
 xprop_check = @mkdir -p $(CHECKS)/xprop; \
@@ -162,7 +163,7 @@ ir-sum-bad:
 DEEP_XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mauke_evb_deep.json"))["files"]))')
 DEEP_FLAT := FLAT=$(BUILD)/flat/mauke_evb_deep FLAT_BLOCK=mauke_evb_deep FLAT_PARTITION=evb_port_deep FLAT_CONSTRAINTS=mauke_evb
 
-checks-deep: deep-source
+checks-deep: deep-source busy-tx-source
 	@status=0; \
 	$(MAKE) --no-print-directory gray-evb_port_deep clocks-evb_port_deep scan-evb_port_deep || status=1; \
 	$(MAKE) --no-print-directory gray-mauke_evb_deep clocks-mauke_evb_deep scan-mauke_evb_deep || status=1; \
