@@ -108,7 +108,9 @@ last common release. The release rule is:
    window.
 
 A lane that leaves the live set, or is reset, ends its open fragment as in
-the abort rule below.
+the abort rule below. Words that its deskew buffer still holds are
+discarded and counted in counter 1, so a fragment whose tail arrived shortly
+before is aborted too.
 
 Throttle and busy
 -----------------
@@ -210,9 +212,9 @@ Each output has a deficit round-robin arbiter over the four inputs' queues
 for that output, with the quantum of input *i* in register ``quantum_i``. On
 its turn, a queue with a complete fragment adds its quantum to its deficit
 and sends whole fragments while the next one's length is within the deficit.
-An empty queue's deficit is cleared when its turn comes. A quantum at least
-``L_MAX`` guarantees
-a fragment per turn.
+A queue that holds no complete fragment during its turn, also one that
+empties in it, has its deficit cleared, as in the usual deficit round robin.
+A quantum at least ``L_MAX`` guarantees a fragment per turn.
 
 Registers
 ---------
@@ -267,7 +269,7 @@ order is free.
      - 9
      - 99
      - at least ``H + L_MAX`` = 99, at most 447 and below
-       ``(8128 >> k_mon) - 64``
+       ``(7936 >> k_mon) - 64`` (431 at ``k_mon`` 4, 183 at 5)
    * - ``0x07``
      - ``busy_on``
      - 14
@@ -300,8 +302,12 @@ back in bit 0 at ``0x8A``, with the other bits 0.
 A configuration word with address bit 7 set is a read. The chip answers with
 one status word on output lane 0, sent between two fragments,
 ``{address, 8'h00, value}`` with the code ``0100``. Reads are answered in
-order. A read that arrives while the previous one is still unanswered is
-dropped.
+order. A read is held until its status word has entered output 0's transmit
+buffer, and a read that arrives while the previous one is held is dropped.
+A read is also lost when lane 0 is not live as it arrives (see the resets
+below), and when a transmit reset clears its status word from output 0's
+transmit path (Resets). Software repeats a read that has not been answered
+after a time-out.
 
 .. list-table:: Read addresses
    :header-rows: 1
@@ -329,7 +335,9 @@ dropped.
    * - 0
      - code errors and elastic buffer overflows
    * - 1
-     - words discarded by the deskew buffer while the lane was not live
+     - words discarded by the deskew buffer while the lane was not live,
+       those it held when the lane left the live set included; markers are
+       never counted
    * - 2
      - fragments discarded at their head (malformed, no room, over threshold)
    * - 3
@@ -395,18 +403,20 @@ a reset ends has this outcome:
      - read in the first lane cycle after release
      - write of ``busy_tx`` in the first lane cycle after release
    * - ``core_rst_n``
-     - lost, because no lane is live until the next common release; no
-       status word is sent
-     - lost for the same reason; ``busy_tx`` keeps its reset value 0, so
-       ``busy`` does not rise even while a transmit reset lasts
+     - lost, because no lane is live until the next common release, unless
+       a marker of lane 0 arrives after the release and ahead of the read;
+       no status word is sent
+     - lost for the same reason, with the same exception; ``busy_tx`` keeps
+       its reset value 0, so ``busy`` does not rise even while a transmit
+       reset lasts
    * - ``in0_rst_n``
      - lost, because lane 0 is unaligned until it has found a word boundary
      - lost; ``busy_tx`` keeps the value it had, since a lane reset does not
        touch the registers
    * - ``in{i}_rst_n``, *i* = 1 to 3
-     - answered; bit 4+i (live) is 0, because the lane rejoins only at a
-       marker after the one it aligned on; bit *i* (aligned) is 0 unless lane
-       *i* found its word boundary before the sampling cycle
+     - answered; bit 4+i (live) is 0 unless lane *i* has been taken along
+       by a release before the sampling cycle; bit *i* (aligned) is 0 unless
+       lane *i* received an idle word or marker before the sampling cycle
      - takes effect; a read in the next word returns the new value
    * - ``tx_rst_n``
      - answered with the current flags, flag 13 already 0, because the
@@ -483,9 +493,11 @@ after the other side has acknowledged the clear.
      - every output sends idle (control 1, data ``8'hBC``), every transmit
        buffer is cleared on both sides and accepts nothing, and the rest of a
        fragment granted to an output is read from its queue, dropped and
-       counted. Fragments not yet granted stay in their queues. Status flag
-       13 is 1, and with ``busy_tx`` at 1 ``busy`` rises (release 1.3 of the
-       derivative).
+       counted. Fragments not yet granted stay in their queues. A status
+       word already in output 0's transmit path (skid entries, transmit
+       buffer, serializer) is cleared with it, and its read is not answered.
+       Status flag 13 is 1, and with ``busy_tx`` at 1 ``busy`` rises (release
+       1.3 of the derivative).
 
 After each release, a word written to the lane in the first cycle is handled
 as any other: the receiver must first align, and a transmit buffer accepts
@@ -495,9 +507,9 @@ After a transmit reset, an output launches its first byte on the falling
 edge of ``tx_clk`` that follows the 19th rising edge after the release of
 ``tx_rst_n``, or later. It launches it on exactly that edge when a complete
 fragment waits for the output and the reset caught no fragment granted to it.
-A status word that waits for output 0 through the reset is not read from a
-queue and may leave earlier, from the falling edge that follows the 15th
-rising edge.
+A status word that still waits in the core through the reset is not read
+from a queue and may leave earlier, from the falling edge that follows the
+15th rising edge.
 
 Chip pins
 ---------
@@ -695,15 +707,21 @@ straight into a register. Vectors indexed by destination hold destination
 The pop protocol is per word. The top issues at most one pop per queue per
 cycle, and only for the words of the head fragment it has granted. Words
 return in pop order on ``xbar_valid`` and ``xbar_data`` three to five cycles
-after the pop reaches the pin; a bank write in the same cycle delays the read
-by one cycle. ``xbar_ready`` and ``xbar_len`` describe the next fragment by
+after the pop reaches the pin, plus one cycle for each write to the same
+bank while the word waits, because a bank write wins over a read. ``xbar_ready`` and ``xbar_len`` describe the next fragment by
 the time the last word of the previous one has returned, so the top
 re-arbitrates a queue only after all the words it popped have returned. A
 pop to a queue with no complete fragment is ignored.
 
 ``dsk_marker`` falls at most two cycles after a release or drop pulse
 reaches the pin. The top ignores a lane's ``dsk_marker`` for three cycles
-after it sends that lane a pulse.
+after it sends that lane a pulse, and it must release or drop a waiting
+marker within the 84-cycle window of the release rules, or the deskew buffer
+can overflow. An overflow is counted with the code errors, and the fragments
+in flight on that lane are then not defined.
+
+The top changes at most one static ``cfg_`` setting in a core cycle, because
+``cfg_k_mon`` reaches the threshold term one edge later than ``cfg_q_head``.
 
 Deep-buffer derivative
 ----------------------
@@ -759,7 +777,7 @@ still carries it in its low 16 bits.
    * - ``0x06``
      - ``q_head``
      - 9, 99
-     - at least 99, at most 447 and below ``(8128 >> k_mon) - 64``
+     - at least 99, at most 447 and below ``(7936 >> k_mon) - 64``
      - 10, 99
      - at least 99, at most 959 and below ``(16128 >> k_mon) - 64``
    * - ``0x07``

@@ -320,8 +320,10 @@ In normal operation the core reads each elastic buffer entry within five
 core cycles of its write (three synchronizer stages, the read and a
 margin), inside the six-cycle word interval, so the elastic buffer holds
 one word. Its sixteen entries give 15 words (90 core cycles) of slack,
-which covers one full window if the deskew buffer stops accepting. An
-overflow is counted with the code errors.
+which covers one full window if the deskew buffer stops accepting. The
+buffers never fill with a top that releases or drops every waiting marker
+within the window. An overflow is counted with the code errors, and the
+fragments in flight on that lane are then not defined.
 
 The crossbar fills a transmit buffer at up to one word per core cycle and
 the serializer empties it at one word per six. The crossbar pops a word
@@ -939,10 +941,16 @@ also at the fast corner (1.32 V, -40 C).
      - ``FIGURE output_rate_pct``
 
 The sustained workload runs four lanes at full rate with random phases, 12
-words of skew and front ends that stop 1 us after the throttle rises. The
-output rate is the words sent on all outputs in the measured window as a
-percentage of four outputs at one word per six core cycles. It falls below
-100% only while throttled sources leave an output's queues empty.
+words of skew and front ends that stop 1 us after the throttle rises. Each
+event, a fragment on every lane, goes to the output that has been offered
+the fewest words so far, except that the last four events of every 32 go to
+one output, and a burst of 12 events to one output follows the measured
+window. The output rate is the words sent on all outputs in the measured
+window as a percentage of four outputs at one word per six core cycles.
+With these destinations it falls below 100% only while throttled sources
+leave an output's queues empty. With events sent to random outputs it is
+lower, because an output whose queues run dry then idles while another's
+fill.
 
 RTL freeze
 ----------
@@ -1415,9 +1423,12 @@ then arrive at 47/48 of the full rate, and the deskew buffer holds the words
 behind an early marker until the last lane's marker arrives. The ranges come
 from a cycle model of admission, the queues, the arbiter of
 ``output_arbiter.sv``, the crossbar's skid entries, the transmit buffer and
-the serializer, over marker skews of 0 to 12 words in every order, random
-lane phases and every starting turn of the arbiter. The same model
-reproduces the full-rate column to within 4 cycles.
+the serializer, over random lane phases and every starting turn of the
+arbiter, with the markers of all lanes in one word slot. With a skew between the lanes' markers the first
+throttle comes later, by less than the 96-cycle tolerance that the
+simulation below is held to at the skews of 0, 4, 8 and 12 words that the
+testbench draws. The same model reproduces the full-rate column to within 4
+cycles.
 
 A simulation of the hot spot is held to the following.
 
