@@ -12,13 +12,13 @@ CHECK_MODELS := $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	$(CHECK_KIT)/sg13g2_io/verilog/sg13g2_io.v
 
 .PHONY: checks-evb_port checks-mauke_evb checks-cases checks-deep
-.PHONY: $(foreach check,gray clocks scan,$(addprefix $(check)-,$(CHECK_BLOCKS)))
-.PHONY: xprop xprop-bad xprop-case gray-evb_port-bad clocks-evb_port-bad scan-evb_port-bad
+.PHONY: $(foreach check,gray clocks scan shift-offset,$(addprefix $(check)-,$(CHECK_BLOCKS)))
+.PHONY: xprop xprop-bad xprop-case gray-evb_port-bad clocks-evb_port-bad scan-evb_port-bad shift-offset-bad
 
-checks-evb_port: gray-evb_port clocks-evb_port scan-evb_port
-checks-mauke_evb: gray-mauke_evb clocks-mauke_evb scan-mauke_evb xprop
+checks-evb_port: gray-evb_port clocks-evb_port scan-evb_port shift-offset-evb_port
+checks-mauke_evb: gray-mauke_evb clocks-mauke_evb scan-mauke_evb shift-offset-mauke_evb xprop
 xprop xprop-case: eco-source
-checks-cases: gray-evb_port-bad clocks-evb_port-bad scan-evb_port-bad xprop-bad flat-timing-bad ir-sum-bad
+checks-cases: gray-evb_port-bad clocks-evb_port-bad scan-evb_port-bad shift-offset-bad xprop-bad flat-timing-bad ir-sum-bad
 
 # Gray buses and clock trees, timed on the routed layout at both corners
 # The layout is not rebuilt here: a level that has not been routed fails in the script.
@@ -103,6 +103,31 @@ scan-evb_port-bad: SHELL := /bin/bash
 scan-evb_port-bad:
 	@$(call check_case,$(MAKE) --no-print-directory scan-evb_port CHECKS=$(CHECKS)/case SCAN_NETLISTS_evb_port=tests/cases/scan_closed_gate_evb_port.v,$(CHECKS)/case/evb_port/scan/sim.log,tests/cases/scan_closed_gate_evb_port.v,SCAN FAIL)
 
+# scan shift with each tester clock moved earlier and later than the others by the tester's
+# bound, on a level's sign-off run
+# SHIFT_DEF times a layout's DEF instead, with SHIFT_SPEF or placement estimates, and CHECK_VIEWS
+# names the partition views for a chip.
+SHIFT_OFFSET := 10.0
+SHIFT_SDC ?=
+SHIFT_DEF ?=
+SHIFT_SPEF ?=
+CHECK_VIEWS ?=
+
+shift_check = @mkdir -p $(CHECKS)/$(1); \
+	CHECK_BLOCK=$(1) CHECK_OUTPUT=$(CHECKS)/$(1)/shift_offset CHECK_SIGNOFF=$(SIGNOFF_REPORTS) CHECK_LAYOUT=$(CHECK_LAYOUT) \
+	CHECK_PARTITION=$(CHECK_PARTITION_$(1)) CHECK_CONSTRAINTS=$(CHECK_CONSTRAINTS_$(1)) CHECK_VIEWS=$(CHECK_VIEWS) \
+	SHIFT_OFFSET=$(SHIFT_OFFSET) SHIFT_SDC=$(SHIFT_SDC) SHIFT_DEF=$(SHIFT_DEF) SHIFT_SPEF=$(SHIFT_SPEF) \
+	$(LAYOUT) -threads $(THREADS) -no_splash -exit scripts/shift_offset.tcl > $(CHECKS)/$(1)/shift_offset.log 2>&1; \
+	status=$$?; $(CHECK_QUIET) -e '^\[WARNING' $(CHECKS)/$(1)/shift_offset.log; \
+	test $$status -eq 0 && grep -q "^SHIFT OFFSET PASS" $(CHECKS)/$(1)/shift_offset.log
+
+$(addprefix shift-offset-,$(CHECK_BLOCKS)): shift-offset-%:
+	$(call shift_check,$*)
+
+# the chip's shift constraints with chain 4's scan input still on in0_clk
+shift-offset-bad:
+	@$(call check_case,$(MAKE) --no-print-directory shift-offset-mauke_evb CHECKS=$(CHECKS)/case SHIFT_SDC=tests/cases/mauke_evb_shift_lane_clock.sdc,$(CHECKS)/case/mauke_evb/shift_offset.log,tests/cases/mauke_evb_shift_lane_clock.sdc,hold: .* worst in0_data\[1\] (in0_clk) -> [^ ]*/SCD (core_clk))
+
 # four-state chip RTL with every reset pin pulsed, control pins watched in reset and after
 XPROP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/mauke_evb.json"))["files"]))')
 XPROP_DEFINES ?=
@@ -165,8 +190,8 @@ DEEP_FLAT := FLAT=$(BUILD)/flat/mauke_evb_deep FLAT_BLOCK=mauke_evb_deep FLAT_PA
 
 checks-deep: deep-source busy-tx-source
 	@status=0; \
-	$(MAKE) --no-print-directory gray-evb_port_deep clocks-evb_port_deep scan-evb_port_deep || status=1; \
-	$(MAKE) --no-print-directory gray-mauke_evb_deep clocks-mauke_evb_deep scan-mauke_evb_deep || status=1; \
+	$(MAKE) --no-print-directory gray-evb_port_deep clocks-evb_port_deep scan-evb_port_deep shift-offset-evb_port_deep || status=1; \
+	$(MAKE) --no-print-directory gray-mauke_evb_deep clocks-mauke_evb_deep scan-mauke_evb_deep shift-offset-mauke_evb_deep || status=1; \
 	$(MAKE) --no-print-directory xprop CHECKS=$(CHECKS)/deep XPROP_RTL="$(DEEP_XPROP_RTL)" XPROP_DEFINES=-DCHIP_MODULE=mauke_evb_deep || status=1; \
 	$(MAKE) --no-print-directory flat-timing $(DEEP_FLAT) || status=1; \
 	$(MAKE) --no-print-directory ir-sum $(DEEP_FLAT) IR_PARTITION=$(SIGNOFF_REPORTS)/evb_port_deep/report.json \
