@@ -131,6 +131,7 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 | `make busy-tx-bad`, `make synth-mauke_evb_deep-busy_tx` | release 1.3's bench on the derivative without the change and on wrong versions of it, each of which must fail; the patched chip synthesized as the equivalence reference |
 | `make place-LEVEL`, `make finish-LEVEL`, `make fill-LEVEL` | one level through placement, through clock tree, routing, metal fill and extraction, and to its merged GDS with Activ and GatPoly fill (the chips' with the seal ring, the derivative chip's with its repair stage) |
 | `make floorplan-check`, `make checks-evb_port`, `make checks-mauke_evb`, `make checks-cases`, `make flat-timing`, `make ir-sum` | the project's own checks and their failing cases |
+| `make shift-offset-LEVEL`, `make shift-offset-bad` | scan shift of a level's sign-off run with each tester clock in turn 10 ns earlier and later than the others (`SHIFT_DEF=FILE` times a layout's DEF instead, on estimated wires), and its failing case, the chip's shift constraints with chain 4's scan input on `in0_clk` |
 | `make floorplan-check-deep`, `make checks-deep`, `make hotspot-bad` | the same on the derivative after its sign-off runs, and the hot spot's failing case |
 | `make sim-bench`, `make sim-run-N SIM_SEED=S` | every testbench run in the simulator, or run N of the list in `design.json` with the traffic and start state of seed S (1 by default, the seed sign-off runs) |
 | `make antenna-strict-evb_port_deep`, `make antenna-strict-mauke_evb_deep`, `make antenna-strict-bad` | the derivative's filled layout of either level against a stricter copy of the kit's antenna deck (`ANTENNA_LAYOUTS=DIR` checks the levels of another build folder), and its failing cases |
