@@ -25,12 +25,28 @@ set_timing_derate -late -net_delay 1.05
 set_input_transition 0.5 [all_inputs]
 set_load 10.0 [all_outputs]
 
-# lane pads, scan inputs among them
+# lane pads, the scan inputs of chains 0 to 3 among them
 foreach lane {0 1 2 3} {
     set lane_inputs [get_ports "in${lane}_data[*] in${lane}_ctrl"]
     set_input_delay -clock in${lane}_clk -max [expr {0.6 * $shift_period}] $lane_inputs
     set_input_delay -clock in${lane}_clk -min 0.3 $lane_inputs
 }
+
+# scan input of the top's chain
+# The chain starts on core flops behind scan_in_gate, with no lane flop or lockup latch ahead of
+# them, so the tester drives this pad against core_clk. The pad keeps its in0_clk delays above for
+# its other load, lane 0's receiver flop behind u_port0/lane_data[1], timed like every lane pad.
+set top_scan_input [get_ports {in0_data[1]}]
+set_input_delay -clock core_clk -max [expr {0.6 * $shift_period}] -add_delay $top_scan_input
+set_input_delay -clock core_clk -min 0.3 -add_delay $top_scan_input
+
+# The two pairs of in0_clk and core_clk through the pad carry no shift data, so their hold is cut.
+# Their setup stays timed, because sign-off wants a bound on every path between clocks and a
+# maximum delay from the pad would count its 24 ns input delay.
+# in0_clk launches nothing into the core flops, which take the pad against core_clk
+set_false_path -hold -from [get_clocks in0_clk] -through $top_scan_input -to [get_clocks core_clk]
+# lane 0's receiver flop takes its own scan input in shift
+set_false_path -hold -from [get_clocks core_clk] -through $top_scan_input -to [get_clocks in0_clk]
 
 # scan outputs of the partitions, whose chains end on core-domain flops
 set scan_outputs [get_ports {out0_data[0] out1_data[0] out2_data[0] out3_data[0]}]
