@@ -45,8 +45,8 @@ set_output_delay {*}$core_at -max [expr {0.6 * $shift_period}] $core_outputs
 set_output_delay {*}$core_at -min 0.0 $core_outputs
 
 # elastic buffer crossings
-# The same bounds as in functional mode, because the lane and core clocks come from separate
-# tester channels with no phase relation that the synchronizers could rely on.
+# The same bounds as in functional mode. The tester may drive the lane and core clocks up to a
+# quarter of the shift period apart, so the synchronizers have no edge relation to rely on.
 # Each Gray pointer bit is bounded to its first synchronizer stage, so that the bits of one
 # pointer change within one period of the capturing clock.
 set gray_pointers [get_cells -hierarchical {*wr_gray_q* *rd_gray_q*}]

@@ -71,9 +71,9 @@ set_output_delay -clock core_clk -max [expr {0.4 * $shift_period}] [get_ports {i
 set_output_delay -clock core_clk -min 0.0 [get_ports {in*_throttle busy}]
 
 # transmit buffer crossings
-# The same bounds as in functional mode. Shift runs every clock at one period, but the core and
-# transmit clocks still come from separate tester channels with no phase relation that the
-# synchronizers could rely on.
+# The same bounds as in functional mode. Shift runs every clock at one period, but the tester may
+# drive the core and transmit clocks up to a quarter of that period apart, so the synchronizers
+# have no edge relation to rely on.
 set core_flags [get_cells -hierarchical {*u_tx_buffer*wr_gray_q* *u_tx_buffer*u_wr_handshake*request_q* *u_tx_buffer*u_wr_handshake*acknowledge_q*}]
 set tx_flags [get_cells -hierarchical {*u_tx_buffer*rd_gray_q* *u_tx_buffer*u_rd_handshake*request_q* *u_tx_buffer*u_rd_handshake*acknowledge_q*}]
 set_max_delay 4.0 -ignore_clock_latency -from $core_flags -to [get_clocks tx_clk]

@@ -113,8 +113,10 @@ set_propagated_clock [all_clocks]
 
 # port budgets against the built tree, in every mode
 # The constraints place port delays at the mean clock arrival of the registers, which exists
-# only once the tree is built, so they are read again. Scan shift is timed too, because its
-# clocks come in phase and the synchronizers' first stages then have a hold check.
+# only once the tree is built, so they are read again. Scan shift is timed too, so that its hold
+# paths are repaired. Its clocks share one edge here, although the tester may drive them up to a
+# quarter period apart, because only the lockup latch hop crosses between them and the latch
+# leaves it about half a period either way.
 set ::clock_tree_built 1
 read_modes $block_modes
 detailed_placement
