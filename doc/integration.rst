@@ -552,16 +552,19 @@ scan chains share lane pads with the functional signals.
 
    * - chain
      - scan input
+     - input driven against
      - contents, in shift order
      - scan output
      - output strobed against
    * - 0 to 3
      - ``in{i}_data[0]``
+     - ``in{i}_clk``
      - lane flops of ``u_port{i}``, a lockup latch, its core flops
      - ``out{i}_data[0]``
      - ``core_clk``
    * - 4
      - ``in0_data[1]``
+     - ``core_clk``
      - core flops of the top, a lockup latch, its transmit flops
      - ``out0_data[1]``
      - ``tx_clk``
@@ -571,9 +574,12 @@ The tester must follow this sequence:
 1. Drive ``test_mode`` and ``scan_en`` high, and hold every reset pin
    high (released) for the whole shift.
 2. Drive every clock pad (``core_clk``, ``in0_clk`` to ``in3_clk`` and
-   ``tx_clk``) at 40 ns.
+   ``tx_clk``) at 40 ns, with the rising edges of any two pads at most
+   10 ns apart.
 3. Drive each scan input at most 24 ns and at least 0.3 ns after the rising
-   edge of its lane's clock.
+   edge of the clock of its chain's first flop, given in the table above.
+   Chain 4 starts on core flops of the top, so ``in0_data[1]`` is driven
+   against ``core_clk`` and not against ``in0_clk``.
 4. Strobe each scan output 16 ns after the rising edge of the clock in the
    table above. The other output pads launch on the falling edge of
    ``tx_clk`` and are strobed 16 ns after it. Throttle and busy are strobed
@@ -584,6 +590,22 @@ The tester must follow this sequence:
 
 No mode with ``test_mode`` high and ``scan_en`` low is constrained, so
 capture cycles are not timed by sign-off.
+
+The 10 ns bound between clock pads follows from the lockup latches. In
+shift every scan input and output is timed against the clock of the flop
+at that end of its chain, so the only scan paths from one clock to another
+are the hops through the lockup latches. A lockup latch opens while its
+clock is low, so its output changes half a period (20 ns) after the edge
+that launched the data and holds until half a period after the next one.
+The flop after it therefore has about 20 ns of setup margin, less the delay
+of the hop, and about 20 ns of hold margin. Sign-off times the shift with
+every clock on one edge. In the release run the tightest hop was the top's core to transmit
+hop through ``scan_lockup_core``, with 16.607 ns of setup slack at the slow
+corner, and the partition's hop had 18.908 ns of setup slack and 20.037 ns
+of hold slack. A quarter of the shift period, 10 ns, leaves the tightest
+hop 6.6 ns. ``make shift-offset-LEVEL`` times a level's sign-off run in
+shift with each tester clock in turn 10 ns earlier and 10 ns later than the
+others, and fails on any negative setup or hold slack.
 
 .. list-table:: Shift mode at the pins, ``report.json`` of
    build/signoff/mauke_evb, release run
@@ -688,7 +710,8 @@ Every exception below is written in the constraint file of its level and
 mode, with its reason beside it. The table below counts the exception lines
 of each file. Each maximum delay has a hold false path on the same paths
 beside it, and the scan lockup pair of each level is written only when the
-latch exists, which it does in the final netlist.
+latch exists, which it does in the final netlist. The chip's shift file
+has two more hold false paths, for chain 4's scan input.
 
 .. list-table:: Exceptions per constraint file
    :header-rows: 1
@@ -716,11 +739,11 @@ latch exists, which it does in the final netlist.
    * - ``constraints/mauke_evb.shift.sdc``
      - shift
      - 3
-     - 3
+     - 5
      - 3
 
 Sign-off's exception check also counts the ``set_case_analysis`` lines, and
-finds 21 at each level in the release run, every one with a reason and
+finds 21 at the partition and 23 at the chip, every one with a reason and
 every one matching a path.
 
 .. list-table:: Partition, ``constraints/evb_port.func.sdc`` and
@@ -812,14 +835,23 @@ every one matching a path.
      - func
      - the latch passes core-side scan data to the first transmit flop,
        which ignores it while ``scan_en`` is low
+   * - no hold from ``in0_clk`` through ``in0_data[1]`` to ``core_clk``
+     - shift
+     - the pad is chain 4's scan input, which the tester drives against
+       ``core_clk``, and it keeps its ``in0_clk`` delays only for lane 0's
+       receiver flop; setup stays timed as the bound of the crossing
+   * - no hold from ``core_clk`` through ``in0_data[1]`` to ``in0_clk``
+     - shift
+     - lane 0's receiver flop behind ``u_port0/lane_data[1]`` takes its own
+       scan input in shift; setup stays timed as the bound of the crossing
    * - +0.1 ns maximum output delay on ``in*_throttle`` and ``busy``
      - func
      - a budget, not a path exception, 1.8 ns tighter than specified (see
        Throttle and busy)
 
-Both levels keep the crossing bounds in shift, because the tester drives
-the clocks from separate channels with no phase relation that the
-synchronizers could rely on. The crossings inside the partitions have no
+Both levels keep the crossing bounds in shift, because the clock pads may
+rise up to a quarter period apart there, which leaves the synchronizers no
+edge relation to rely on. The crossings inside the partitions have no
 constraint at the chip, because the chip is timed with the partition's
 Liberty views, in which no path inside the partition remains. They are
 signed off with the partition.
