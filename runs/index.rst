@@ -389,3 +389,14 @@ utilization of the core.
      -
      - 0 antenna items
      -
+   * - scan shift with the tester's clocks 10 ns apart (shift-offset.rst)
+     - ``6a802df``
+     - all four levels
+     - sign-off timing groups of this build, layouts equal to the release
+       checksums; the check with each tester clock moved by 10 ns
+     - +1.584 kept crossing setup, derivative chip
+     - 0
+     - +0.061
+     -
+     -
+     -
