@@ -217,7 +217,7 @@
    // counters of an input
    localparam int COUNT_CODE = 0;
    localparam int COUNT_DESKEW = 1;
-@@ -273,6 +284,7 @@
+@@ -274,6 +285,7 @@
      int q_head;
      int busy_on;
      int busy_off;
@@ -225,7 +225,7 @@
      int quantum[N_LANES];
  
      function void reset(int descriptors);
-@@ -285,6 +297,7 @@
+@@ -286,6 +298,7 @@
        q_head = 99;
        busy_on = 2048;
        busy_off = 4096;
@@ -233,7 +233,7 @@
        foreach (quantum[i]) quantum[i] = 64;
      endfunction
  
-@@ -299,6 +312,7 @@
+@@ -300,6 +313,7 @@
          ADDR_Q_HEAD: q_head = value & 'h3FF;
          ADDR_BUSY_ON: busy_on = value & 'h7FFF;
          ADDR_BUSY_OFF: busy_off = value & 'h7FFF;
@@ -241,7 +241,7 @@
          ADDR_QUANTUM + 0: quantum[0] = value & 'hFF;
          ADDR_QUANTUM + 1: quantum[1] = value & 'hFF;
          ADDR_QUANTUM + 2: quantum[2] = value & 'hFF;
-@@ -319,6 +333,7 @@
+@@ -320,6 +334,7 @@
          ADDR_Q_HEAD: return q_head;
          ADDR_BUSY_ON: return busy_on;
          ADDR_BUSY_OFF: return busy_off;
@@ -249,7 +249,7 @@
          ADDR_QUANTUM + 0: return quantum[0];
          ADDR_QUANTUM + 1: return quantum[1];
          ADDR_QUANTUM + 2: return quantum[2];
-@@ -334,6 +349,7 @@
+@@ -335,6 +350,7 @@
          ADDR_D_LOW: return 'h1F;
          ADDR_Q_HEAD: return 'h3FF;
          ADDR_BUSY_ON, ADDR_BUSY_OFF: return 'h7FFF;
@@ -257,7 +257,7 @@
          ADDR_QUANTUM + 0, ADDR_QUANTUM + 1, ADDR_QUANTUM + 2, ADDR_QUANTUM + 3: return 'hFF;
          default: return 0;
        endcase
-@@ -351,6 +367,7 @@
+@@ -352,6 +368,7 @@
        other.q_head = q_head;
        other.busy_on = busy_on;
        other.busy_off = busy_off;
@@ -265,7 +265,7 @@
        other.quantum = quantum;
        return other;
      endfunction
-@@ -409,8 +426,15 @@
+@@ -410,8 +427,15 @@
      bit lane_in_reset[N_LANES] = '{default: 0};
      bit lane_aligned[N_LANES] = '{default: 0};
      bit core_in_reset = 0;
@@ -278,10 +278,10 @@
 +    int tx_release_cycle = -1000;
 +    int tx_ready_max = TX_READY_MAX;
 +
-     // deskew
-     bit aligned[N_LANES] = '{default: 0};
-     bit live[N_LANES] = '{default: 0};
-@@ -439,6 +463,7 @@
+     // word alignment search, byte by byte, with positions counted from the sent word's first byte
+     bit [31:0] window_data[N_LANES] = '{default: 0};
+     bit [3:0] window_code[N_LANES] = '{default: 0};
+@@ -446,6 +470,7 @@
      // status flags of every recent cycle
      bit [15:0] flag_history[FLAG_HISTORY];
      bit [3:0] unsure_history[FLAG_HISTORY];
@@ -289,7 +289,7 @@
      int lock_markers[N_LANES] = '{default: 0};
      int unsure_until[N_LANES] = '{default: 0};
      int read_admitted = -1;
-@@ -551,7 +576,9 @@
+@@ -631,7 +656,9 @@
      function void core_reset(bit asserted);
        core_in_reset = asserted;
        foreach (live[i]) note(i, asserted ? "core reset asserted" : "core reset released");
@@ -299,7 +299,7 @@
          foreach (aligned[i]) aligned[i] = lane_aligned[i];
  
          // a marker that reaches the core before the elastic buffer's reset handshake ends is
-@@ -910,6 +937,27 @@
+@@ -997,6 +1024,27 @@
        unstore(frag);
      endfunction
  
@@ -327,7 +327,7 @@
      // after a transmit reset the first fragments of every queue may be gone
      function void transmit_reset();
        foreach (stored[i, d]) begin
-@@ -951,16 +999,20 @@
+@@ -1038,16 +1086,20 @@
  
      // busy from the bounds (1 sure high, 0 sure low, -1 unknown)
      function int busy_state(bit current);
@@ -352,7 +352,7 @@
      function bit [15:0] status_flags(logic [3:0] throttle, logic busy);
        bit [15:0] flags;
        flags = 0;
-@@ -970,6 +1022,7 @@
+@@ -1057,6 +1109,7 @@
          flags[STATUS_THROTTLE + i] = throttle[i] === 1'b1;
        end
        flags[STATUS_BUSY] = busy === 1'b1;
@@ -360,7 +360,7 @@
        return flags;
      endfunction
  
-@@ -978,6 +1031,7 @@
+@@ -1065,6 +1118,7 @@
        slot = cycle % FLAG_HISTORY;
        flag_history[slot] = status_flags(throttle, busy);
        foreach (lock_markers[i]) unsure_history[slot][i] = lock_markers[i] > 0 || cycle < unsure_until[i];
@@ -368,7 +368,7 @@
      endfunction
  
      // Answer of a status read sampled at one core edge from first to last: the flags that every
-@@ -989,7 +1043,7 @@
+@@ -1076,7 +1130,7 @@
                                  output bit [15:0] may);
        bit [15:0] lane_bits;
        lane_bits = 16'h00FF;
@@ -377,7 +377,7 @@
        may = 16'h0000;
        for (int c = first - band; c <= last + band; c++) begin
          bit [15:0] flags;
-@@ -997,9 +1051,11 @@
+@@ -1084,9 +1138,11 @@
          if (c < 0 || c > cycle || cycle - c >= FLAG_HISTORY) continue;
          flags = flag_history[c % FLAG_HISTORY];
          used = lane_bits;
@@ -411,7 +411,7 @@
    int cycle = 0;
    int errors = 0;
    string first_error;
-@@ -371,16 +376,18 @@
+@@ -388,16 +393,18 @@
      return 0;
    endfunction
  
@@ -433,7 +433,7 @@
      end
    endfunction
  
-@@ -419,7 +426,7 @@
+@@ -436,7 +443,7 @@
      end
      if (!out_locked[d]) begin
        if (ctrl && data == 8'hBC) return;
@@ -442,7 +442,7 @@
        out_locked[d] = 1;
        out_bytes[d] = 0;
      end
-@@ -565,8 +572,23 @@
+@@ -582,8 +589,23 @@
      end
    end
  
@@ -466,7 +466,7 @@
    end
  
    // The forwarded clocks lag tx_clk by under 2.4 ns, so a quarter period after a tx_clk edge
-@@ -1714,8 +1736,8 @@
+@@ -1726,8 +1748,8 @@
  
    int status_exact = 0;
    int status_either = 0;
@@ -477,7 +477,7 @@
  
    function string flag_bits(bit [15:0] must, bit [15:0] may, int low, int count);
      string text;
-@@ -1725,13 +1747,14 @@
+@@ -1737,13 +1759,14 @@
    endfunction
  
    function string flag_text(bit [15:0] must, bit [15:0] may);
@@ -497,7 +497,7 @@
      int value;
      int first;
      int last;
-@@ -1742,6 +1765,7 @@
+@@ -1754,6 +1777,7 @@
      if (value < 0) return;
      first = model.read_admitted >= 0 ? model.read_admitted + READ_SAMPLE_MIN : read_sent + SENT_SAMPLE_MIN;
      last = status_cycle - STATUS_OUT_MIN;
@@ -505,7 +505,7 @@
      if (first > last) begin
        error($sformatf("read 94 (%s): no sampling cycle fits between cycles %0d and %0d", what, first, last));
        return;
-@@ -1749,7 +1773,7 @@
+@@ -1761,7 +1785,7 @@
      model.status_answer(first, last, FLAG_BAND, PIN_DELAY_CYCLES, must, may);
      if (must == may) status_exact++;
      else status_either++;
@@ -514,7 +514,7 @@
        if (must[b]) sure_one[b]++;
        if (!may[b]) sure_zero[b]++;
      end
-@@ -1779,12 +1803,17 @@
+@@ -1791,12 +1815,17 @@
      status_words.delete();
    endtask
  
@@ -536,7 +536,7 @@
      #(2.0);
    endtask
  
-@@ -1883,7 +1912,7 @@
+@@ -1895,7 +1924,7 @@
      read_status("at rest after traffic");
  
      // Every flag must have been read as a sure 1 and a sure 0. Lane 0 is the exception: a read
@@ -545,7 +545,7 @@
      info($sformatf("%0d status reads with every flag sure, %0d with some flag either way", status_exact, status_either));
      for (int b = 0; b < 13; b++) begin
        if (sure_one[b] == 0) error($sformatf("status flag %0d never read as a sure 1", b));
-@@ -1891,6 +1920,227 @@
+@@ -1903,6 +1932,227 @@
      end
    endtask
  
@@ -773,7 +773,7 @@
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -2145,6 +2395,18 @@
+@@ -2157,6 +2407,18 @@
      int skews [4];
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -792,7 +792,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("max_errors=%d", error_limit));
      void'($value$plusargs("trace_lane=%d", trace_lane));
-@@ -2170,21 +2432,24 @@
+@@ -2182,21 +2444,24 @@
                     skews[3]));
  
      bring_up();

@@ -62,7 +62,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
  
    // counters of an input
    localparam int COUNT_CODE = 0;
-@@ -428,6 +436,13 @@
+@@ -435,6 +443,13 @@
      int events[N_LANES][$];
      string log[$];
  
@@ -76,43 +76,27 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
      function new(int descriptors);
        this.descriptors = descriptors;
        regs = new();
-@@ -469,8 +484,13 @@
-       if (!lane_aligned[lane]) begin
-         if (kind == WORD_MARKER || kind == WORD_IDLE) begin
- 
--          // the switch releases its lane reset a few lane cycles late and may miss this marker
--          if (kind == WORD_IDLE || cycle - release_cycle[lane] <= 2 * WORD_CYCLES) idle_locks[lane]++;
-+          // The switch releases its lane reset a few lane cycles late and may miss this marker.
-+          // Such a lock may sit on a wrong byte boundary, so the lane's flags stay unsure until
-+          // it has relocked on the next marker and joined at the one after.
-+          if (kind == WORD_IDLE || cycle - release_cycle[lane] <= 2 * WORD_CYCLES) begin
-+            idle_locks[lane]++;
-+            lock_markers[lane] = 2;
-+          end
-           lane_aligned[lane] = 1;
-           push(lane, WORD_ALIGNED, null, 0, 0);
-         end else begin
-@@ -484,6 +504,10 @@
-         return;
-       end
-       if (kind == WORD_IDLE) return;
+@@ -583,6 +598,10 @@
+       entry.data = data;
+       entry.arrival = cycle + LANE_LATENCY;
+       pending[lane].push_back(entry);
 +      if (kind == WORD_MARKER && lock_markers[lane] > 0) begin
 +        lock_markers[lane]--;
 +        if (lock_markers[lane] == 0) unsure_until[lane] = cycle + LANE_LATENCY + WINDOW_CYCLES;
 +      end
-       push(lane, kind, frag, index, data);
      endfunction
  
-@@ -510,6 +534,8 @@
-         return;
-       end
+     function void drop(fragment frag, string why);
+@@ -595,6 +614,8 @@
+       if (!asserted) return;
        lane_aligned[lane] = 0;
+       restart_search(lane, 1);
 +      lock_markers[lane] = 0;
 +      unsure_until[lane] = 0;
        foreach (pending[lane][k]) drop(pending[lane][k].frag, "in the elastic buffer at a lane reset");
        pending[lane].delete();
        aligned[lane] = 0;
-@@ -523,6 +549,10 @@
+@@ -608,6 +629,10 @@
        foreach (live[i]) note(i, asserted ? "core reset asserted" : "core reset released");
        if (!asserted) begin
          foreach (aligned[i]) aligned[i] = lane_aligned[i];
@@ -123,7 +107,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
          return;
        end
        foreach (pending[i]) begin
-@@ -759,6 +789,7 @@
+@@ -851,6 +876,7 @@
        frag = open_fragment[lane];
        case (entry.kind)
          WORD_CONFIG: begin
@@ -131,7 +115,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
            if (lane == 0 && entry.data[31] == 0) begin
              register_set previous;
              previous = regs.copy();
-@@ -922,6 +953,56 @@
+@@ -1014,6 +1040,56 @@
        return -1;
      endfunction
  
@@ -158,9 +142,9 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
 +
 +    // Answer of a status read sampled at one core edge from first to last: the flags that every
 +    // sample holds (must) and those that some may hold (may). Lane flags are widened by band
-+    // cycles for the model's timing, the pins by pin_delay cycles for their output delay. A lock
-+    // that may sit on a wrong byte boundary lets the switch's lane flags be low where the
-+    // model's are high, never the other way.
++    // cycles for the model's timing, the pins by pin_delay cycles for their output delay. After a
++    // core reset a lane may join a frame later than in the model, which lets the switch's lane
++    // flags be low where the model's are high, never the other way.
 +    function void status_answer(int first, int last, int band, int pin_delay, output bit [15:0] must,
 +                                output bit [15:0] may);
 +      bit [15:0] lane_bits;
@@ -191,15 +175,15 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
 diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
 --- a/tb/tb_mauke_evb.sv
 +++ b/tb/tb_mauke_evb.sv
-@@ -273,6 +273,7 @@
-   end
+@@ -302,6 +302,7 @@
  
-   function void word_sent(int lane, word_kind_t kind, fragment frag, int frag_index, bit [31:0] data);
+   function void word_sent(int lane, word_kind_t kind, fragment frag, int frag_index, bit [31:0] data, bit [3:0] code,
+                          bit [3:0] taken);
 +    if (lane == 0 && kind == WORD_CONFIG && data[31]) read_sent = cycle;
      if (frag != null) begin
        if (frag_index == 0) frag.head_sent = cycle;
        frag.words_sent++;
-@@ -283,12 +284,14 @@
+@@ -312,12 +313,14 @@
    endfunction
  
    // messages
@@ -217,7 +201,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
        $finish;
      end
    endfunction
-@@ -320,6 +323,8 @@
+@@ -349,6 +352,8 @@
    int core_release_cycle = -1;
    bit [31:0] status_words[$];
    int status_count = 0;
@@ -226,7 +210,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
    fragment out_order [4][$];
  
    // first transfer after a transmit reset
-@@ -451,6 +456,7 @@
+@@ -484,6 +489,7 @@
          if (data[23:16] != 0) error($sformatf("status word %08h has nonzero bits 23:16", data));
          status_words.push_back(data);
          status_count++;
@@ -234,7 +218,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
          output_word_count[d]++;
        end
        CODE_HEAD: begin
-@@ -543,6 +549,7 @@
+@@ -576,6 +582,7 @@
    always @(posedge core_clk) begin
      cycle++;
      model.step(cycle);
@@ -242,7 +226,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      if (check_pins) pin_checks();
      if (check_outputs && $realtime - tx_edge_time >= 3.1 && out_clk !== {4{tx_clk}}) begin
        error($sformatf("forwarded clocks %b %0.1f ns after tx_clk went to %b", out_clk, $realtime - tx_edge_time, tx_clk));
-@@ -780,22 +787,30 @@
+@@ -810,22 +817,30 @@
    endtask
  
    // resets
@@ -277,7 +261,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
    task automatic pulse_lane_reset(int lane, int lane_cycles);
      info($sformatf("lane %0d reset asserted", lane));
      in_rst_n[lane] = 0;
-@@ -1528,6 +1543,198 @@
+@@ -1682,6 +1697,198 @@
      wait_cycles(20);
    endtask
  
@@ -476,7 +460,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -1627,6 +1834,7 @@
+@@ -1809,6 +2016,7 @@
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -484,7 +468,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      void'($value$plusargs("trace_lane=%d", trace_lane));
      random = new(seed);
      model = new(DESCRIPTORS);
-@@ -1660,6 +1868,7 @@
+@@ -1842,6 +2050,7 @@
        "admission": run_admission();
        "abort": run_abort();
        "registers": run_registers();

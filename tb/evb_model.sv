@@ -60,7 +60,8 @@ package evb_model;
     WORD_IDLE,
     WORD_ERROR,
     WORD_ALIGNED,
-    WORD_UNALIGNED
+    WORD_UNALIGNED,
+    WORD_NO_CANDIDATE
   } word_kind_t;
 
   typedef enum int {
@@ -403,6 +404,16 @@ package evb_model;
     bit core_in_reset = 0;
     lane_entry pending[N_LANES][$];
 
+    // word alignment search, byte by byte, with positions counted from the sent word's first byte
+    bit [31:0] window_data[N_LANES] = '{default: 0};
+    bit [3:0] window_code[N_LANES] = '{default: 0};
+    int window_bytes[N_LANES] = '{default: 0};
+    bit after_reset[N_LANES] = '{default: 1};
+    bit candidate[N_LANES][4];
+    bit confirmed[N_LANES][4];
+    bit locked[N_LANES] = '{default: 0};
+    int boundary[N_LANES] = '{default: 0};
+
     // deskew
     bit aligned[N_LANES] = '{default: 0};
     bit live[N_LANES] = '{default: 0};
@@ -419,10 +430,6 @@ package evb_model;
     // counters as the switch should show them
     int counter[N_LANES][4];
     int deskew_drops[N_LANES] = '{default: 0};
-
-    // locks on idle words whose byte boundary a later code error may correct
-    int idle_locks[N_LANES] = '{default: 0};
-    int release_cycle[N_LANES] = '{default: 0};
 
     // cycles where a lane's fate changes, for the uncertainty band
     int events[N_LANES][$];
@@ -454,37 +461,117 @@ package evb_model;
         open_fragment[i] = null;
         open_index[i] = 0;
         deskew_drops[i] = 0;
-        idle_locks[i] = 0;
         for (int n = 0; n < 4; n++) counter[i][n] = 0;
         for (int d = 0; d < N_LANES; d++) stored[i][d].delete();
       end
     endfunction
 
-    // lane side, at the cycle the last byte of a word is driven
-    function void lane_word(int lane, word_kind_t kind, fragment frag, int index, bit [31:0] data);
-      if (lane_in_reset[lane]) begin
+    function word_kind_t word_kind(bit [31:0] data, bit [3:0] code);
+      case (code)
+        CODE_HEAD: return WORD_HEAD;
+        CODE_BODY: return WORD_BODY;
+        CODE_TAIL: return WORD_TAIL;
+        CODE_CONFIG: return data[23:16] == 0 ? WORD_CONFIG : WORD_ERROR;
+        CODE_SYNC: begin
+          if (data == MARKER_DATA) return WORD_MARKER;
+          if (data == IDLE_DATA) return WORD_IDLE;
+          return WORD_ERROR;
+        end
+        default: return WORD_ERROR;
+      endcase
+    endfunction
+
+    function void restart_search(int lane, bit from_reset);
+      window_bytes[lane] = 0;
+      after_reset[lane] = from_reset;
+      locked[lane] = 0;
+      for (int p = 0; p < 4; p++) begin
+        candidate[lane][p] = 0;
+        confirmed[lane][p] = 0;
+      end
+    endfunction
+
+    // lane side, at the cycle the last byte of a word is driven; taken marks the bytes that the
+    // receiver captures out of its reset, first byte in bit 3
+    function void lane_word(int lane, word_kind_t kind, fragment frag, int index, bit [31:0] data, bit [3:0] code,
+                            bit [3:0] taken);
+      bit passed;
+      if (lane_in_reset[lane] || taken == 0) begin
+        restart_search(lane, 1);
         drop(frag, "sent while the lane was in reset");
         return;
       end
-      if (!lane_aligned[lane]) begin
-        if (kind == WORD_MARKER || kind == WORD_IDLE) begin
+      passed = 0;
+      for (int k = 0; k < 4; k++) begin
+        if (!taken[3 - k]) restart_search(lane, 1);
+        else passed = lane_byte(lane, k, data[31 - 8 * k -: 8], code[3 - k], frag, index);
+      end
+      if (!passed && kind != WORD_ERROR) drop(frag, "sent before the lane was aligned");
+    endfunction
 
-          // the switch releases its lane reset a few lane cycles late and may miss this marker
-          if (kind == WORD_IDLE || cycle - release_cycle[lane] <= 2 * WORD_CYCLES) idle_locks[lane]++;
-          lane_aligned[lane] = 1;
-          push(lane, WORD_ALIGNED, null, 0, 0);
-        end else begin
-          drop(frag, "sent before the lane was aligned");
+    // One byte into the search or the aligned lane, as byte k of the sent word. Returns 1 where
+    // the sent word ends and was taken as a word of the lane.
+    function bit lane_byte(int lane, int k, bit [7:0] data, bit flag, fragment frag, int index);
+      word_kind_t kind;
+      int position;
+      int count;
+      int only;
+      bit was_aligned;
+      window_data[lane] = {window_data[lane][23:0], data};
+      window_code[lane] = {window_code[lane][2:0], flag};
+      window_bytes[lane]++;
+      if (window_bytes[lane] < 4) return 0;
+      kind = word_kind(window_data[lane], window_code[lane]);
+      position = (k + 1) % 4;
+      if (position != 0) frag = null;
+
+      // aligned: every word at the boundary goes on, a code error ends the alignment
+      if (locked[lane]) begin
+        if (position != boundary[lane]) return 0;
+        if (kind == WORD_ERROR) begin
+          lane_aligned[lane] = 0;
+          push(lane, WORD_UNALIGNED, null, 0, 0);
+          restart_search(lane, 0);
+          return 0;
         end
-        return;
+        if (kind != WORD_IDLE) push(lane, kind, frag, index, window_data[lane]);
+        return position == 0;
       end
-      if (kind == WORD_ERROR) begin
-        lane_aligned[lane] = 0;
-        push(lane, WORD_UNALIGNED, null, 0, 0);
-        return;
+
+      // candidates and their confirmation
+      if (candidate[lane][position]) begin
+        if (kind == WORD_ERROR) begin
+          candidate[lane][position] = 0;
+          confirmed[lane][position] = 0;
+        end else if (kind inside {WORD_HEAD, WORD_TAIL, WORD_CONFIG, WORD_MARKER}) begin
+          confirmed[lane][position] = 1;
+        end
+      end else if ((kind == WORD_IDLE || kind == WORD_MARKER) && !(after_reset[lane] && window_bytes[lane] == 4)) begin
+        candidate[lane][position] = 1;
       end
-      if (kind == WORD_IDLE) return;
-      push(lane, kind, frag, index, data);
+      count = 0;
+      only = 0;
+      for (int p = 0; p < 4; p++) begin
+        if (candidate[lane][p]) begin
+          count++;
+          only = p;
+        end
+      end
+      was_aligned = lane_aligned[lane];
+      lane_aligned[lane] = count > 0;
+      if (lane_aligned[lane] && !was_aligned) push(lane, WORD_ALIGNED, null, 0, 0);
+      if (!lane_aligned[lane] && was_aligned) push(lane, WORD_NO_CANDIDATE, null, 0, 0);
+
+      // the boundary, with the word that completes it
+      if (count == 1 && confirmed[lane][only]) begin
+        locked[lane] = 1;
+        boundary[lane] = only;
+        if (only != 0) note(lane, "aligned at a false byte boundary");
+        if (position != only) return 0;
+        if (kind != WORD_IDLE) push(lane, kind, frag, index, window_data[lane]);
+        return position == 0;
+      end
+      return 0;
     endfunction
 
     function void push(int lane, word_kind_t kind, fragment frag, int index, bit [31:0] data);
@@ -505,11 +592,9 @@ package evb_model;
     function void lane_reset(int lane, bit asserted);
       lane_in_reset[lane] = asserted;
       note(lane, asserted ? "lane reset asserted" : "lane reset released");
-      if (!asserted) begin
-        release_cycle[lane] = cycle;
-        return;
-      end
+      if (!asserted) return;
       lane_aligned[lane] = 0;
+      restart_search(lane, 1);
       foreach (pending[lane][k]) drop(pending[lane][k].frag, "in the elastic buffer at a lane reset");
       pending[lane].delete();
       aligned[lane] = 0;
@@ -663,6 +748,10 @@ package evb_model;
             counter[lane][COUNT_CODE]++;
             leave(lane, "code error");
           end
+          WORD_NO_CANDIDATE: begin
+            aligned[lane] = 0;
+            note(lane, "no candidate boundary left");
+          end
           default: begin
             if (deskew[lane].size() >= DESKEW_DEPTH + ELASTIC_DEPTH) begin
               note(lane, "deskew overflow in the model");
@@ -703,7 +792,8 @@ package evb_model;
         end
       end
 
-      // release at the last marker or at the end of the window
+      // Release at the last marker of an aligned lane or at the end of the window. A lane that
+      // lost its alignment with its marker at the head loses the marker here unless aligned again.
       if (window_open) begin
         bit all_markers;
         all_markers = 1;
@@ -716,6 +806,9 @@ package evb_model;
               void'(deskew[i].pop_front());
               if (!live[i]) note(i, "joined at a release");
               live[i] = 1;
+            end else if (marker_at_head(i)) begin
+              void'(deskew[i].pop_front());
+              note(i, "marker dropped at a release, the lane unaligned");
             end else if (live[i]) begin
               leave(i, "no marker by the end of the window");
             end
@@ -726,9 +819,8 @@ package evb_model;
 
       // A marker of a lane out of the live set that finds no window waits one window length
       // before it is dropped, so that a lane whose markers lead the live lanes can rejoin.
-      // An unaligned lane keeps its marker for the window after it aligns again.
       foreach (live[i]) begin
-        if (!window_open && !live[i] && marker_at_head(i) && aligned[i]) begin
+        if (!window_open && !live[i] && marker_at_head(i)) begin
           if (marker_wait[i] < 0) marker_wait[i] = cycle;
           if (cycle - marker_wait[i] >= WINDOW_CYCLES) begin
             void'(deskew[i].pop_front());

@@ -252,6 +252,16 @@ module tb_mauke_evb;
     bit [31:0] data = IDLE_DATA;
     bit [3:0] code = CODE_SYNC;
 
+    // The receiver leaves its reset on the second lane clock edge after the pin rises and takes
+    // each byte on the edge after the one that sent it, so the bytes it takes are marked here.
+    bit [1:0] release_stages = 2'b00;
+    bit [3:0] taken = 4'b0000;
+
+    always @(negedge in_rst_n[lane]) begin
+      release_stages = 2'b00;
+      taken = 4'b0000;
+    end
+
     // forwarded clock, which counts its periods while stopped
     initial begin
       in_clk[lane] = 0;
@@ -270,28 +280,35 @@ module tb_mauke_evb;
     // byte and flag after each rising edge, first byte first
     always @(posedge in_clk[lane]) begin
       tick = lane_tick[lane];
+      if (release_stages[1] && tick % 4 != 0) taken[4 - tick % 4] = 1'b1;
+      release_stages = {release_stages[0], in_rst_n[lane] === 1'b1};
       #(input_delay[lane]);
       if (tick % 4 == 0) begin
         lane_source[lane].next_word(tick / 4, throttle[lane], throttle_rise[lane], $realtime);
         data = lane_source[lane].data;
         code = lane_source[lane].code;
+        taken = 4'b0000;
       end
       in_data[lane] = data[31 - 8 * (tick % 4) -: 8];
       in_ctrl[lane] = code[3 - tick % 4];
+
+      // the last byte is taken on the next edge unless a reset comes first, which drops the word
       if (tick % 4 == 3) begin
-        word_sent(lane, lane_source[lane].kind, lane_source[lane].frag, lane_source[lane].frag_index, data);
+        word_sent(lane, lane_source[lane].kind, lane_source[lane].frag, lane_source[lane].frag_index, data, code,
+                  {taken[3:1], release_stages[1]});
       end
     end
   end
 
-  function void word_sent(int lane, word_kind_t kind, fragment frag, int frag_index, bit [31:0] data);
+  function void word_sent(int lane, word_kind_t kind, fragment frag, int frag_index, bit [31:0] data, bit [3:0] code,
+                         bit [3:0] taken);
     if (frag != null) begin
       if (frag_index == 0) frag.head_sent = cycle;
       frag.words_sent++;
       if (frag_index == frag.data.size() - 1) frag.tail_sent = cycle;
       if (frag == watch_fragment && frag_index == watch_index) watch_time = $realtime;
     end
-    model.lane_word(lane, kind, frag, frag_index, data);
+    model.lane_word(lane, kind, frag, frag_index, data, code, taken);
   endfunction
 
   // messages
@@ -784,9 +801,6 @@ module tb_mauke_evb;
     int high;
     low = expected - tolerance;
     high = expected + tolerance;
-
-    // a lock on idle words may sit on a wrong byte boundary until the next marker
-    if (number == COUNT_CODE) high += model.idle_locks[lane];
     read_register(ADDR_COUNTER + 4 * lane + number, value);
     if (value < low || value > high) begin
       error($sformatf("counter %0d of input %0d is %0d, the model has %0d to %0d", number, lane, value, low, high));
@@ -883,8 +897,6 @@ module tb_mauke_evb;
       in_rst_n[lane] = 1;
       model.lane_reset(lane, 0);
     end
-
-    // a lane locked on idle words at a wrong byte boundary relocks on the first marker and joins at the second
     wait_cycles((2 * MARKER_PERIOD + 16) * WORD_CYCLES);
     foreach (model.live[i]) begin
       if (!model.live[i]) error($sformatf("lane %0d not in the model's live set after start", i));
