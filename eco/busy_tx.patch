@@ -403,7 +403,7 @@
    // words of a cut fragment cleared uncounted: buffer entries, its read register and the serializer
    localparam int TX_CLEARED_WORDS = evb_pkg::TX_DEPTH + 2;
  
-@@ -205,6 +209,7 @@
+@@ -211,6 +215,7 @@
    front_end lane_source [4];
    fragment sent [4][$];
    string test_name;
@@ -411,7 +411,7 @@
    int cycle = 0;
    int errors = 0;
    string first_error;
-@@ -388,16 +393,18 @@
+@@ -394,16 +399,18 @@
      return 0;
    endfunction
  
@@ -433,7 +433,7 @@
      end
    endfunction
  
-@@ -436,7 +443,7 @@
+@@ -442,7 +449,7 @@
      end
      if (!out_locked[d]) begin
        if (ctrl && data == 8'hBC) return;
@@ -442,7 +442,7 @@
        out_locked[d] = 1;
        out_bytes[d] = 0;
      end
-@@ -582,8 +589,23 @@
+@@ -588,8 +595,23 @@
      end
    end
  
@@ -466,7 +466,7 @@
    end
  
    // The forwarded clocks lag tx_clk by under 2.4 ns, so a quarter period after a tx_clk edge
-@@ -1726,8 +1748,8 @@
+@@ -1884,8 +1906,8 @@
  
    int status_exact = 0;
    int status_either = 0;
@@ -477,7 +477,7 @@
  
    function string flag_bits(bit [15:0] must, bit [15:0] may, int low, int count);
      string text;
-@@ -1737,13 +1759,14 @@
+@@ -1895,13 +1917,14 @@
    endfunction
  
    function string flag_text(bit [15:0] must, bit [15:0] may);
@@ -497,7 +497,7 @@
      int value;
      int first;
      int last;
-@@ -1754,6 +1777,7 @@
+@@ -1912,6 +1935,7 @@
      if (value < 0) return;
      first = model.read_admitted >= 0 ? model.read_admitted + READ_SAMPLE_MIN : read_sent + SENT_SAMPLE_MIN;
      last = status_cycle - STATUS_OUT_MIN;
@@ -505,7 +505,7 @@
      if (first > last) begin
        error($sformatf("read 94 (%s): no sampling cycle fits between cycles %0d and %0d", what, first, last));
        return;
-@@ -1761,7 +1785,7 @@
+@@ -1919,7 +1943,7 @@
      model.status_answer(first, last, FLAG_BAND, PIN_DELAY_CYCLES, must, may);
      if (must == may) status_exact++;
      else status_either++;
@@ -514,7 +514,7 @@
        if (must[b]) sure_one[b]++;
        if (!may[b]) sure_zero[b]++;
      end
-@@ -1791,12 +1815,17 @@
+@@ -1949,12 +1973,17 @@
      status_words.delete();
    endtask
  
@@ -536,7 +536,7 @@
      #(2.0);
    endtask
  
-@@ -1895,7 +1924,7 @@
+@@ -2053,7 +2082,7 @@
      read_status("at rest after traffic");
  
      // Every flag must have been read as a sure 1 and a sure 0. Lane 0 is the exception: a read
@@ -545,7 +545,7 @@
      info($sformatf("%0d status reads with every flag sure, %0d with some flag either way", status_exact, status_either));
      for (int b = 0; b < 13; b++) begin
        if (sure_one[b] == 0) error($sformatf("status flag %0d never read as a sure 1", b));
-@@ -1903,6 +1932,227 @@
+@@ -2061,6 +2090,227 @@
      end
    endtask
  
@@ -773,7 +773,7 @@
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -2157,6 +2407,18 @@
+@@ -2315,6 +2565,18 @@
      int skews [4];
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -792,7 +792,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("max_errors=%d", error_limit));
      void'($value$plusargs("trace_lane=%d", trace_lane));
-@@ -2182,21 +2444,24 @@
+@@ -2340,21 +2602,24 @@
                     skews[3]));
  
      bring_up();

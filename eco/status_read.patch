@@ -175,7 +175,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
 diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
 --- a/tb/tb_mauke_evb.sv
 +++ b/tb/tb_mauke_evb.sv
-@@ -302,6 +302,7 @@
+@@ -308,6 +308,7 @@
  
    function void word_sent(int lane, word_kind_t kind, fragment frag, int frag_index, bit [31:0] data, bit [3:0] code,
                           bit [3:0] taken);
@@ -183,7 +183,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      if (frag != null) begin
        if (frag_index == 0) frag.head_sent = cycle;
        frag.words_sent++;
-@@ -312,12 +313,14 @@
+@@ -318,12 +319,14 @@
    endfunction
  
    // messages
@@ -201,7 +201,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
        $finish;
      end
    endfunction
-@@ -349,6 +352,8 @@
+@@ -355,6 +358,8 @@
    int core_release_cycle = -1;
    bit [31:0] status_words[$];
    int status_count = 0;
@@ -210,7 +210,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
    fragment out_order [4][$];
  
    // first transfer after a transmit reset
-@@ -484,6 +489,7 @@
+@@ -490,6 +495,7 @@
          if (data[23:16] != 0) error($sformatf("status word %08h has nonzero bits 23:16", data));
          status_words.push_back(data);
          status_count++;
@@ -218,7 +218,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
          output_word_count[d]++;
        end
        CODE_HEAD: begin
-@@ -576,6 +582,7 @@
+@@ -582,6 +588,7 @@
    always @(posedge core_clk) begin
      cycle++;
      model.step(cycle);
@@ -226,8 +226,8 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      if (check_pins) pin_checks();
      if (check_outputs && $realtime - tx_edge_time >= 3.1 && out_clk !== {4{tx_clk}}) begin
        error($sformatf("forwarded clocks %b %0.1f ns after tx_clk went to %b", out_clk, $realtime - tx_edge_time, tx_clk));
-@@ -810,22 +817,30 @@
-   endtask
+@@ -885,22 +892,30 @@
+   endfunction
  
    // resets
 -  task automatic pulse_core_reset(int cycles);
@@ -261,7 +261,26 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
    task automatic pulse_lane_reset(int lane, int lane_cycles);
      info($sformatf("lane %0d reset asserted", lane));
      in_rst_n[lane] = 0;
-@@ -1682,6 +1697,198 @@
+@@ -1155,6 +1170,7 @@
+     wait_lane_word(lane, marker);
+     for (int k = 0; k < 3; k++) frame.push_back(add_fragment(lane, (lane + k) % 4, 0, 12 + 2 * k));
+     wait_complete(frame, 2000);
++    read_status($sformatf("%s, after its marker of word %0d", what, marker));
+     expect_delivered(frame, what, $sformatf("the lane to join at its marker of word %0d after the idle words", marker));
+     expect_count(lane, COUNT_CODE, 0, what);
+     expect_count(lane, COUNT_DESKEW, 0, what);
+@@ -1204,6 +1220,10 @@
+     wait_lane_word(lane, sync - 30);
+     #(2.0);
+     pulse_lane_reset(lane, 24);
++    wait_lane_word(lane, sync + 4);
++    read_status($sformatf("%s, before its marker of word %0d", what, join_at));
++    wait_lane_word(lane, join_at + 20);
++    read_status($sformatf("%s, after its marker of word %0d", what, join_at));
+     wait_complete(kept, 3000);
+     lane_source[lane].idle_at = -1;
+     expect_discarded(lost, what, $sformatf("it discarded ahead of the lane's marker of word %0d", join_at));
+@@ -1835,6 +1855,198 @@
      wait_cycles(20);
    endtask
  
@@ -460,7 +479,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -1809,6 +2016,7 @@
+@@ -1962,6 +2174,7 @@
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -468,7 +487,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      void'($value$plusargs("trace_lane=%d", trace_lane));
      random = new(seed);
      model = new(DESCRIPTORS);
-@@ -1842,6 +2050,7 @@
+@@ -1995,6 +2208,7 @@
        "admission": run_admission();
        "abort": run_abort();
        "registers": run_registers();

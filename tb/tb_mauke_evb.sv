@@ -92,6 +92,7 @@ module tb_mauke_evb;
     bit obey_throttle = 1;
     real stop_after = STOP_AFTER_NS;
     int skip_marker_at = -1;
+    int idle_at = -1;
 
     // a code error in the fragment word this many slots after a marker, once
     int error_after_marker = -1;
@@ -140,6 +141,11 @@ module tb_mauke_evb;
         return;
       end
       since_marker++;
+      if (word_number == idle_at) begin
+        slots_other++;
+        send_idle();
+        return;
+      end
 
       if (config_words.size() > 0) begin
         kind = WORD_CONFIG;
@@ -809,6 +815,75 @@ module tb_mauke_evb;
     end
   endtask
 
+  // counts of one case, judged as the rise over the values read before it
+  int counts_before [4][4];
+
+  function string counter_name(int number);
+    case (number)
+      COUNT_CODE: return "code errors";
+      COUNT_DESKEW: return "discarded words";
+      COUNT_DISCARD: return "refused fragments";
+      default: return "aborted fragments";
+    endcase
+  endfunction
+
+  task automatic read_count(int lane, int number);
+    read_register(ADDR_COUNTER + 4 * lane + number, counts_before[lane][number]);
+  endtask
+
+  task automatic expect_count(int lane, int number, int rise, string what);
+    int value;
+    read_register(ADDR_COUNTER + 4 * lane + number, value);
+    if (value - counts_before[lane][number] != rise) begin
+      error($sformatf("%s: counter %0d (%s) of input %0d rose by %0d, expected %0d", what, number, counter_name(number),
+                      lane, value - counts_before[lane][number], rise));
+    end else begin
+      info($sformatf("%s: counter %0d (%s) of input %0d rose by %0d", what, number, counter_name(number), lane, rise));
+    end
+  endtask
+
+  // the front end of the lane has chosen word number word
+  task automatic wait_lane_word(int lane, int word);
+    if (lane_tick[lane] > 4 * word + 1) error($sformatf("lane %0d is past word %0d, which a test waits for", lane, word));
+    while (lane_tick[lane] < 4 * word + 1) @(posedge in_clk[lane]);
+  endtask
+
+  function int marker_after(int lane, int word);
+    int next;
+    next = word + 1;
+    while (next % MARKER_PERIOD != lane_source[lane].skew) next++;
+    return next;
+  endfunction
+
+  task automatic wait_complete(fragment frags[$], int limit);
+    int deadline;
+    bit done;
+    deadline = cycle + limit;
+    do begin
+      wait_cycles(16);
+      done = 1;
+      foreach (frags[k]) done &= frags[k].complete;
+    end while (!done && cycle < deadline);
+  endtask
+
+  function void expect_delivered(fragment frags[$], string what, string expected);
+    foreach (frags[k]) begin
+      if (!frags[k].complete) begin
+        error($sformatf("%s: %s not delivered (%0d words out), expected %s", what, frags[k].name(), frags[k].output_words,
+                        expected));
+      end
+    end
+  endfunction
+
+  function void expect_discarded(fragment frags[$], string what, string expected);
+    foreach (frags[k]) begin
+      if (frags[k].output_words > 0) begin
+        error($sformatf("%s: %s delivered from cycle %0d, expected %s", what, frags[k].name(), frags[k].first_output,
+                        expected));
+      end
+    end
+  endfunction
+
   // resets
   task automatic pulse_core_reset(int cycles);
     #(1.0);
@@ -1064,6 +1139,78 @@ module tb_mauke_evb;
     end
   endtask
 
+  // A lane reset released in one lane cycle of an idle word, with idle words up to the lane's
+  // next marker. The lane must join at that marker, with no code error and no word discarded.
+  task automatic reset_in_idle_words(int lane, int phase);
+    string what;
+    int marker;
+    fragment frame[$];
+    what = $sformatf("lane %0d released in lane cycle %0d of an idle word", lane, phase);
+    read_count(lane, COUNT_CODE);
+    read_count(lane, COUNT_DESKEW);
+    marker = marker_after(lane, lane_tick[lane] / 4 + 12);
+    wait_lane_word(lane, marker - 10);
+    #(2.0);
+    pulse_lane_reset(lane, 15 + phase);
+    wait_lane_word(lane, marker);
+    for (int k = 0; k < 3; k++) frame.push_back(add_fragment(lane, (lane + k) % 4, 0, 12 + 2 * k));
+    wait_complete(frame, 2000);
+    expect_delivered(frame, what, $sformatf("the lane to join at its marker of word %0d after the idle words", marker));
+    expect_count(lane, COUNT_CODE, 0, what);
+    expect_count(lane, COUNT_DESKEW, 0, what);
+    if (!model.live[lane]) error($sformatf("%s: the lane has not rejoined in the model", what));
+  endtask
+
+  // A lane reset in traffic without idle words, released ahead of a tail that ends in the byte
+  // of the sync word after it: the marker for FB, one idle word for BC. The lane must count no
+  // code error and join at the first marker after the sync word.
+  task automatic reset_before_sync(int lane, bit [7:0] last_byte);
+    string what;
+    int first;
+    int sync;
+    int join_at;
+    int lengths_before[$];
+    int lengths_between[$];
+    int dest;
+    fragment frag;
+    fragment lost[$];
+    fragment kept[$];
+    read_count(lane, COUNT_CODE);
+    first = marker_after(lane, lane_tick[lane] / 4 + 2);
+    if (last_byte == 8'hFB) begin
+      sync = first + 2 * MARKER_PERIOD;
+      join_at = sync + MARKER_PERIOD;
+      lengths_before = '{40, 30, 24};
+      lengths_between = '{30, 17};
+      what = $sformatf("lane %0d reset in traffic, a tail ending in FB ahead of its marker of word %0d", lane, sync);
+    end else begin
+      sync = first + 2 * MARKER_PERIOD - 17;
+      join_at = first + 2 * MARKER_PERIOD;
+      lengths_before = '{40, 37};
+      lengths_between = '{16};
+      lane_source[lane].idle_at = sync;
+      what = $sformatf("lane %0d reset in traffic, a tail ending in BC ahead of an idle word at word %0d", lane, sync);
+    end
+
+    // every word slot from the marker before up to the sync word holds a fragment word
+    wait_lane_word(lane, first);
+    dest = 0;
+    foreach (lengths_before[k]) frag = add_fragment(lane, dest++ % 4, 0, lengths_before[k]);
+    frag.data[frag.data.size() - 1][7:0] = last_byte;
+    foreach (lengths_between[k]) lost.push_back(add_fragment(lane, dest++ % 4, 0, lengths_between[k]));
+    kept.push_back(add_fragment(lane, dest++ % 4, 0, 30));
+    kept.push_back(add_fragment(lane, dest++ % 4, 0, 17));
+
+    wait_lane_word(lane, sync - 30);
+    #(2.0);
+    pulse_lane_reset(lane, 24);
+    wait_complete(kept, 3000);
+    lane_source[lane].idle_at = -1;
+    expect_discarded(lost, what, $sformatf("it discarded ahead of the lane's marker of word %0d", join_at));
+    expect_delivered(kept, what, $sformatf("the lane to join at its marker of word %0d", join_at));
+    expect_count(lane, COUNT_CODE, 0, what);
+  endtask
+
   task automatic run_reset_lane();
     int order [4];
     int late;
@@ -1083,6 +1230,12 @@ module tb_mauke_evb;
       check_counter(lane, COUNT_DESKEW, model.counter[lane][COUNT_DESKEW], 4);
       check_counter(lane, COUNT_ABORT, model.counter[lane][COUNT_ABORT], 1);
     end
+
+    // word alignment after a reset, at each lane cycle of an idle word and at false boundaries
+    for (int phase = 0; phase < 4; phase++) reset_in_idle_words(phase, phase);
+    reset_before_sync(2, 8'hFB);
+    reset_before_sync(1, 8'hBC);
+    drain(6000);
   endtask
 
   task automatic run_reset_tx();
