@@ -466,7 +466,7 @@
    end
  
    // The forwarded clocks lag tx_clk by under 2.4 ns, so a quarter period after a tx_clk edge
-@@ -1884,8 +1906,8 @@
+@@ -1972,8 +1994,8 @@
  
    int status_exact = 0;
    int status_either = 0;
@@ -477,7 +477,7 @@
  
    function string flag_bits(bit [15:0] must, bit [15:0] may, int low, int count);
      string text;
-@@ -1895,13 +1917,14 @@
+@@ -1983,13 +2005,14 @@
    endfunction
  
    function string flag_text(bit [15:0] must, bit [15:0] may);
@@ -497,7 +497,7 @@
      int value;
      int first;
      int last;
-@@ -1912,6 +1935,7 @@
+@@ -2000,6 +2023,7 @@
      if (value < 0) return;
      first = model.read_admitted >= 0 ? model.read_admitted + READ_SAMPLE_MIN : read_sent + SENT_SAMPLE_MIN;
      last = status_cycle - STATUS_OUT_MIN;
@@ -505,7 +505,7 @@
      if (first > last) begin
        error($sformatf("read 94 (%s): no sampling cycle fits between cycles %0d and %0d", what, first, last));
        return;
-@@ -1919,7 +1943,7 @@
+@@ -2007,7 +2031,7 @@
      model.status_answer(first, last, FLAG_BAND, PIN_DELAY_CYCLES, must, may);
      if (must == may) status_exact++;
      else status_either++;
@@ -514,7 +514,7 @@
        if (must[b]) sure_one[b]++;
        if (!may[b]) sure_zero[b]++;
      end
-@@ -1949,12 +1973,17 @@
+@@ -2037,12 +2061,17 @@
      status_words.delete();
    endtask
  
@@ -536,7 +536,7 @@
      #(2.0);
    endtask
  
-@@ -2053,7 +2082,7 @@
+@@ -2141,7 +2170,7 @@
      read_status("at rest after traffic");
  
      // Every flag must have been read as a sure 1 and a sure 0. Lane 0 is the exception: a read
@@ -545,7 +545,7 @@
      info($sformatf("%0d status reads with every flag sure, %0d with some flag either way", status_exact, status_either));
      for (int b = 0; b < 13; b++) begin
        if (sure_one[b] == 0) error($sformatf("status flag %0d never read as a sure 1", b));
-@@ -2061,6 +2090,227 @@
+@@ -2149,6 +2178,227 @@
      end
    endtask
  
@@ -773,7 +773,7 @@
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -2315,6 +2565,18 @@
+@@ -2403,6 +2653,18 @@
      int skews [4];
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -792,7 +792,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("max_errors=%d", error_limit));
      void'($value$plusargs("trace_lane=%d", trace_lane));
-@@ -2340,21 +2602,24 @@
+@@ -2428,21 +2690,24 @@
                     skews[3]));
  
      bring_up();

@@ -280,7 +280,24 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      wait_complete(kept, 3000);
      lane_source[lane].idle_at = -1;
      expect_discarded(lost, what, $sformatf("it discarded ahead of the lane's marker of word %0d", join_at));
-@@ -1835,6 +1855,198 @@
+@@ -1352,6 +1372,16 @@
+       kept.push_back(add_fragment(lane, 1, 0, 30));
+     end
+ 
++    // lane 0 answers no read while it is out of the live set
++    if (lane != 0) begin
++      wait_lane_word(lane, marker + MARKER_PERIOD + 20);
++      read_status($sformatf("%s, after the frame of word %0d", what, marker + MARKER_PERIOD));
++      if (!idle_words) begin
++        wait_lane_word(lane, join_at + 20);
++        read_status($sformatf("%s, after the frame of word %0d", what, join_at));
++      end
++    end
++
+     foreach (others[k]) all.push_back(others[k]);
+     foreach (kept[k]) all.push_back(kept[k]);
+     wait_complete(all, 6000);
+@@ -1913,6 +1943,198 @@
      wait_cycles(20);
    endtask
  
@@ -479,7 +496,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -1962,6 +2174,7 @@
+@@ -2040,6 +2262,7 @@
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -487,7 +504,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      void'($value$plusargs("trace_lane=%d", trace_lane));
      random = new(seed);
      model = new(DESCRIPTORS);
-@@ -1995,6 +2208,7 @@
+@@ -2073,6 +2296,7 @@
        "admission": run_admission();
        "abort": run_abort();
        "registers": run_registers();

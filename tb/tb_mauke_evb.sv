@@ -1296,6 +1296,79 @@ module tb_mauke_evb;
     drain(4000);
   endtask
 
+  // A code error on the word after the marker of the lane whose marker comes third, while the
+  // window of that frame waits for the last lane. The lane must lose that marker and join at
+  // its first marker after it aligns again, the next one where idle words come before it and
+  // the one after that without them. The other lanes must lose nothing.
+  task automatic error_after_held_marker(bit idle_words);
+    int lane;
+    int marker;
+    int join_at;
+    int total;
+    int length;
+    string what;
+    fragment others[$];
+    fragment lost[$];
+    fragment kept[$];
+    fragment all[$];
+    foreach (lane_source[i]) if (lane_source[i].skew == 8) lane = i;
+    what = $sformatf("code error after the marker of lane %0d, idle words before the next frame", lane);
+    if (!idle_words) what = $sformatf("code error after the marker of lane %0d, no idle word before the next frame", lane);
+    for (int i = 0; i < 4; i++) begin
+      read_count(i, COUNT_DESKEW);
+      read_count(i, COUNT_ABORT);
+    end
+    read_count(lane, COUNT_CODE);
+    marker = marker_after(lane, lane_tick[lane] / 4 + 2) + MARKER_PERIOD;
+    join_at = idle_words ? marker + MARKER_PERIOD : marker + 2 * MARKER_PERIOD;
+    info($sformatf("%s: the error follows the marker of word %0d", what, marker));
+
+    // The second fragment is open across the marker and takes the error on its eighth word. The
+    // third ends seven words before the next marker, or on the word before it.
+    wait_lane_word(lane, marker - MARKER_PERIOD);
+    void'(add_fragment(lane, 0, 0, 40));
+    void'(add_fragment(lane, 1, 0, 30));
+    if (idle_words) begin
+      void'(add_fragment(lane, 2, 0, 17));
+    end else begin
+      void'(add_fragment(lane, 2, 0, 24));
+      lost.push_back(add_fragment(lane, 3, 0, 30));
+      lost.push_back(add_fragment(lane, 0, 0, 17));
+      kept.push_back(add_fragment(lane, 1, 0, 30));
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (i == lane) continue;
+      total = 0;
+      while (total < 3 * MARKER_PERIOD + 30) begin
+        length = random.range(30, L_MAX);
+        others.push_back(add_fragment(i, random.range(0, 3), 0, length));
+        total += length;
+      end
+    end
+    wait_lane_word(lane, marker - MARKER_PERIOD + 1);
+    lane_source[lane].error_after_marker = 1;
+    if (idle_words) begin
+      wait_lane_word(lane, join_at);
+      kept.push_back(add_fragment(lane, 1, 0, 30));
+    end
+
+    foreach (others[k]) all.push_back(others[k]);
+    foreach (kept[k]) all.push_back(kept[k]);
+    wait_complete(all, 6000);
+    if (lane_source[lane].error_after_marker >= 0) error($sformatf("%s: lane %0d sent no code error", what, lane));
+    expect_delivered(others, what, "every fragment of the other lanes delivered");
+    expect_discarded(lost, what, $sformatf("it discarded ahead of the lane's marker of word %0d", join_at));
+    expect_delivered(kept, what, $sformatf("the lane to join at its marker of word %0d", join_at));
+    for (int i = 0; i < 4; i++) begin
+      if (i == lane) continue;
+      expect_count(i, COUNT_DESKEW, 0, what);
+      expect_count(i, COUNT_ABORT, 0, what);
+      if (!model.live[i]) error($sformatf("%s: lane %0d not live in the model", what, i));
+    end
+    expect_count(lane, COUNT_CODE, 1, what);
+    expect_count(lane, COUNT_ABORT, 1, what);
+  endtask
+
   task automatic run_deskew();
     int stopped_lane;
     int skipping_lane;
@@ -1326,6 +1399,11 @@ module tb_mauke_evb;
     for (int lane = 0; lane < 4; lane++) begin
       check_counter(lane, COUNT_DESKEW, model.counter[lane][COUNT_DESKEW], 4);
     end
+
+    // a lane unaligned with its marker at the head of its deskew buffer
+    error_after_held_marker(1);
+    error_after_held_marker(0);
+    drain(6000);
   endtask
 
   // time the rise of in0_throttle from the last byte of a watched word
