@@ -533,8 +533,10 @@ The board must follow this sequence at power-up:
 3. Release the resets. The order is free, because each crossing buffer is
    cleared by a reset of either side. Every clock must keep running, since
    the handshake of a crossing buffer completes only on both of its clocks.
-4. Send idle words or frame markers on every lane. A lane aligns on the
-   first of them and joins the live set at a frame marker.
+4. Send idle words and then frame markers on every lane. A lane takes its
+   word boundary at the first marker after the idle words and joins the live
+   set with it. A lane that receives markers without idle words joins at its
+   second marker.
 
 Any reset may later be pulsed alone during traffic. Its effect at the
 ports is specified in ``doc/interface.rst``. Throttle and busy are low

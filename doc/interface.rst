@@ -42,8 +42,9 @@ first, form the word's 4-bit code.
      - ``32'hFBFB_FBFB``
      - frame marker (inputs only)
 
-Every other combination of code and data is a code error. The receiver
-counts it, discards the word and returns to the search for word alignment.
+Every other combination of code and data is a code error. A receiver that
+has taken its word boundary counts it, discards the word and returns to the
+search for word alignment.
 
 A fragment is a head word, zero or more body words and a tail word, sent
 contiguously except that idle words, frame markers and configuration words
@@ -72,11 +73,31 @@ idle words when it has nothing to send, and never sends frame markers.
 Word alignment
 --------------
 
-After its reset, and after every code error, a receiver is unaligned. It
-searches the byte stream for four consecutive bytes that form an idle word
-or a frame marker, with all four control flags set, and takes that word
-boundary. A lane at full rate sends no idle words, so its front end must send
-frame markers. A lane is aligned from the word after the one that was found.
+After its reset, and after every code error, a receiver is unaligned and
+searches for the word boundary. Each of the four byte positions at which a
+word can start becomes a candidate at an idle word or frame marker that
+starts there, with all four control flags set, and stops being one at a
+word starting there that is outside the code table. The search looks only
+at bytes received since the reset. After a code error it starts again with
+the byte that follows the word in error, so an idle word or marker right
+after that word is a candidate at once.
+
+The receiver takes the boundary at a frame marker that starts on a
+position that was a candidate before the marker, while no other position is
+a candidate. That marker is the first word the receiver passes on. Words
+before it are discarded and not counted, and code errors are counted only
+from it on. The aligned flag of the lane (status word and release rules) is
+1 while the receiver holds a candidate or has taken the boundary.
+
+In a run of idle words every position is a candidate, and a marker that
+follows the run leaves only the true one, so a lane that receives idle words
+and then a marker takes the boundary at that marker. A lane that first finds
+a marker in traffic without idle words takes the boundary at the next
+marker. Because a lane at full rate sends no idle words, its front end must
+send frame markers. A tail that ends, or a head that starts, with a flagged
+``8'hBC`` or ``8'hFB`` next to an idle word or marker can leave a second
+candidate one byte off the true one until a later word rules it out. While
+it lasts the boundary is not taken, so the lane then aligns a frame later.
 
 Frame markers
 -------------
@@ -103,7 +124,10 @@ last common release. The release rule is:
    the marker is dropped and the lane goes on discarding up to its next
    marker. A lane whose markers lead the live lanes therefore rejoins at the
    next frame, and a marker that comes after a release is not kept for the
-   following frame.
+   following frame. A lane that loses its alignment while its marker waits
+   keeps the marker for the window. If the lane is aligned again at the
+   release it is released and live, otherwise the marker is dropped and the
+   lane discards up to its next marker.
 5. When no lane is live, the first marker of an aligned lane opens the
    window.
 
@@ -410,7 +434,8 @@ a reset ends has this outcome:
        its reset value 0, so ``busy`` does not rise even while a transmit
        reset lasts
    * - ``in0_rst_n``
-     - lost, because lane 0 is unaligned until it has found a word boundary
+     - lost, because lane 0 passes on no word until it has taken its word
+       boundary at a marker
      - lost; ``busy_tx`` keeps the value it had, since a lane reset does not
        touch the registers
    * - ``in{i}_rst_n``, *i* = 1 to 3

@@ -90,7 +90,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
 @@ -595,6 +614,8 @@
        if (!asserted) return;
        lane_aligned[lane] = 0;
-       restart_search(lane, 1);
+       restart_search(lane);
 +      lock_markers[lane] = 0;
 +      unsure_until[lane] = 0;
        foreach (pending[lane][k]) drop(pending[lane][k].frag, "in the elastic buffer at a lane reset");

@@ -20,6 +20,7 @@ module deskew_release (
   logic [6:0] wait_q [4];
 
   logic [3:0] blanked;
+  logic [3:0] waiting;
   logic [3:0] held;
   logic [3:0] live_now;
   logic       open_window;
@@ -38,7 +39,11 @@ module deskew_release (
     assign wait_expired[i] = wait_q[i] == 7'(WINDOW_CYCLES - 1);
   end
 
-  assign held = marker & aligned & ~blanked;
+  // A marker at the head of a lane that has lost its alignment still waits for a window, so that
+  // the release or the drop removes it. It takes part in the release only if the lane is aligned
+  // again by then.
+  assign waiting = marker & ~blanked;
+  assign held = waiting & aligned;
   assign live_now = live_q & aligned;
 
   // window open and end
@@ -52,7 +57,7 @@ module deskew_release (
   // before it is dropped, because a lane whose markers lead the live lanes would otherwise
   // never meet an open window and could not rejoin.
   assign release_next = window_end ? held : 4'b0000;
-  assign drop_next = window_active ? 4'b0000 : (held & ~live_now & wait_expired);
+  assign drop_next = window_end ? (waiting & ~aligned) : window_active ? 4'b0000 : (waiting & ~live_now & wait_expired);
   assign live_next = window_end ? held : live_now;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -89,7 +94,7 @@ module deskew_release (
         end else if (blank_q[i] != 2'd0) begin
           blank_q[i] <= blank_q[i] - 2'd1;
         end
-        if (held[i] && !live_now[i] && !window_active && !wait_expired[i]) begin
+        if (waiting[i] && !live_now[i] && !window_active && !wait_expired[i]) begin
           wait_q[i] <= wait_q[i] + 7'd1;
         end else begin
           wait_q[i] <= 7'd0;

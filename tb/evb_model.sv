@@ -408,9 +408,7 @@ package evb_model;
     bit [31:0] window_data[N_LANES] = '{default: 0};
     bit [3:0] window_code[N_LANES] = '{default: 0};
     int window_bytes[N_LANES] = '{default: 0};
-    bit after_reset[N_LANES] = '{default: 1};
     bit candidate[N_LANES][4];
-    bit confirmed[N_LANES][4];
     bit locked[N_LANES] = '{default: 0};
     int boundary[N_LANES] = '{default: 0};
 
@@ -481,13 +479,11 @@ package evb_model;
       endcase
     endfunction
 
-    function void restart_search(int lane, bit from_reset);
+    function void restart_search(int lane);
       window_bytes[lane] = 0;
-      after_reset[lane] = from_reset;
       locked[lane] = 0;
       for (int p = 0; p < 4; p++) begin
         candidate[lane][p] = 0;
-        confirmed[lane][p] = 0;
       end
     endfunction
 
@@ -497,13 +493,13 @@ package evb_model;
                             bit [3:0] taken);
       bit passed;
       if (lane_in_reset[lane] || taken == 0) begin
-        restart_search(lane, 1);
+        restart_search(lane);
         drop(frag, "sent while the lane was in reset");
         return;
       end
       passed = 0;
       for (int k = 0; k < 4; k++) begin
-        if (!taken[3 - k]) restart_search(lane, 1);
+        if (!taken[3 - k]) restart_search(lane);
         else passed = lane_byte(lane, k, data[31 - 8 * k -: 8], code[3 - k], frag, index);
       end
       if (!passed && kind != WORD_ERROR) drop(frag, "sent before the lane was aligned");
@@ -515,7 +511,7 @@ package evb_model;
       word_kind_t kind;
       int position;
       int count;
-      int only;
+      bit take;
       bit was_aligned;
       window_data[lane] = {window_data[lane][23:0], data};
       window_code[lane] = {window_code[lane][2:0], flag};
@@ -531,44 +527,38 @@ package evb_model;
         if (kind == WORD_ERROR) begin
           lane_aligned[lane] = 0;
           push(lane, WORD_UNALIGNED, null, 0, 0);
-          restart_search(lane, 0);
+          restart_search(lane);
           return 0;
         end
         if (kind != WORD_IDLE) push(lane, kind, frag, index, window_data[lane]);
         return position == 0;
       end
 
-      // candidates and their confirmation
-      if (candidate[lane][position]) begin
-        if (kind == WORD_ERROR) begin
-          candidate[lane][position] = 0;
-          confirmed[lane][position] = 0;
-        end else if (kind inside {WORD_HEAD, WORD_TAIL, WORD_CONFIG, WORD_MARKER}) begin
-          confirmed[lane][position] = 1;
-        end
-      end else if ((kind == WORD_IDLE || kind == WORD_MARKER) && !(after_reset[lane] && window_bytes[lane] == 4)) begin
+      // candidates, and the boundary at a marker on a position that was a candidate before it
+      take = kind == WORD_MARKER && candidate[lane][position];
+      for (int p = 0; p < 4; p++) begin
+        if (p != position && candidate[lane][p]) take = 0;
+      end
+      if (kind == WORD_ERROR) begin
+        candidate[lane][position] = 0;
+      end else if (kind == WORD_IDLE || kind == WORD_MARKER) begin
         candidate[lane][position] = 1;
       end
       count = 0;
-      only = 0;
       for (int p = 0; p < 4; p++) begin
-        if (candidate[lane][p]) begin
-          count++;
-          only = p;
-        end
+        if (candidate[lane][p]) count++;
       end
       was_aligned = lane_aligned[lane];
       lane_aligned[lane] = count > 0;
       if (lane_aligned[lane] && !was_aligned) push(lane, WORD_ALIGNED, null, 0, 0);
       if (!lane_aligned[lane] && was_aligned) push(lane, WORD_NO_CANDIDATE, null, 0, 0);
 
-      // the boundary, with the word that completes it
-      if (count == 1 && confirmed[lane][only]) begin
+      // the marker that takes the boundary is the lane's first word
+      if (take) begin
         locked[lane] = 1;
-        boundary[lane] = only;
-        if (only != 0) note(lane, "aligned at a false byte boundary");
-        if (position != only) return 0;
-        if (kind != WORD_IDLE) push(lane, kind, frag, index, window_data[lane]);
+        boundary[lane] = position;
+        if (position != 0) note(lane, "aligned at a false byte boundary");
+        push(lane, kind, frag, index, window_data[lane]);
         return position == 0;
       end
       return 0;
@@ -594,7 +584,7 @@ package evb_model;
       note(lane, asserted ? "lane reset asserted" : "lane reset released");
       if (!asserted) return;
       lane_aligned[lane] = 0;
-      restart_search(lane, 1);
+      restart_search(lane);
       foreach (pending[lane][k]) drop(pending[lane][k].frag, "in the elastic buffer at a lane reset");
       pending[lane].delete();
       aligned[lane] = 0;

@@ -1,0 +1,134 @@
+Word alignment and waiting markers
+==================================
+
+Two faults of the lanes lost data and counted errors that no front end
+sent, on both products. Both are repaired in the RTL of release 1.4
+(``rtl/lane_receiver.sv`` in both partitions, ``rtl/deskew_release.sv`` in
+both chips), and the interface states the repaired rules (Word alignment,
+Frame markers rule 4).
+
+Faults
+------
+
+The receiver compared every byte-shifted window of four bytes with the idle
+word and the marker and took the first match. In a run of idle words every
+byte position matches, and a tail whose last byte is a flagged ``8'hFB``
+(``8'hBC``) matches one byte early ahead of a marker (an idle word). After a
+lane reset released inside idle words, or in traffic ahead of such a tail,
+the lane took a false boundary, counted a code error on the first word that
+was not idle, searched again and joined one frame late.
+
+The release logic formed ``held = marker & aligned & ~blanked``. A marker at
+the deskew head of a lane that lost its alignment while the window was open
+was neither released nor dropped, stayed there until the lane was aligned
+again and then stood in for the lane's next marker. The lane was released a
+frame early, its real marker opened a window of its own, and the other lanes
+left the live set at its end and aborted their open fragments.
+
+Repair
+------
+
+The search keeps a candidate for each byte position from an idle word or
+marker that starts there until a word starting there is outside the code
+table, and takes the boundary only at a marker on a position that was a
+candidate before it, with no other candidate left. That marker is the first
+word passed on. A false candidate is always one byte off a true idle word or
+marker, so at a false marker window the true position is still a candidate
+and no boundary is taken. The search reads only bytes received since the
+reset and restarts after a code error with the byte that follows the word in
+error.
+
+The release logic now lets a waiting marker of an unaligned lane wait for the
+window: at the window's end it is released if the lane is aligned again and
+dropped otherwise, and outside a window it is dropped after the same 84
+cycles as any waiting marker. An unaligned lane does not hold the release
+back.
+
+Two rules were tried before the one kept, on the standalone test below.
+Confirming a candidate by any later head, tail or configuration word at its
+position, and taking the boundary when one confirmed candidate was left, took
+false boundaries (seeds 2 to 8 of 3000 resets each failed, for example a code
+error entry ``fbfbfb13``): a window across a body word and a marker reads as
+a tail, and a release inside an idle word could leave only the false
+candidate one byte after it. Treating the bytes before the reset as unknown,
+so that a partly seen idle word or marker made a candidate, was worse (16 to
+44 errors a seed), because a tail ending in ``8'hFB`` and a head starting
+with it then made a candidate of their own.
+
+Checks
+------
+
+``make lane-receiver`` runs the receiver alone on random legal streams
+(fragments of 2 to 64 words whose heads start and tails end with ``8'hBC``
+or ``8'hFB`` in half the cases, idle words, markers every 36 words and
+configuration words inside fragments) and releases the reset 3000 times at
+random byte phases. Every word taken must be the next word sent, no code
+error may be counted, and the boundary must be taken within eight marker
+periods.
+
+.. list-table:: Standalone receiver, 3000 resets a seed
+   :header-rows: 1
+
+   * - receiver
+     - seeds
+     - result
+   * - first match (releases 1.0 to 1.3, ``tests/cases/lane_receiver_first_match.sv``)
+     - 1
+     - FAIL, 510 errors (``ERROR code error entry f9fb8e42`` after the reset
+       released at word 128)
+   * - repaired
+     - 1 to 8
+     - PASS, boundary at the first marker after the release in about 69%,
+       at the second in 30% and at the third in 1%
+   * - repaired, an illegal word every 997 words
+     - 1
+     - FAIL as it must (``ERROR code error entry bc1d4c19``)
+
+A boundary at the second marker is mostly a release just before a marker,
+which then only makes the candidate. The stream here has far more sync
+bytes at word edges than real traffic, so the cases where a second candidate
+puts the boundary off by a frame are more frequent than in use.
+
+The testbench gained the cases of both faults inside existing runs, and its
+model follows the repaired rules, without the code-error allowance it had
+kept for locks on idle words at a wrong boundary:
+
+* ``test=reset_lane``: a lane reset released in each of the four lane
+  cycles of an idle word, on lanes 0 to 3 in turn, with idle words up to the
+  lane's marker and three fragments right after it; lane 2 reset in traffic
+  ahead of a tail ending in ``8'hFB`` before its marker M, and lane 1 ahead of
+  a tail ending in ``8'hBC`` before an idle word. No code error may be
+  counted, the fragments after the expected marker must be delivered, and
+  the status word shows the lane's flags where the configuration has it.
+* ``test=deskew``: a code error on the word after the marker of the third
+  lane while the window waits for the last, once with idle words from seven
+  words before the next frame and once without. The other lanes must deliver
+  every fragment with no discard and no abort and stay live, and the lane
+  must join at the next frame's marker, or one frame later without idle
+  words, with exactly one abort.
+
+On the RTL of release 1.3 the new cases fail at both chip configurations, for
+example ``lane 0 released in lane cycle 0 of an idle word: fragment 0.28 ...
+not delivered`` with ``counter 0 (code errors) ... rose by 1, expected 0``,
+``fragment 2.36 ... not delivered ... expected the lane to join at its marker
+of word 2976`` for the ``8'hFB`` tail, and, with the code error and idle
+words, fragments 0.28, 2.28 and 3.28 of the other lanes lost and counter 1
+up by 24, 23 and 32 on inputs 0, 2 and 3. The idle-word case in lane cycle 3
+passed on the old RTL too, and the old RTL also counted one abort on the lane,
+so those two checks were not seen failing. With the allowance gone,
+``test=reset_lane``, ``test=abort``, ``test=registers`` and ``test=status``
+failed on the old RTL as well.
+
+On the repaired RTL the bench passes at all four configurations
+(``signoff run ... --only bench``: evb_port 14 of 14, mauke_evb 19 of 19,
+evb_port_deep 16 of 16, mauke_evb_deep 20 of 20 items). The two runs grew
+by about 1 s each in Verilator.
+
+Not checked
+-----------
+
+The repaired search has no formal proof; its argument is the one above and
+the standalone test. A second candidate next to the true one puts the
+boundary off by a frame, so a lane can join one frame later than the first
+marker after its idle words; the interface says so. The scan shift
+simulation and the hand-off timing do not exercise the receiver's search.
