@@ -400,3 +400,39 @@ utilization of the core.
      -
      -
      -
+   * - derivative chip routed with the repaired receiver (release-1.4.rst)
+     - ``b64131d``
+     - derivative chip
+     - route stage: one Metal4 spacing violation at ``u_port0``'s
+       ``cfg_word[31]`` and 261 antenna nets, since the violation stopped the
+       router's antenna pass; with the abstract's pin shapes joined by
+       abutment (``097d74d``) the chip routes clean
+     -
+     -
+     -
+     -
+     - 1, then 0
+     -
+   * - lane receiver alone, 3000 resets a seed (lane-alignment.rst)
+     - ``11e2893``
+     - lane receiver
+     - first-match receiver 510 errors at seed 1; repaired receiver passes
+       seeds 1 to 8
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release 1.4 run (release-1.4.rst)
+     - ``11e2893``
+     - all four configurations
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: four
+       SIGNOFF PASS, every project check passing on both products, ``make
+       handoff`` building the four levels' views
+     - +0.339 derivative chip, +0.396 chip
+     - 0
+     - +0.058
+     -
+     - 0, three decks on each level
+     -
