@@ -2027,15 +2027,31 @@ reads ``busy_tx`` in the first lane cycle after each reset ends, and checks
 the read after a core reset that comes with the transmit side running,
 because a status word held behind a transmit reset cannot be told from a
 read that was lost. The
-configuration ``designs/mauke_evb_deep-busy_tx.json`` runs it after the
-status test in the run ``+test=status,busy_tx``, because sign-off takes at
-most twelve runs and the derivative already has twelve. The status test
+configuration ``designs/mauke_evb_deep.json`` runs it after the status test
+in the run ``+test=status,busy_tx``, because sign-off takes at most twelve
+runs and the derivative already has twelve. The status test
 states flag 13's expectation through the model. ``make busy-tx-bad`` runs
 the test on the derivative without the patch and the bench on fifteen
 wrong versions of the change in ``tests/cases/busy_tx_*.patch``, each of which
 must fail with its own message.
 
-The function groups of sign-off run on ``signoff/mauke_evb_deep-busy_tx.toml``
-in CI. The patched RTL synthesized with the derivative chip's script and
-its partition's views, ``build/mauke_evb_deep-busy_tx/synth.v``, is the
-reference of the layout's equivalence check.
+The function groups of sign-off run on ``signoff/mauke_evb_deep.toml`` in
+CI.
+
+Release 1.4
+-----------
+
+Release 1.4 repairs the lane receiver's search for the word boundary and the
+release of a marker that waits at the deskew head of a lane that has lost
+its alignment (``doc/interface.rst``, Word alignment and Frame markers), and
+times scan chain 4's input against ``core_clk`` in shift
+(``doc/integration.rst``, Test mode). The receiver serves both partitions
+and the release logic both chips, so both products are laid out again from
+synthesis: the chip from release 1.0's sources with the status read patch,
+the derivative chip from the derivative's sources with the ``busy_tx``
+patch, both derivative levels with their spare groups. The status read and
+``busy_tx`` are synthesized with the rest of their chip. Release 1.4
+replaces release 1.1 and release 1.3 as the hand-off of each product. The
+ECOs of those releases, their configurations and checksums and the
+base-layer check stay in the tree for the record. They are not built by
+``make signoff`` or CI and run at commit ``2c68e7b``.
