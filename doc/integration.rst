@@ -123,12 +123,10 @@ sampled together in one core cycle. ``doc/interface.rst`` (Status flags)
 gives the sampling cycle and the answers after each reset. All other
 addresses, pins and timings are release 1.0's.
 
-The ECO chip has its own sign-off run in ``build/signoff/mauke_evb-status_read``
-and its own hand-off folder, ``build/handoff/mauke_evb-status_read``, with
-the same files as ``mauke_evb``'s (GDS, netlist, SPEF per corner, SDC per
-mode, pad order, timing reports and the run's report). The partition's views
-in ``build/handoff/evb_port`` serve both chips. Its figures are in
-``runs/mauke_evb-status_read.rst``; the figures below are release 1.0's.
+From release 1.4 the status read is part of the chip's own layout, so
+``build/handoff/mauke_evb`` holds the chip with it, on the partition's views
+in ``build/handoff/evb_port``. The figures of release 1.4 are in
+``runs/release-1.4.rst``.
 
 Partition boundary
 ------------------
@@ -1141,13 +1139,11 @@ A partition's read word ``xbar_data`` holds its value while its
 Release 1.3 of the derivative
 -----------------------------
 
-Release 1.3 replaces release 1.2 as the derivative's hand-off. Its base
-holds spare cells in both levels, and its chip carries one change made with
-metal and vias alone. ``make handoff`` builds the base's partition and chip
-(``handoff-evb_port_deep``, ``handoff-mauke_evb_deep``) and the changed chip
-(``handoff-busy-tx``, in ``build/handoff/mauke_evb_deep-busy_tx``). The
-changed chip uses the base partition's views, because the partition is not
-touched.
+Release 1.3 gave both derivative levels spare cells and the chip
+``busy_tx``. From release 1.4 ``busy_tx`` is part of the derivative chip's
+own layout, so ``make handoff`` builds the derivative's partition and chip
+(``handoff-evb_port_deep``, ``handoff-mauke_evb_deep``), both with their
+spare groups.
 
 Spare groups
 ~~~~~~~~~~~~

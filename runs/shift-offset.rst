@@ -139,3 +139,8 @@ Open
   ``checks-busy-tx``), whose layouts were not built, nor at the typical
   corner. The scan shift simulation still drives every clock pad from one
   clock, so no offset is simulated.
+
+The release 1.4 run (``runs/release-1.4.rst``) laid both chips out again
+with these constraints and renewed ``runs/signoff.csv`` (23 exceptions at
+each chip). The check passed there on all four levels, and its failing case
+failed as it must.
