@@ -281,7 +281,7 @@
      // word alignment search, byte by byte, with positions counted from the sent word's first byte
      bit [31:0] window_data[N_LANES] = '{default: 0};
      bit [3:0] window_code[N_LANES] = '{default: 0};
-@@ -446,6 +470,7 @@
+@@ -444,6 +468,7 @@
      // status flags of every recent cycle
      bit [15:0] flag_history[FLAG_HISTORY];
      bit [3:0] unsure_history[FLAG_HISTORY];
@@ -289,7 +289,7 @@
      int lock_markers[N_LANES] = '{default: 0};
      int unsure_until[N_LANES] = '{default: 0};
      int read_admitted = -1;
-@@ -631,7 +656,9 @@
+@@ -621,7 +646,9 @@
      function void core_reset(bit asserted);
        core_in_reset = asserted;
        foreach (live[i]) note(i, asserted ? "core reset asserted" : "core reset released");
@@ -299,7 +299,7 @@
          foreach (aligned[i]) aligned[i] = lane_aligned[i];
  
          // a marker that reaches the core before the elastic buffer's reset handshake ends is
-@@ -997,6 +1024,27 @@
+@@ -987,6 +1014,27 @@
        unstore(frag);
      endfunction
  
@@ -327,7 +327,7 @@
      // after a transmit reset the first fragments of every queue may be gone
      function void transmit_reset();
        foreach (stored[i, d]) begin
-@@ -1038,16 +1086,20 @@
+@@ -1028,16 +1076,20 @@
  
      // busy from the bounds (1 sure high, 0 sure low, -1 unknown)
      function int busy_state(bit current);
@@ -352,7 +352,7 @@
      function bit [15:0] status_flags(logic [3:0] throttle, logic busy);
        bit [15:0] flags;
        flags = 0;
-@@ -1057,6 +1109,7 @@
+@@ -1047,6 +1099,7 @@
          flags[STATUS_THROTTLE + i] = throttle[i] === 1'b1;
        end
        flags[STATUS_BUSY] = busy === 1'b1;
@@ -360,7 +360,7 @@
        return flags;
      endfunction
  
-@@ -1065,6 +1118,7 @@
+@@ -1055,6 +1108,7 @@
        slot = cycle % FLAG_HISTORY;
        flag_history[slot] = status_flags(throttle, busy);
        foreach (lock_markers[i]) unsure_history[slot][i] = lock_markers[i] > 0 || cycle < unsure_until[i];
@@ -368,7 +368,7 @@
      endfunction
  
      // Answer of a status read sampled at one core edge from first to last: the flags that every
-@@ -1076,7 +1130,7 @@
+@@ -1066,7 +1120,7 @@
                                  output bit [15:0] may);
        bit [15:0] lane_bits;
        lane_bits = 16'h00FF;
@@ -377,7 +377,7 @@
        may = 16'h0000;
        for (int c = first - band; c <= last + band; c++) begin
          bit [15:0] flags;
-@@ -1084,9 +1138,11 @@
+@@ -1074,9 +1128,11 @@
          if (c < 0 || c > cycle || cycle - c >= FLAG_HISTORY) continue;
          flags = flag_history[c % FLAG_HISTORY];
          used = lane_bits;
@@ -466,7 +466,7 @@
    end
  
    // The forwarded clocks lag tx_clk by under 2.4 ns, so a quarter period after a tx_clk edge
-@@ -1972,8 +1994,8 @@
+@@ -2042,8 +2064,8 @@
  
    int status_exact = 0;
    int status_either = 0;
@@ -477,7 +477,7 @@
  
    function string flag_bits(bit [15:0] must, bit [15:0] may, int low, int count);
      string text;
-@@ -1983,13 +2005,14 @@
+@@ -2053,13 +2075,14 @@
    endfunction
  
    function string flag_text(bit [15:0] must, bit [15:0] may);
@@ -497,7 +497,7 @@
      int value;
      int first;
      int last;
-@@ -2000,6 +2023,7 @@
+@@ -2070,6 +2093,7 @@
      if (value < 0) return;
      first = model.read_admitted >= 0 ? model.read_admitted + READ_SAMPLE_MIN : read_sent + SENT_SAMPLE_MIN;
      last = status_cycle - STATUS_OUT_MIN;
@@ -505,7 +505,7 @@
      if (first > last) begin
        error($sformatf("read 94 (%s): no sampling cycle fits between cycles %0d and %0d", what, first, last));
        return;
-@@ -2007,7 +2031,7 @@
+@@ -2077,7 +2101,7 @@
      model.status_answer(first, last, FLAG_BAND, PIN_DELAY_CYCLES, must, may);
      if (must == may) status_exact++;
      else status_either++;
@@ -514,7 +514,7 @@
        if (must[b]) sure_one[b]++;
        if (!may[b]) sure_zero[b]++;
      end
-@@ -2037,12 +2061,17 @@
+@@ -2107,12 +2131,17 @@
      status_words.delete();
    endtask
  
@@ -536,7 +536,7 @@
      #(2.0);
    endtask
  
-@@ -2141,7 +2170,7 @@
+@@ -2211,7 +2240,7 @@
      read_status("at rest after traffic");
  
      // Every flag must have been read as a sure 1 and a sure 0. Lane 0 is the exception: a read
@@ -545,7 +545,7 @@
      info($sformatf("%0d status reads with every flag sure, %0d with some flag either way", status_exact, status_either));
      for (int b = 0; b < 13; b++) begin
        if (sure_one[b] == 0) error($sformatf("status flag %0d never read as a sure 1", b));
-@@ -2149,6 +2178,227 @@
+@@ -2219,6 +2248,227 @@
      end
    endtask
  
@@ -773,7 +773,7 @@
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -2403,6 +2653,18 @@
+@@ -2473,6 +2723,18 @@
      int skews [4];
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -792,7 +792,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("max_errors=%d", error_limit));
      void'($value$plusargs("trace_lane=%d", trace_lane));
-@@ -2428,21 +2690,24 @@
+@@ -2498,21 +2760,24 @@
                     skews[3]));
  
      bring_up();

@@ -62,7 +62,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
  
    // counters of an input
    localparam int COUNT_CODE = 0;
-@@ -435,6 +443,13 @@
+@@ -433,6 +441,13 @@
      int events[N_LANES][$];
      string log[$];
  
@@ -76,7 +76,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
      function new(int descriptors);
        this.descriptors = descriptors;
        regs = new();
-@@ -583,6 +598,10 @@
+@@ -573,6 +588,10 @@
        entry.data = data;
        entry.arrival = cycle + LANE_LATENCY;
        pending[lane].push_back(entry);
@@ -87,7 +87,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
      endfunction
  
      function void drop(fragment frag, string why);
-@@ -595,6 +614,8 @@
+@@ -585,6 +604,8 @@
        if (!asserted) return;
        lane_aligned[lane] = 0;
        restart_search(lane);
@@ -96,7 +96,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
        foreach (pending[lane][k]) drop(pending[lane][k].frag, "in the elastic buffer at a lane reset");
        pending[lane].delete();
        aligned[lane] = 0;
-@@ -608,6 +629,10 @@
+@@ -598,6 +619,10 @@
        foreach (live[i]) note(i, asserted ? "core reset asserted" : "core reset released");
        if (!asserted) begin
          foreach (aligned[i]) aligned[i] = lane_aligned[i];
@@ -107,7 +107,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
          return;
        end
        foreach (pending[i]) begin
-@@ -851,6 +876,7 @@
+@@ -841,6 +866,7 @@
        frag = open_fragment[lane];
        case (entry.kind)
          WORD_CONFIG: begin
@@ -115,7 +115,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
            if (lane == 0 && entry.data[31] == 0) begin
              register_set previous;
              previous = regs.copy();
-@@ -1014,6 +1040,56 @@
+@@ -1004,6 +1030,56 @@
        return -1;
      endfunction
  
@@ -280,7 +280,32 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      wait_complete(kept, 3000);
      lane_source[lane].idle_at = -1;
      expect_discarded(lost, what, $sformatf("it discarded ahead of the lane's marker of word %0d", join_at));
-@@ -1352,6 +1372,16 @@
+@@ -1218,6 +1238,7 @@
+   // there, so that a fragment sent after M + P is delivered, with no code error counted.
+   task automatic reset_next_marker(int lane, bit tail_fb);
+     string what;
++    int value;
+     int first;
+     int marker;
+     int join_at;
+@@ -1259,6 +1280,16 @@
+       error($sformatf("%s: the reset was released at word %0d, not 10 to 20 words before the marker", what,
+                       lane_tick[lane] / 4));
+     end
++
++    // the status flags after the release of the frame of the lane's marker M + P
++    wait_lane_word(lane, join_at + 16);
++    read_register(ADDR_STATUS, value);
++    if (value >= 0 && !value[STATUS_LIVE + lane]) begin
++      error($sformatf("%s: read 94 after the release of the frame of word %0d gives %04h, the lane not live", what,
++                      join_at, value));
++    end else begin
++      info($sformatf("%s: read 94 after the release of the frame of word %0d gives %04h", what, join_at, value));
++    end
+     wait_complete(kept, 3000);
+     expect_discarded(lost, what, $sformatf("it discarded ahead of the lane's marker of word %0d", join_at));
+     expect_delivered(kept, what, $sformatf("the lane to join at its marker of word %0d", join_at));
+@@ -1411,6 +1442,16 @@
        kept.push_back(add_fragment(lane, 1, 0, 30));
      end
  
@@ -297,7 +322,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      foreach (others[k]) all.push_back(others[k]);
      foreach (kept[k]) all.push_back(kept[k]);
      wait_complete(all, 6000);
-@@ -1913,6 +1943,198 @@
+@@ -1972,6 +2013,198 @@
      wait_cycles(20);
    endtask
  
@@ -496,7 +521,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -2040,6 +2262,7 @@
+@@ -2099,6 +2332,7 @@
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -504,7 +529,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      void'($value$plusargs("trace_lane=%d", trace_lane));
      random = new(seed);
      model = new(DESCRIPTORS);
-@@ -2073,6 +2296,7 @@
+@@ -2132,6 +2366,7 @@
        "admission": run_admission();
        "abort": run_abort();
        "registers": run_registers();

@@ -1211,6 +1211,61 @@ module tb_mauke_evb;
     expect_count(lane, COUNT_CODE, 0, what);
   endtask
 
+  // A lane reset in traffic without idle words, released 10 to 20 word slots before its marker
+  // M, with a flagged FB one byte off the true boundary at the next marker M + P: the last byte of
+  // the tail right before M + P (tail_fb), or else the first byte of the head right after M, of a
+  // 64-word fragment that runs past M + P. The lane must take its boundary at M + P and join
+  // there, so that a fragment sent after M + P is delivered, with no code error counted.
+  task automatic reset_next_marker(int lane, bit tail_fb);
+    string what;
+    int first;
+    int marker;
+    int join_at;
+    fragment frag;
+    fragment lost[$];
+    fragment kept[$];
+    read_count(lane, COUNT_CODE);
+    first = marker_after(lane, lane_tick[lane] / 4 + 2);
+    marker = first + MARKER_PERIOD;
+    join_at = marker + MARKER_PERIOD;
+    if (tail_fb) begin
+      what = $sformatf("lane %0d reset in traffic, a tail ending in FB ahead of its marker of word %0d", lane, join_at);
+    end else begin
+      what = $sformatf("lane %0d reset in traffic, a head starting with FB after its marker of word %0d", lane, marker);
+    end
+
+    // every word slot from the marker before M up to the kept fragments holds a fragment word
+    wait_lane_word(lane, first);
+    void'(add_fragment(lane, 0, 0, 30));
+    void'(add_fragment(lane, 1, 0, MARKER_PERIOD - 31));
+    if (tail_fb) begin
+      lost.push_back(add_fragment(lane, 2, 0, 30));
+      frag = add_fragment(lane, 3, 0, MARKER_PERIOD - 31);
+      frag.data[frag.data.size() - 1][7:0] = 8'hFB;
+      lost.push_back(frag);
+    end else begin
+      // destination 3, class 1, event bits 21:17 = 11011: the head's first byte is FB
+      frag = add_fragment(lane, 3, 1, L_MAX);
+      frag.data[0][28:24] = 5'b11011;
+      lost.push_back(frag);
+    end
+    kept.push_back(add_fragment(lane, 0, 0, 12));
+    kept.push_back(add_fragment(lane, 1, 0, 20));
+
+    wait_lane_word(lane, marker - 21);
+    #(2.0);
+    pulse_lane_reset(lane, 24);
+    if (lane_tick[lane] / 4 < marker - 20 || lane_tick[lane] / 4 > marker - 10) begin
+      error($sformatf("%s: the reset was released at word %0d, not 10 to 20 words before the marker", what,
+                      lane_tick[lane] / 4));
+    end
+    wait_complete(kept, 3000);
+    expect_discarded(lost, what, $sformatf("it discarded ahead of the lane's marker of word %0d", join_at));
+    expect_delivered(kept, what, $sformatf("the lane to join at its marker of word %0d", join_at));
+    expect_count(lane, COUNT_CODE, 0, what);
+    if (!model.live[lane]) error($sformatf("%s: the lane is not live in the model", what));
+  endtask
+
   task automatic run_reset_lane();
     int order [4];
     int late;
@@ -1235,6 +1290,10 @@ module tb_mauke_evb;
     for (int phase = 0; phase < 4; phase++) reset_in_idle_words(phase, phase);
     reset_before_sync(2, 8'hFB);
     reset_before_sync(1, 8'hBC);
+
+    // a second candidate one byte off the true boundary at the marker after the lane's first
+    reset_next_marker(3, 1);
+    reset_next_marker(2, 0);
     drain(6000);
   endtask
 
