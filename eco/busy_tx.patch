@@ -281,7 +281,7 @@
      // word alignment search, byte by byte, with positions counted from the sent word's first byte
      bit [31:0] window_data[N_LANES] = '{default: 0};
      bit [3:0] window_code[N_LANES] = '{default: 0};
-@@ -444,6 +468,7 @@
+@@ -449,6 +473,7 @@
      // status flags of every recent cycle
      bit [15:0] flag_history[FLAG_HISTORY];
      bit [3:0] unsure_history[FLAG_HISTORY];
@@ -289,7 +289,7 @@
      int lock_markers[N_LANES] = '{default: 0};
      int unsure_until[N_LANES] = '{default: 0};
      int read_admitted = -1;
-@@ -621,7 +646,9 @@
+@@ -640,7 +665,9 @@
      function void core_reset(bit asserted);
        core_in_reset = asserted;
        foreach (live[i]) note(i, asserted ? "core reset asserted" : "core reset released");
@@ -299,7 +299,7 @@
          foreach (aligned[i]) aligned[i] = lane_aligned[i];
  
          // a marker that reaches the core before the elastic buffer's reset handshake ends is
-@@ -987,6 +1014,27 @@
+@@ -1006,6 +1033,27 @@
        unstore(frag);
      endfunction
  
@@ -327,7 +327,7 @@
      // after a transmit reset the first fragments of every queue may be gone
      function void transmit_reset();
        foreach (stored[i, d]) begin
-@@ -1028,16 +1076,20 @@
+@@ -1047,16 +1095,20 @@
  
      // busy from the bounds (1 sure high, 0 sure low, -1 unknown)
      function int busy_state(bit current);
@@ -352,7 +352,7 @@
      function bit [15:0] status_flags(logic [3:0] throttle, logic busy);
        bit [15:0] flags;
        flags = 0;
-@@ -1047,6 +1099,7 @@
+@@ -1066,6 +1118,7 @@
          flags[STATUS_THROTTLE + i] = throttle[i] === 1'b1;
        end
        flags[STATUS_BUSY] = busy === 1'b1;
@@ -360,7 +360,7 @@
        return flags;
      endfunction
  
-@@ -1055,6 +1108,7 @@
+@@ -1074,6 +1127,7 @@
        slot = cycle % FLAG_HISTORY;
        flag_history[slot] = status_flags(throttle, busy);
        foreach (lock_markers[i]) unsure_history[slot][i] = lock_markers[i] > 0 || cycle < unsure_until[i];
@@ -368,7 +368,7 @@
      endfunction
  
      // Answer of a status read sampled at one core edge from first to last: the flags that every
-@@ -1066,7 +1120,7 @@
+@@ -1085,7 +1139,7 @@
                                  output bit [15:0] may);
        bit [15:0] lane_bits;
        lane_bits = 16'h00FF;
@@ -377,7 +377,7 @@
        may = 16'h0000;
        for (int c = first - band; c <= last + band; c++) begin
          bit [15:0] flags;
-@@ -1074,9 +1128,11 @@
+@@ -1093,9 +1147,11 @@
          if (c < 0 || c > cycle || cycle - c >= FLAG_HISTORY) continue;
          flags = flag_history[c % FLAG_HISTORY];
          used = lane_bits;

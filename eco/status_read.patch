@@ -62,7 +62,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
  
    // counters of an input
    localparam int COUNT_CODE = 0;
-@@ -433,6 +441,13 @@
+@@ -438,6 +446,13 @@
      int events[N_LANES][$];
      string log[$];
  
@@ -76,18 +76,18 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
      function new(int descriptors);
        this.descriptors = descriptors;
        regs = new();
-@@ -573,6 +588,10 @@
+@@ -592,6 +607,10 @@
        entry.data = data;
-       entry.arrival = cycle + LANE_LATENCY;
+       entry.arrival = at + LANE_LATENCY;
        pending[lane].push_back(entry);
 +      if (kind == WORD_MARKER && lock_markers[lane] > 0) begin
 +        lock_markers[lane]--;
-+        if (lock_markers[lane] == 0) unsure_until[lane] = cycle + LANE_LATENCY + WINDOW_CYCLES;
++        if (lock_markers[lane] == 0) unsure_until[lane] = at + LANE_LATENCY + WINDOW_CYCLES;
 +      end
      endfunction
  
      function void drop(fragment frag, string why);
-@@ -585,6 +604,8 @@
+@@ -604,6 +623,8 @@
        if (!asserted) return;
        lane_aligned[lane] = 0;
        restart_search(lane);
@@ -96,7 +96,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
        foreach (pending[lane][k]) drop(pending[lane][k].frag, "in the elastic buffer at a lane reset");
        pending[lane].delete();
        aligned[lane] = 0;
-@@ -598,6 +619,10 @@
+@@ -617,6 +638,10 @@
        foreach (live[i]) note(i, asserted ? "core reset asserted" : "core reset released");
        if (!asserted) begin
          foreach (aligned[i]) aligned[i] = lane_aligned[i];
@@ -107,7 +107,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
          return;
        end
        foreach (pending[i]) begin
-@@ -841,6 +866,7 @@
+@@ -860,6 +885,7 @@
        frag = open_fragment[lane];
        case (entry.kind)
          WORD_CONFIG: begin
@@ -115,7 +115,7 @@ diff -ruN a/tb/evb_model.sv b/tb/evb_model.sv
            if (lane == 0 && entry.data[31] == 0) begin
              register_set previous;
              previous = regs.copy();
-@@ -1004,6 +1030,56 @@
+@@ -1023,6 +1049,56 @@
        return -1;
      endfunction
  

@@ -36,6 +36,7 @@ module lane_receiver
   logic        word_ready;
   logic        search;
   logic        take_boundary;
+  logic        next_marker;
   logic        word_take;
   logic [3:0]  candidate_next;
   logic        locked_next;
@@ -119,8 +120,13 @@ module lane_receiver
   // Boundary search: a byte position is a candidate from an idle word or marker that starts there
   // until a word outside the code table does. In a run of idle words every position matches, and
   // a tail or head that ends or starts with the sync byte matches one byte off. The boundary is
-  // taken at a marker on a position that was a candidate before it, with no other candidate left,
-  // and that marker is the first word passed on.
+  // taken at a marker on a position that was a candidate before it, and that marker is the first
+  // word passed on. On a legal stream a marker seen one byte off the true position overlaps the
+  // true marker, so other candidates are passed over, with one exception: where the next byte,
+  // already in byte_q, is a flagged 8'hFB, the window one byte later is a marker too, and if its
+  // position is a candidate the boundary is left to that window. A tail ending in 8'hFB before a
+  // marker is the only legal way to get two such windows with both positions candidates, and the
+  // later one is then the true one.
   assign word_ready = locked_q && (phase_q == lock_phase_q);
   assign search = !locked_q && window_full && (skip_q == 2'd0);
 
@@ -132,8 +138,8 @@ module lane_receiver
     end
   end
 
-  assign take_boundary = search && word_marker && candidate_q[phase_q]
-                         && ((candidate_q & ~(4'b0001 << phase_q)) == 4'b0000);
+  assign next_marker = flag_q && byte_q == MARKER_WORD[7:0] && candidate_q[phase_q + 2'd1];
+  assign take_boundary = search && word_marker && candidate_q[phase_q] && !next_marker;
   assign word_take = word_ready || take_boundary;
 
   always_comb begin

@@ -412,6 +412,11 @@ package evb_model;
     bit locked[N_LANES] = '{default: 0};
     int boundary[N_LANES] = '{default: 0};
 
+    // a marker on a candidate position, taken unless the next byte makes the window one byte
+    // later a marker on a candidate position too
+    int held_position[N_LANES] = '{default: -1};
+    int held_cycle[N_LANES] = '{default: 0};
+
     // deskew
     bit aligned[N_LANES] = '{default: 0};
     bit live[N_LANES] = '{default: 0};
@@ -482,6 +487,7 @@ package evb_model;
     function void restart_search(int lane);
       window_bytes[lane] = 0;
       locked[lane] = 0;
+      held_position[lane] = -1;
       for (int p = 0; p < 4; p++) begin
         candidate[lane][p] = 0;
       end
@@ -534,11 +540,23 @@ package evb_model;
         return position == 0;
       end
 
-      // candidates, and the boundary at a marker on a position that was a candidate before it
-      take = kind == WORD_MARKER && candidate[lane][position];
-      for (int p = 0; p < 4; p++) begin
-        if (p != position && candidate[lane][p]) take = 0;
+      // The boundary at a marker on a position that was a candidate before it, decided with the
+      // byte after the marker: where that byte makes this window a marker on a candidate position
+      // as well, the boundary is left to this window.
+      if (held_position[lane] >= 0) begin
+        if (!(kind == WORD_MARKER && candidate[lane][position])) begin
+          locked[lane] = 1;
+          boundary[lane] = held_position[lane];
+          if (boundary[lane] != 0) note(lane, "aligned at a false byte boundary");
+          push_at(lane, WORD_MARKER, null, 0, MARKER_DATA, held_cycle[lane]);
+          held_position[lane] = -1;
+          return 0;
+        end
+        held_position[lane] = -1;
       end
+
+      // candidates
+      take = kind == WORD_MARKER && candidate[lane][position];
       if (kind == WORD_ERROR) begin
         candidate[lane][position] = 0;
       end else if (kind == WORD_IDLE || kind == WORD_MARKER) begin
@@ -555,23 +573,24 @@ package evb_model;
 
       // the marker that takes the boundary is the lane's first word
       if (take) begin
-        locked[lane] = 1;
-        boundary[lane] = position;
-        if (position != 0) note(lane, "aligned at a false byte boundary");
-        push(lane, kind, frag, index, window_data[lane]);
-        return position == 0;
+        held_position[lane] = position;
+        held_cycle[lane] = cycle;
       end
       return 0;
     endfunction
 
     function void push(int lane, word_kind_t kind, fragment frag, int index, bit [31:0] data);
+      push_at(lane, kind, frag, index, data, cycle);
+    endfunction
+
+    function void push_at(int lane, word_kind_t kind, fragment frag, int index, bit [31:0] data, int at);
       lane_entry entry;
       entry = new();
       entry.kind = kind;
       entry.frag = frag;
       entry.index = index;
       entry.data = data;
-      entry.arrival = cycle + LANE_LATENCY;
+      entry.arrival = at + LANE_LATENCY;
       pending[lane].push_back(entry);
     endfunction
 
