@@ -128,15 +128,17 @@ busy-tx-patch: $(DEEP_SOURCE)/applied
 $(ECO_SOURCE)/rtl/%.sv $(ECO_SOURCE)/tb/%.sv: $(ECO_SOURCE)/applied ;
 
 # lane receiver alone on random legal streams, reset at random byte phases, and its failing cases:
-# the first-match receiver of releases 1.0 to 1.3, and an illegal word in the stream
+# the first-match receiver of releases 1.0 to 1.3, the receiver of release 1.4, which joins a frame
+# late, and an illegal word in the stream
 LANE_RECEIVER := $(BUILD)/lane_receiver
 LANE_RECEIVER_RESETS ?= 3000
 
-$(LANE_RECEIVER)/%/Vtb_lane_receiver: tests/unit/tb_lane_receiver.sv rtl/evb_pkg.sv rtl/lane_receiver.sv tests/cases/lane_receiver_first_match.sv
+$(LANE_RECEIVER)/%/Vtb_lane_receiver: tests/unit/tb_lane_receiver.sv rtl/evb_pkg.sv rtl/lane_receiver.sv \
+	  tests/cases/lane_receiver_first_match.sv tests/cases/lane_receiver_sole_candidate.sv
 	mkdir -p $(dir $@)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module tb_lane_receiver \
 	  --Mdir $(dir $@) -o Vtb_lane_receiver $(abspath rtl/evb_pkg.sv) \
-	  $(abspath $(if $(filter first_match,$*),tests/cases/lane_receiver_first_match.sv,rtl/lane_receiver.sv)) \
+	  $(abspath $(if $(filter repaired,$*),rtl/lane_receiver.sv,tests/cases/lane_receiver_$*.sv)) \
 	  $(abspath tests/unit/tb_lane_receiver.sv) > $(dir $@)build.log 2>&1 || (tail -20 $(dir $@)build.log; exit 1)
 
 lane_receiver_run = $(LANE_RECEIVER)/$(1)/Vtb_lane_receiver +seed=1 +resets=$(LANE_RECEIVER_RESETS) $(2) \
@@ -146,11 +148,34 @@ lane_receiver_run = $(LANE_RECEIVER)/$(1)/Vtb_lane_receiver +seed=1 +resets=$(LA
 lane-receiver: $(LANE_RECEIVER)/repaired/Vtb_lane_receiver
 	@$(call lane_receiver_run,repaired)
 
-lane-receiver-bad: $(LANE_RECEIVER)/first_match/Vtb_lane_receiver $(LANE_RECEIVER)/repaired/Vtb_lane_receiver
+lane-receiver-bad: $(LANE_RECEIVER)/first_match/Vtb_lane_receiver $(LANE_RECEIVER)/sole_candidate/Vtb_lane_receiver \
+	  $(LANE_RECEIVER)/repaired/Vtb_lane_receiver
 	@$(call check_case,$(call lane_receiver_run,first_match),$(LANE_RECEIVER)/first_match/run.log,tests/cases/lane_receiver_first_match.sv,ERROR code error entry)
+	@$(call check_case,$(call lane_receiver_run,sole_candidate),$(LANE_RECEIVER)/sole_candidate/run.log,tests/cases/lane_receiver_sole_candidate.sv,ERROR boundary taken at word)
 	@$(call check_case,$(call lane_receiver_run,repaired,+inject_every=997,_inject),$(LANE_RECEIVER)/repaired/run_inject.log,an illegal word every 997 words,ERROR code error entry)
 
 .PHONY: lane-receiver lane-receiver-bad
+
+# word alignment of the lane receiver proved on every legal stream (tests/formal), and its failing
+# cases: the receiver of release 1.4, which joins a frame late, and the first-match receiver
+FORMAL := $(BUILD)/formal
+
+formal_run = (mkdir -p $(FORMAL)/$(1) && \
+	sed -e 's|^evb_pkg.sv .*|evb_pkg.sv $(CURDIR)/rtl/evb_pkg.sv|' \
+	  -e 's|^lane_receiver.sv .*|lane_receiver.sv $(CURDIR)/$(2)|' \
+	  -e 's|^lane_receiver_align.sv .*|lane_receiver_align.sv $(CURDIR)/tests/formal/lane_receiver_align.sv|' \
+	  tests/formal/lane_receiver_align.sby > $(FORMAL)/$(1)/align.sby && \
+	(cd $(FORMAL)/$(1) && timeout 1200 sby -f align.sby > sby.log 2>&1); status=$$?; \
+	grep -E "failed assertion|DONE" $(FORMAL)/$(1)/sby.log | sed 's/^SBY [0-9:]* //'; exit $$status)
+
+lane-receiver-formal:
+	@$(call formal_run,repaired,rtl/lane_receiver.sv)
+
+lane-receiver-formal-bad:
+	@$(call check_case,$(call formal_run,sole_candidate,tests/cases/lane_receiver_sole_candidate.sv),$(FORMAL)/sole_candidate/sby.log,tests/cases/lane_receiver_sole_candidate.sv,failed assertion lane_receiver_align.join_marker)
+	@$(call check_case,$(call formal_run,first_match,tests/cases/lane_receiver_first_match.sv),$(FORMAL)/first_match/sby.log,tests/cases/lane_receiver_first_match.sv,failed assertion lane_receiver_align.correct_boundary)
+
+.PHONY: lane-receiver-formal lane-receiver-formal-bad
 
 # continuous integration: sources against the limits, the testbench with its coverage and mutants at
 # both levels of both products; the partition and the chip through placement with their floorplan
@@ -169,7 +194,8 @@ ci:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-layout-serial ci-function
 	$(MAKE) ci-early
 
-ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad busy-tx-bad antenna-strict-bad lane-receiver lane-receiver-bad
+ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad busy-tx-bad antenna-strict-bad lane-receiver lane-receiver-bad \
+	lane-receiver-formal lane-receiver-formal-bad
 
 ci-layout-serial: eco-source deep-source busy-tx-source
 	$(MAKE) -j1 ci-layout

@@ -46,6 +46,12 @@ module tb_lane_receiver;
   int words_checked = 0;
   int late[4] = '{default: 0};
 
+  // every word sent: the time its first byte was driven, and whether it is an idle word or marker
+  time word_start[$];
+  bit word_sync[$];
+  bit word_marker[$];
+  time release_time = 0;
+
   function automatic logic [7:0] edge_byte();
     int pick;
     pick = $urandom_range(0, 3);
@@ -85,9 +91,12 @@ module tb_lane_receiver;
       if (inject_every > 0 && words_sent % inject_every == inject_every - 1) word.code = 4'b0011;
       for (int k = 3; k >= 0; k--) begin
         @(negedge clk);
+        if (k == 3) word_start.push_back($time);
         lane_data = word.data[8 * k +: 8];
         lane_ctrl = word.code[k];
       end
+      word_sync.push_back(word.code == CODE_SYNC && (word.data == IDLE_WORD || word.data == MARKER_WORD));
+      word_marker.push_back(word.code == CODE_SYNC && word.data == MARKER_WORD);
       sent.push_back(word);
       sent_number.push_back(words_sent);
       sent_time.push_back($time);
@@ -119,6 +128,21 @@ module tb_lane_receiver;
           if (errors <= 10) $display("ERROR word %08h taken at %0t is not the next word sent (%08h), lane reset released at word %0d",
                                      data, $time, sent.size() ? sent[0].data : 0, release_word);
         end else begin
+          // The first word taken is the first marker after the first idle word or marker whose
+          // four bytes were all received out of the reset (driven after the last edge in reset).
+          if (!matched && inject_every == 0) begin
+            int sync;
+            int expected;
+            sync = release_word > 0 ? release_word - 1 : 0;
+            while (sync < sent_number[0] && !(word_start[sync] + 5 > release_time && word_sync[sync])) sync++;
+            expected = sync + 1;
+            while (expected < word_marker.size() && !word_marker[expected]) expected++;
+            if (sent_number[0] != expected) begin
+              errors++;
+              if (errors <= 10) $display("ERROR boundary taken at word %0d, expected at the marker of word %0d after the sync word %0d, lane reset released at word %0d",
+                                         sent_number[0], expected, sync, release_word);
+            end
+          end
           if (!matched) locks++;
           matched = 1;
           words_checked++;
@@ -142,12 +166,12 @@ module tb_lane_receiver;
       repeat ($urandom_range(1, 9)) @(posedge clk);
       #1;
       rst_n = 1'b1;
+      release_time = $time;
       release_word = words_sent;
       start = words_sent;
 
-      // The boundary is taken at a marker, usually the first one. Another candidate left at
-      // that marker puts it off by a frame, which the stream here, rich in sync bytes at word
-      // edges, causes far more often than real traffic.
+      // The boundary is taken at the first marker after the first idle word or marker received
+      // whole; the frames counted here start at the reset.
       for (int frames = 1; !matched; frames++) begin
         int marker_word;
         marker_word = (start / PERIOD + frames) * PERIOD;
