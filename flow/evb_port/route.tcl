@@ -14,15 +14,21 @@ estimate_parasitics -global_routing
 # timing repair on global routes
 # The SRAM's own hold time is 0.3 ns at the fast corner, and sign-off reads that corner with
 # less wire capacitance than these estimates. Its clock pins get 50 ps more hold uncertainty
-# here, so the repair leaves that much more at its data and address pins.
+# than the constraints, and the end-of-stage check on extracted wires keeps that. The repair
+# itself takes 0.15 ns more: a net of 0.27 pF from an inverter to six bank data pins was read
+# 0.13 ns slower on these estimates than on its extracted wires, and missed that check.
 set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == [lindex $block_macros 0]"] -filter "lib_pin_name == A_CLK"]
-foreach mode $block_modes {
-  set_mode $mode
-  set_clock_uncertainty -hold 0.1 $sram_clock_pins
+proc sram_hold_uncertainty {value} {
+  foreach mode $::block_modes {
+    set_mode $mode
+    set_clock_uncertainty -hold $value $::sram_clock_pins
+  }
+  set_mode [lindex $::block_modes 0]
 }
-set_mode [lindex $block_modes 0]
+sram_hold_uncertainty 0.2
 repair_design
 repair_timing -setup_margin 0.3 -hold_margin 0.1
+sram_hold_uncertainty 0.1
 detailed_placement
 check_placement
 global_route -start_incremental
