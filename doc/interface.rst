@@ -731,9 +731,11 @@ straight into a register. Vectors indexed by destination hold destination
 
 The pop protocol is per word. The top issues at most one pop per queue per
 cycle, and only for the words of the head fragment it has granted. Words
-return in pop order on ``xbar_valid`` and ``xbar_data`` three to five cycles
-after the pop reaches the pin, plus one cycle for each write to the same
-bank while the word waits, because a bank write wins over a read. ``xbar_ready`` and ``xbar_len`` describe the next fragment by
+return in pop order on ``xbar_valid`` and ``xbar_data``, at most one a
+cycle. Each word returns three to five cycles after its pop reaches the
+pin, or in the cycle after the word popped before it if that is later, and
+one cycle later for each write to the same bank after both, because a bank
+write wins over a read. ``xbar_ready`` and ``xbar_len`` describe the next fragment by
 the time the last word of the previous one has returned, so the top
 re-arbitrates a queue only after all the words it popped have returned. A
 pop to a queue with no complete fragment is ignored.
