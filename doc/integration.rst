@@ -532,9 +532,10 @@ The board must follow this sequence at power-up:
    cleared by a reset of either side. Every clock must keep running, since
    the handshake of a crossing buffer completes only on both of its clocks.
 4. Send idle words and then frame markers on every lane. A lane takes its
-   word boundary at the first marker after the idle words and joins the live
-   set with it. A lane that receives markers without idle words joins at its
-   second marker.
+   word boundary at the first marker after the first idle word or marker
+   that it receives whole, and joins the live set with it: after idle words
+   at the first marker, with markers alone at the second, whatever the
+   bytes of the words next to them.
 
 Any reset may later be pulsed alone during traffic. Its effect at the
 ports is specified in ``doc/interface.rst``. Throttle and busy are low

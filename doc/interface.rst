@@ -83,21 +83,25 @@ the byte that follows the word in error, so an idle word or marker right
 after that word is a candidate at once.
 
 The receiver takes the boundary at a frame marker that starts on a
-position that was a candidate before the marker, while no other position is
-a candidate. That marker is the first word the receiver passes on. Words
+position that was a candidate before the marker, unless the byte after the
+marker is a flagged ``8'hFB`` and the position one byte later is a candidate
+too: the window that starts there is then a marker as well, and the boundary
+is left to it. That marker is the first word the receiver passes on. Words
 before it are discarded and not counted, and code errors are counted only
 from it on. The aligned flag of the lane (status word and release rules) is
 1 while the receiver holds a candidate or has taken the boundary.
 
-In a run of idle words every position is a candidate, and a marker that
-follows the run leaves only the true one, so a lane that receives idle words
-and then a marker takes the boundary at that marker. A lane that first finds
-a marker in traffic without idle words takes the boundary at the next
-marker. Because a lane at full rate sends no idle words, its front end must
-send frame markers. A tail that ends, or a head that starts, with a flagged
-``8'hBC`` or ``8'hFB`` next to an idle word or marker can leave a second
-candidate one byte off the true one until a later word rules it out. While
-it lasts the boundary is not taken, so the lane then aligns a frame later.
+A lane therefore takes its boundary at the first marker after the first idle
+word or marker that it received whole since its reset or code error: a lane
+that receives idle words and then a marker takes it at that marker, and a
+lane that first finds a marker in traffic without idle words takes it at the
+next marker. Because a lane at full rate sends no idle words, its front end
+must send frame markers. A tail that ends, or a head that starts, with a
+flagged ``8'hBC`` or ``8'hFB`` next to an idle word or marker makes a
+position one byte off the true one a candidate as well; it neither delays
+the boundary nor makes it false. On every legal stream, with words from the
+code table, fragments as above and markers at their period, the receiver
+never takes a false boundary and so never counts a code error.
 
 Frame markers
 -------------

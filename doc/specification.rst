@@ -2055,3 +2055,32 @@ replaces release 1.1 and release 1.3 as the hand-off of each product. The
 ECOs of those releases, their configurations and checksums and the
 base-layer check stay in the tree for the record. They are not built by
 ``make signoff`` or CI and run at commit ``2c68e7b``.
+
+Release 1.5
+-----------
+
+Release 1.5 takes a lane's word boundary at the first marker after the first
+idle word or marker that the lane received whole, whatever the bytes of the
+words next to them (``doc/interface.rst``, Word alignment). A second
+candidate one byte off the true position, which a flagged ``8'hBC`` or
+``8'hFB`` at the end of a tail or the start of a head leaves next to an idle
+word or marker, no longer puts the boundary off; where the byte after a
+marker makes the window one byte later a marker on a candidate position too,
+the boundary is left to that window. The receiver serves both partitions,
+so both products are laid out again from synthesis, as in release 1.4.
+
+The search is proved on the receiver alone for every legal stream and every
+reset (``tests/formal/lane_receiver_align.sv``, ``make
+lane-receiver-formal``): no word is written off the true boundary or as a
+code error, and every marker on the true boundary is written once that
+position has been a candidate. The legal stream of the proof has words from
+the code table, fragments of a head, body words and a tail with idle words,
+markers and configuration words anywhere between their words, and no two
+markers in a row. The proof fails on release 1.4's receiver and on the
+first-match receiver of releases 1.0 to 1.3 (``make
+lane-receiver-formal-bad``). The testbench's ``+test=reset_lane`` resets a
+lane in traffic with a flagged ``8'hFB`` one byte off its boundary at the
+marker after its first, at the end of the tail before that marker or at the
+start of a 64-word head after the first, and checks that a fragment sent
+after that marker is delivered; on the chips it also reads ``0x94`` after
+that frame's release.

@@ -2,7 +2,8 @@ Word alignment and waiting markers
 ==================================
 
 Two faults of the lanes lost data and counted errors that no front end
-sent, on both products. Both are repaired in the RTL of release 1.4
+sent, on both products. Release 1.5 changed the boundary rule once more; its
+section is at the end. Both faults are repaired in the RTL of release 1.4
 (``rtl/lane_receiver.sv`` in both partitions, ``rtl/deskew_release.sv`` in
 both chips), and the interface states the repaired rules (Word alignment,
 Frame markers rule 4).
@@ -132,3 +133,76 @@ the standalone test. A second candidate next to the true one puts the
 boundary off by a frame, so a lane can join one frame later than the first
 marker after its idle words; the interface says so. The scan shift
 simulation and the hand-off timing do not exercise the receiver's search.
+
+Release 1.5: a second candidate
+-------------------------------
+
+Release 1.4's rule took the boundary only with no other candidate left. A
+flagged ``8'hFB`` or ``8'hBC`` at the end of a tail or the start of a head
+next to a marker or idle word leaves a candidate one byte off the true one,
+and it put the boundary off by a frame: with a tail ending in ``8'hFB`` right
+before the lane's second marker after a reset in traffic, the four bytes
+ending one byte before that marker made the position one byte early a
+candidate; with a 64-word head starting with ``8'hFB`` right after the first
+marker, the bytes 1 to 3 of the marker and that byte made the position one
+byte late a candidate, which the fragment's body words kept alive past the
+second marker. The fragments sent between the second and third marker were
+lost uncounted.
+
+Before the change, ``test=reset_lane`` gained both cases (lane 3 with the
+tail, lane 2 with the head, reset 15 words before the first marker, all
+word slots filled with fragment words). On the receiver of commit
+``6f4c2c7`` with release 1.0's chip bench at seed 1 both failed:
+``fragment 3.35 (dest 0, 12 words) not delivered (0 words out), expected the
+lane to join at its marker of word 2556`` and ``fragment 2.41 (dest 0, 12
+words) not delivered ... expected the lane to join at its marker of word
+3120``, each with the 20-word fragment after it.
+
+The receiver now takes the boundary at a marker on a position that was a
+candidate before it unless the next byte, already in the capture register,
+is a flagged ``8'hFB`` and the position one byte later is a candidate too;
+the boundary is then left to that window. The reasoning: a marker window
+that is not on the true boundary overlaps a true marker one byte before or
+after it (two bytes off needs two markers in a row), and of two marker
+windows one byte apart on candidate positions the later one is true, since
+a candidate one byte late cannot survive the word before a marker that a
+head follows. The bench model decides with the byte after the marker in the
+same way.
+
+Checks of the change
+~~~~~~~~~~~~~~~~~~~~
+
+``make lane-receiver-formal`` proves the receiver alone unbounded (SymbiYosys,
+ABC's PDR, 4 s) against a stream generator that may send any legal word in
+any cycle and pulse the reset in any cycle. Proved: every word written
+starts on the true boundary and is no code error, and every marker on the
+true boundary is written once that position has been a candidate. The proof
+fails on release 1.4's receiver (``join_marker`` at step 20) and on the
+first-match receiver (``correct_boundary`` at step 19); both runs are
+``make lane-receiver-formal-bad``. A copy of the repaired receiver without
+the next-byte condition failed ``correct_boundary`` at step 23, so the
+condition is needed.
+
+The standalone test now requires the boundary exactly at the first marker
+after the first idle word or marker received whole. Release 1.4's receiver
+fails it with 2779 errors in 3000 resets at seed 1 (``ERROR boundary taken
+at word 7992, expected at the marker of word 7956``); the repaired receiver
+passes seeds 1 to 8, with the boundary at the first marker after the reset
+in 71 to 73% of resets and at the second in the rest.
+
+With the change every bench run passed at seed 1 in Verilator on release
+1.0's chip bench, the chip's with the status read and the derivative chip's
+(10, 11 and 12 runs); on the chips the new cases also read ``0x94`` after
+the release of the frame of the lane's second marker (``00ff``).
+
+Layout
+~~~~~~
+
+The partition's new layout missed the route stage's hold check on extracted
+wires by 0.025 ns at bank 1's ``A_DIN[6]``, behind an inverter driving
+0.27 pF to six bank pins that the estimates read about 0.13 ns slower than
+the extracted wires. The repair on global routes now gives the bank clock
+pins 0.2 ns of hold uncertainty (the check keeps 0.1 ns), and the stage
+passes; sign-off's ``slack`` and ``clocks`` groups then passed on all four
+levels of the working build (partition hold +0.109 ns, derivative partition
+setup +0.146 ns). The release run is in ``runs/release-1.5.rst``.

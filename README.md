@@ -15,7 +15,10 @@ product with 1024-word banks. Release 1.3 gives the derivative spare cells
 and the register `busy_tx`. Release 1.4 repairs the lanes' word alignment
 and the release of a marker of a lane that has lost its alignment, times
 scan chain 4's input against `core_clk`, and lays out both products anew
-from their sources.
+from their sources. Release 1.5 takes a lane's word boundary at the first
+marker after the first idle word or marker that the lane received whole,
+whatever the bytes of the words next to them, with the search proved on
+every legal stream, and lays out both products anew again.
 
 ![routed chip](doc/figures/mauke_evb_routed.png)
 
@@ -73,10 +76,6 @@ Open:
   and control 96, 105, 107 and 109 (107 is the lane receiver's overflow
   guard, reachable only when an elastic buffer overflows, which the release
   rules do not let happen), the chips' 0, 6, 18 and 21 and control 99 and 100
-- a lane can join one frame later than the first marker after its idle
-  words when a second alignment candidate is left next to the true one
-  ([runs/lane-alignment.rst](runs/lane-alignment.rst)); the search has no
-  formal proof
 - the shift check's kept setup bound on the pad path `in0_data[1]` between
   `in0_clk` and `core_clk`, which carries no shift data, is the thinnest
   crossing margin at 10 ns of tester offset
@@ -99,14 +98,15 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources, testbench, coverage and mutants at both levels of both products, four configurations at a time, the lane receiver alone and its failing cases, the hot spot on a derivative with a stuck bank address bit, the busy_tx bench cases and the stricter antenna deck's cases; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check and spare group cases, early sign-off of the three placed levels |
+| `make ci` | the test command: sources, testbench, coverage and mutants at both levels of both products, four configurations at a time, the lane receiver alone, its proof and their failing cases, the hot spot on a derivative with a stuck bank address bit, the busy_tx bench cases and the stricter antenna deck's cases; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check and spare group cases, early sign-off of the three placed levels |
 | `make signoff` | the four levels to their filled GDS, sign-off of the two partitions and then of both chips into `build/signoff/NAME`, and every project check on both products; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, the hand-off views of the four levels in `build/handoff` (listed in [doc/integration.rst](doc/integration.rst)) |
 | `make antenna-strict` | after `make signoff`, the stricter antenna deck on both derivative levels' GDS, side by side (about three hours a chip) |
 | `make spares-bad-LEVEL`, `make antenna-strict-LEVEL`, `make antenna-strict-bad` | the floorplan check of the spare groups with a group taken out and one moved, each of which must fail; the kit's antenna deck in a stricter copy on a derivative level's GDS (`ANTENNA_LAYOUTS=DIR` checks the levels of another build folder), and its failing cases |
 | `make eco-source`, `make deep-source`, `make busy-tx-source` | the chip's sources with the status read in `build/mauke_evb-status_read/src`, the derivative partition's in `build/deep/src`, the derivative chip's with busy_tx in `build/mauke_evb_deep-busy_tx/src` |
 | `make busy-tx-work`, `make busy-tx-patch`, `make busy-tx-bad` | a working copy of the derivative chip's sources to edit, `eco/busy_tx.patch` written again from it; the busy_tx bench on the derivative without the change and on wrong versions of it, each of which must fail |
-| `make lane-receiver`, `make lane-receiver-bad` | the lane receiver alone on random legal streams with 3000 resets at random byte phases, and its failing cases (the first-match receiver of releases 1.0 to 1.3, an illegal word in the stream) |
+| `make lane-receiver`, `make lane-receiver-bad` | the lane receiver alone on random legal streams with 3000 resets at random byte phases, the boundary required at the first marker after the first idle word or marker received whole, and its failing cases (the first-match receiver of releases 1.0 to 1.3, release 1.4's receiver, an illegal word in the stream) |
+| `make lane-receiver-formal`, `make lane-receiver-formal-bad` | the proof of the lane receiver's word alignment on every legal stream and every reset (`tests/formal`, SymbiYosys), and its failing cases, the receivers of releases 1.0 to 1.3 and of release 1.4 |
 | `make place-LEVEL`, `make finish-LEVEL`, `make fill-LEVEL` | one level through placement, through clock tree, routing, metal fill and extraction, and to its merged GDS with Activ and GatPoly fill (the chips' with the seal ring, the derivative chip's with its repair stage) |
 | `make floorplan-check`, `make checks-evb_port`, `make checks-mauke_evb`, `make checks-cases`, `make flat-timing`, `make ir-sum` | the project's own checks and their failing cases |
 | `make shift-offset-LEVEL`, `make shift-offset-bad` | scan shift of a level's sign-off run with each tester clock in turn 10 ns earlier and later than the others (`SHIFT_DEF=FILE` times a layout's DEF instead, on estimated wires), and its failing case, the chip's shift constraints with chain 4's scan input on `in0_clk` |
