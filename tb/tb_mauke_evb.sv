@@ -1266,6 +1266,52 @@ module tb_mauke_evb;
     if (!model.live[lane]) error($sformatf("%s: the lane is not live in the model", what));
   endtask
 
+  // A lane reset released inside idle words, whose marker M after them is followed by a flagged
+  // byte: the first byte FB of a head with length field 0, which is discarded whole and counted as
+  // refused (fb_head), or else the first byte BC of an idle word inside a fragment whose head, four
+  // words before M, starts with BC, so that the position one byte after the boundary is still a
+  // candidate at M. The lane must take its boundary at M and deliver the fragments after it.
+  task automatic reset_in_idle_next_byte(int lane, bit fb_head);
+    string what;
+    int marker;
+    fragment frag;
+    fragment kept[$];
+    read_count(lane, COUNT_CODE);
+    read_count(lane, COUNT_DISCARD);
+    marker = marker_after(lane, lane_tick[lane] / 4 + 20);
+    if (fb_head) begin
+      what = $sformatf("lane %0d released in idle words, a head starting with FB after its marker of word %0d", lane,
+                       marker);
+    end else begin
+      what = $sformatf("lane %0d released in idle words, an idle word after its marker of word %0d inside a fragment",
+                       lane, marker);
+    end
+    wait_lane_word(lane, marker - 16);
+    #(2.0);
+    pulse_lane_reset(lane, 16);
+    if (fb_head) begin
+      // destination 3, class 1, event bits 21:17 = 11011: the head's first byte is FB
+      wait_lane_word(lane, marker);
+      frag = add_fragment(lane, 3, 1, 12);
+      frag.data[0][28:24] = 5'b11011;
+      frag.data[0][6:0] = 7'd0;
+    end else begin
+      // destination 2, class 1, event bits 21:17 = 11100: the head's first byte is BC
+      wait_lane_word(lane, marker - 5);
+      frag = add_fragment(lane, 2, 1, 12);
+      frag.data[0][28:24] = 5'b11100;
+      lane_source[lane].idle_at = marker + 1;
+    end
+    kept.push_back(add_fragment(lane, 0, 0, 12));
+    kept.push_back(add_fragment(lane, 1, 0, 20));
+    wait_complete(kept, 3000);
+    lane_source[lane].idle_at = -1;
+    expect_delivered(kept, what, $sformatf("the lane to join at its marker of word %0d", marker));
+    expect_count(lane, COUNT_CODE, 0, what);
+    if (fb_head) expect_count(lane, COUNT_DISCARD, 1, what);
+    if (!model.live[lane]) error($sformatf("%s: the lane is not live in the model", what));
+  endtask
+
   task automatic run_reset_lane();
     int order [4];
     int late;
@@ -1294,6 +1340,10 @@ module tb_mauke_evb;
     // a second candidate one byte off the true boundary at the marker after the lane's first
     reset_next_marker(3, 1);
     reset_next_marker(2, 0);
+
+    // a flagged byte after the marker at which a lane released in idle words joins
+    reset_in_idle_next_byte(1, 1);
+    reset_in_idle_next_byte(3, 0);
     drain(6000);
   endtask
 
