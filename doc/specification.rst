@@ -2083,4 +2083,7 @@ lane in traffic with a flagged ``8'hFB`` one byte off its boundary at the
 marker after its first, at the end of the tail before that marker or at the
 start of a 64-word head after the first, and checks that a fragment sent
 after that marker is delivered; on the chips it also reads ``0x94`` after
-that frame's release.
+that frame's release. It also releases a lane inside idle words whose
+joining marker is followed by a flagged byte, the first byte ``8'hFB`` of a
+head with length 0 or an idle word inside a fragment whose head starts with
+``8'hBC``, and checks that the lane joins at that marker.

@@ -466,7 +466,7 @@
    end
  
    // The forwarded clocks lag tx_clk by under 2.4 ns, so a quarter period after a tx_clk edge
-@@ -2092,8 +2114,8 @@
+@@ -2094,8 +2116,8 @@
  
    int status_exact = 0;
    int status_either = 0;
@@ -477,7 +477,7 @@
  
    function string flag_bits(bit [15:0] must, bit [15:0] may, int low, int count);
      string text;
-@@ -2103,13 +2125,14 @@
+@@ -2105,13 +2127,14 @@
    endfunction
  
    function string flag_text(bit [15:0] must, bit [15:0] may);
@@ -497,7 +497,7 @@
      int value;
      int first;
      int last;
-@@ -2120,6 +2143,7 @@
+@@ -2122,6 +2145,7 @@
      if (value < 0) return;
      first = model.read_admitted >= 0 ? model.read_admitted + READ_SAMPLE_MIN : read_sent + SENT_SAMPLE_MIN;
      last = status_cycle - STATUS_OUT_MIN;
@@ -505,7 +505,7 @@
      if (first > last) begin
        error($sformatf("read 94 (%s): no sampling cycle fits between cycles %0d and %0d", what, first, last));
        return;
-@@ -2127,7 +2151,7 @@
+@@ -2129,7 +2153,7 @@
      model.status_answer(first, last, FLAG_BAND, PIN_DELAY_CYCLES, must, may);
      if (must == may) status_exact++;
      else status_either++;
@@ -514,7 +514,7 @@
        if (must[b]) sure_one[b]++;
        if (!may[b]) sure_zero[b]++;
      end
-@@ -2157,12 +2181,17 @@
+@@ -2159,12 +2183,17 @@
      status_words.delete();
    endtask
  
@@ -536,7 +536,7 @@
      #(2.0);
    endtask
  
-@@ -2261,7 +2290,7 @@
+@@ -2263,7 +2292,7 @@
      read_status("at rest after traffic");
  
      // Every flag must have been read as a sure 1 and a sure 0. Lane 0 is the exception: a read
@@ -545,7 +545,7 @@
      info($sformatf("%0d status reads with every flag sure, %0d with some flag either way", status_exact, status_either));
      for (int b = 0; b < 13; b++) begin
        if (sure_one[b] == 0) error($sformatf("status flag %0d never read as a sure 1", b));
-@@ -2269,6 +2298,227 @@
+@@ -2271,6 +2300,227 @@
      end
    endtask
  
@@ -773,7 +773,7 @@
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -2523,6 +2773,18 @@
+@@ -2525,6 +2775,18 @@
      int skews [4];
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -792,7 +792,7 @@
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
      void'($value$plusargs("max_errors=%d", error_limit));
      void'($value$plusargs("trace_lane=%d", trace_lane));
-@@ -2548,21 +2810,24 @@
+@@ -2550,21 +2812,24 @@
                     skews[3]));
  
      bring_up();

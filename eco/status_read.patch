@@ -305,7 +305,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      wait_complete(kept, 3000);
      expect_discarded(lost, what, $sformatf("it discarded ahead of the lane's marker of word %0d", join_at));
      expect_delivered(kept, what, $sformatf("the lane to join at its marker of word %0d", join_at));
-@@ -1461,6 +1492,16 @@
+@@ -1463,6 +1494,16 @@
        kept.push_back(add_fragment(lane, 1, 0, 30));
      end
  
@@ -322,7 +322,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      foreach (others[k]) all.push_back(others[k]);
      foreach (kept[k]) all.push_back(kept[k]);
      wait_complete(all, 6000);
-@@ -2022,6 +2063,198 @@
+@@ -2024,6 +2065,198 @@
      wait_cycles(20);
    endtask
  
@@ -521,7 +521,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
    // sources in the order served, for messages
    function string source_list(fragment order[$]);
      string text;
-@@ -2149,6 +2382,7 @@
+@@ -2151,6 +2384,7 @@
      $timeformat(-9, 1, "", 10);
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -529,7 +529,7 @@ diff -ruN a/tb/tb_mauke_evb.sv b/tb/tb_mauke_evb.sv
      void'($value$plusargs("trace_lane=%d", trace_lane));
      random = new(seed);
      model = new(DESCRIPTORS);
-@@ -2182,6 +2416,7 @@
+@@ -2184,6 +2418,7 @@
        "admission": run_admission();
        "abort": run_abort();
        "registers": run_registers();

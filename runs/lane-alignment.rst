@@ -190,6 +190,23 @@ at word 7992, expected at the marker of word 7956``); the repaired receiver
 passes seeds 1 to 8, with the boundary at the first marker after the reset
 in 71 to 73% of resets and at the second in the rest.
 
+The first release run of the repaired receiver (``runs/release-1.5.rst``)
+left both mutants of the next-byte condition alive: the candidate bit of the
+position one byte later inverted (survivor 7 of both chips) and the byte
+compare inverted (control survivor 95 of the chip, 96 of the derivative chip,
+101 of both partitions), which brought the derivative chip to 25 of 30 and
+failed its ``mutants`` group. No bench case had a flagged byte after the
+marker at which a lane joins. ``test=reset_lane`` now also releases a lane
+inside idle words whose joining marker is followed by the first byte
+``8'hFB`` of a head with length 0 (discarded whole and counted as refused),
+and another whose joining marker is followed by an idle word inside a
+fragment whose head, four words before the marker, starts with ``8'hBC``, so
+that the position one byte late is still a candidate there. On release 1.0's
+chip bench at seed 1 the first mutant fails the first case and the second the
+second (``fragment 1.37 ... not delivered ... expected the lane to join at its
+marker of word 2888``, ``fragment 3.38 ... not delivered ... word 3036``), and
+the repaired receiver passes.
+
 With the change every bench run passed at seed 1 in Verilator on release
 1.0's chip bench, the chip's with the status read and the derivative chip's
 (10, 11 and 12 runs); on the chips the new cases also read ``0x94`` after

@@ -1341,9 +1341,11 @@ module tb_mauke_evb;
     reset_next_marker(3, 1);
     reset_next_marker(2, 0);
 
-    // a flagged byte after the marker at which a lane released in idle words joins
-    reset_in_idle_next_byte(1, 1);
-    reset_in_idle_next_byte(3, 0);
+    // a flagged byte after the marker at which a lane released in idle words joins, on each lane
+    for (int lane = 0; lane < 4; lane++) begin
+      reset_in_idle_next_byte(lane, 1);
+      reset_in_idle_next_byte(lane, 0);
+    end
     drain(6000);
   endtask
 

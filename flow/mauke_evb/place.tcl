@@ -114,6 +114,9 @@ create_blockage -region [lmap value [list [expr {[$south_west xMin] - $halo}] [e
 # global placement
 global_placement -timing_driven -density 0.55
 
+# registers left in a channel keep-out or on a partition, taken out, on a level that asks for it
+if {[llength [info procs channel_registers_out]]} { channel_registers_out $partitions $halo }
+
 # spare cells of a level that has them, beside the units as placed
 if {[llength [info procs place_spares]]} { place_spares }
 estimate_parasitics -placement

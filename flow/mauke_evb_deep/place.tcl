@@ -24,4 +24,46 @@ proc place_spares {} {
   hold_spares 0
 }
 
+# registers left in the channels or on the partitions
+# Global placement can leave cells inside a channel keep-out or over a partition's edge, where the
+# legalizer then moves each to the nearest free row. For the western channel between u_port0 and
+# u_port1 that is the outer strip above u_port1: one layout put six registers of output 0 that
+# capture u_port1's read word there, 2.1 mm from every spare group, and its clock tree came out
+# 0.8 ns wide, while the same registers east of the vertical channel went to the east strip. The
+# top's registers belong to the band and the east strip, where the spare groups are, so those left
+# there are moved before the spare groups are placed and the design is repaired: from the
+# channel between the partition rows and from the northern partitions along that channel to the
+# east strip, from the southern partitions and the vertical channel to the nearer of the band below
+# and the east strip. Taking them all down to the band sent their nets through the vertical channel
+# between u_port0 and u_port3, which then overflowed at global route, and taking every cell there,
+# buffers too, moved the repeaters of lane 3, whose pads are on the north side, off their path.
+proc channel_registers_out {partitions halo} {
+  lassign $partitions south_west north_west north_east south_east
+  set x0 [expr {[$south_west xMin] - $halo}]
+  set x1 [expr {[$south_east xMax] + $halo}]
+  set y0 [expr {[$south_west yMin] - $halo}]
+  set y1 [expr {[$north_east yMax] + $halo}]
+  set row_top [expr {max([$south_west yMax], [$south_east yMax]) - $halo}]
+  set band_top [expr {min([$south_west yMin], [$south_east yMin]) - $halo - [ord::microns_to_dbu 10.0]}]
+  set strip_left [expr {$x1 + [ord::microns_to_dbu 10.0]}]
+  set to_strip 0
+  set to_band 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
+    if {![regexp {^sg13g2_(s?df|dll)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    if {$y > $row_top || $x1 - $x < $y - $band_top} {
+      $inst setLocation $strip_left [$box yMin]
+      incr to_strip
+    } else {
+      $inst setLocation [$box xMin] [expr {$band_top - ([$box yMax] - [$box yMin])}]
+      incr to_band
+    }
+  }
+  puts "partition area: $to_strip registers taken to the east strip, $to_band to the band"
+}
+
 source flow/mauke_evb/place.tcl

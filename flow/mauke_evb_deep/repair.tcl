@@ -1,4 +1,4 @@
-# Setup is repaired once more on the routed chip, on extracted wires with sign-off's corner
+# Setup and functional hold are repaired once more on the routed chip, on extracted wires with sign-off's corner
 # factors, because repairs made on global routes do not all hold once the crossbar's long wires are
 # routed. The margin covers the repaired nets, which are timed on global routes until they are
 # routed again. New and resized cells are legalized with every other cell locked, and only their
@@ -48,6 +48,12 @@ repair_timing -setup -setup_margin 0.1
 # Sign-off's slow corner reads the routed wires 12% heavier than the estimates that built the
 # tree and its repairs, so the load limits are repaired on them too.
 repair_design
+
+# Hold on the same wires, in the first mode: the repairs on global routes read some lane pad nets
+# slower than they are extracted, and one layout missed hold at sign-off by 0.043 ns from
+# in3_data[7] to u_port3's lane_data[7]. That miss was in shift mode, which this repair does not
+# see; sign-off's slack group judges both modes.
+repair_timing -hold -hold_margin 0.05
 
 # new and resized cells into free sites
 legalize_changed [changed_cells $masters]
