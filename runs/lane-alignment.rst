@@ -222,4 +222,36 @@ the extracted wires. The repair on global routes now gives the bank clock
 pins 0.2 ns of hold uncertainty (the check keeps 0.1 ns), and the stage
 passes; sign-off's ``slack`` and ``clocks`` groups then passed on all four
 levels of the working build (partition hold +0.109 ns, derivative partition
-setup +0.146 ns). The release run is in ``runs/release-1.5.rst``.
+setup +0.146 ns).
+
+The first release run (``runs/release-1.5.rst``) failed the derivative
+chip's spare reach and core skew checks, besides its mutants. Global
+placement had left 14 registers of output 0 that capture ``u_port1``'s read
+word in the channel between the partition rows or just over a partition's
+edge; the legalizer put the six west of the vertical channel into the
+strip above ``u_port1`` (2.1 mm from every spare group) and the others into
+the east strip, and the clock tree's latest sinks came 0.5 ns later than in
+release 1.4 (skew 0.804 of 0.75 ns). Three layouts of the derivative chip
+followed, each judged with its floorplan check and sign-off's ``slack`` and
+``clocks`` groups:
+
+.. list-table:: Derivative chip, registers left in the partition area
+   :header-rows: 1
+
+   * - rule in the place stage
+     - result
+   * - every cell in a channel or on a partition to the band (331 cells)
+     - reach and skew pass (0.509 ns); lane 3's repeaters, whose pads are on
+       the north side, were taken off their path: hold -0.043 ns in shift from
+       ``in3_data[7]``
+   * - registers alone to the band (14)
+     - global route overflowed in the vertical channel between ``u_port0``
+       and ``u_port3`` (352 nets for 298 tracks)
+   * - registers from the channel between the rows and the northern
+       partitions to the east strip, the rest to the nearer of band and east
+       strip (13 and 1)
+     - floorplan check passes (reach 266.6 um), slack +0.161 / +0.071 ns,
+       project clocks check passes (core skew 0.702 ns of 0.75)
+
+The last rule is kept, and the repair stage on extracted wires also
+repairs functional hold to 0.05 ns.

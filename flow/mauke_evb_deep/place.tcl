@@ -34,7 +34,10 @@ proc place_spares {} {
 # there are moved before the spare groups are placed and the design is repaired: from the
 # channel between the partition rows and from the northern partitions along that channel to the
 # east strip, from the southern partitions and the vertical channel to the nearer of the band below
-# and the east strip. Taking them all down to the band sent their nets through the vertical channel
+# and the east strip. The first flop of the scan chain, which the chain's order put near the scan
+# input on the west side, goes to the band: in the east strip its link from the in0_data[1] pad
+# missed the shift check's setup with the tester clocks 10 ns apart by 0.252 ns.
+# Taking them all down to the band sent their nets through the vertical channel
 # between u_port0 and u_port3, which then overflowed at global route, and taking every cell there,
 # buffers too, moved the repeaters of lane 3, whose pads are on the north side, off their path.
 proc channel_registers_out {partitions halo} {
@@ -55,7 +58,12 @@ proc channel_registers_out {partitions halo} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
-    if {$y > $row_top || $x1 - $x < $y - $band_top} {
+    set chain_head 0
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input ne "NULL" && [$scan_input getNet] ne "NULL" && [[$scan_input getNet] getName] eq "scan_in_gated"} {
+      set chain_head 1
+    }
+    if {!$chain_head && ($y > $row_top || $x1 - $x < $y - $band_top)} {
       $inst setLocation $strip_left [$box yMin]
       incr to_strip
     } else {
