@@ -436,3 +436,50 @@ utilization of the core.
      -
      - 0, three decks on each level
      -
+   * - lane receiver's word alignment proved, and the standalone test exact (lane-alignment.rst)
+     - ``f1d9fd2``
+     - lane receiver
+     - unbounded proof passes in 4 s; release 1.4's receiver fails it
+       (join_marker) and the first-match one (correct_boundary); standalone
+       test: release 1.4's receiver 2779 errors, repaired passes seeds 1 to 8
+     -
+     -
+     -
+     -
+     -
+     -
+   * - first release run of the repaired receiver (release-1.5.rst)
+     - ``674680c``
+     - all four configurations
+     - partitions and chip SIGNOFF PASS; derivative chip mutants 25 of 30,
+       spare reach (six registers in the strip above ``u_port1``) and core
+       skew 0.804 of 0.75 ns failed
+     - +0.373 derivative chip
+     - 0
+     - +0.081
+     -
+     - 0
+     -
+   * - second release run (release-1.5.rst)
+     - ``6d6cbae``
+     - all four configurations
+     - four SIGNOFF PASS; derivative chip shift-offset check failed (setup
+       -0.252 ns from ``in0_data[1]`` to the chain's first flop)
+     - +0.161 derivative chip
+     - 0
+     - +0.071
+     -
+     - 0
+     -
+   * - release 1.5 run (release-1.5.rst)
+     - ``79ebb0c``
+     - all four configurations
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: four
+       SIGNOFF PASS, every project check passing on both products, ``make
+       handoff`` building the four levels' views
+     - +0.365 derivative chip, +0.450 chip
+     - 0
+     - +0.074
+     -
+     - 0, three decks on each level
+     -

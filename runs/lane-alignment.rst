@@ -251,7 +251,19 @@ followed, each judged with its floorplan check and sign-off's ``slack`` and
        partitions to the east strip, the rest to the nearer of band and east
        strip (13 and 1)
      - floorplan check passes (reach 266.6 um), slack +0.161 / +0.071 ns,
-       project clocks check passes (core skew 0.702 ns of 0.75)
+       project clocks check passes (core skew 0.702 ns of 0.75); in the
+       second release run all four levels passed sign-off, but the
+       shift-offset check failed at 10 ns of tester offset (setup -0.252 ns
+       from ``in0_data[1]`` to the chain's first flop, now in the east strip
+       2.9 mm from the scan input)
+   * - the same rule before the chain is ordered as well
+     - transmit clock skew 0.602 ns of 0.5 (clocks check fails)
+   * - the same rule after placement only, the chain's first flop to the band
+       (12 and 2)
+     - floorplan check passes, slack +0.365 / +0.074 ns, clocks check passes
+       (core skew 0.707 ns of 0.75, transmit 0.316 of 0.5), shift-offset
+       check passes
 
 The last rule is kept, and the repair stage on extracted wires also
-repairs functional hold to 0.05 ns.
+repairs functional hold to 0.05 ns. The derivative's core skew keeps 43 ps
+of its 0.75 ns limit, against 0.470 ns in release 1.4.

@@ -2,51 +2,51 @@ name,figure,value
 evb_port,bench_cycles,30051
 evb_port,bench_lost_fragments,0
 evb_port,bench_output_rate_pct,95.2
-evb_port,cell_area_um2,304634
+evb_port,cell_area_um2,304946
 evb_port,core_area_um2,1.13504e+06
 evb_port,die_area_um2,1.16775e+06
 evb_port,excepted_endpoints,214
 evb_port,exceptions,21
-evb_port,hold_slack_ns,0.090048
+evb_port,hold_slack_ns,0.108564
 evb_port,max_delays_ns,4
 evb_port,period_ns,8.316
-evb_port,power_mw,10.3148
-evb_port,setup_slack_ns,0.916295
-evb_port,synth_cells,9407
+evb_port,power_mw,10.1672
+evb_port,setup_slack_ns,0.892528
+evb_port,synth_cells,9392
 evb_port,timed_endpoints,15328
-evb_port,wire_length_um,1.06596e+06
+evb_port,wire_length_um,1.0246e+06
 evb_port_deep,bench_cycles,34321
 evb_port_deep,bench_lost_fragments,0
 evb_port_deep,bench_output_rate_pct,94.3
-evb_port_deep,cell_area_um2,319353
-evb_port_deep,core_area_um2,1.6131e+06
-evb_port_deep,die_area_um2,1.65205e+06
+evb_port_deep,cell_area_um2,320947
+evb_port_deep,core_area_um2,1.61371e+06
+evb_port_deep,die_area_um2,1.65266e+06
 evb_port_deep,excepted_endpoints,214
 evb_port_deep,exceptions,21
-evb_port_deep,hold_slack_ns,0.058197
+evb_port_deep,hold_slack_ns,0.108467
 evb_port_deep,max_delays_ns,4
 evb_port_deep,period_ns,8.316
-evb_port_deep,power_mw,11.5047
-evb_port_deep,setup_slack_ns,0.084626
-evb_port_deep,synth_cells,9676
+evb_port_deep,power_mw,11.0969
+evb_port_deep,setup_slack_ns,0.146402
+evb_port_deep,synth_cells,9698
 evb_port_deep,timed_endpoints,15799
-evb_port_deep,wire_length_um,1.11491e+06
+evb_port_deep,wire_length_um,1.13854e+06
 mauke_evb,bench_cycles,30051
 mauke_evb,bench_lost_fragments,0
 mauke_evb,bench_output_rate_pct,95.2
-mauke_evb,cell_area_um2,325387
+mauke_evb,cell_area_um2,319325
 mauke_evb,core_area_um2,6.70525e+06
 mauke_evb,die_area_um2,1.10889e+07
 mauke_evb,excepted_endpoints,796
 mauke_evb,exceptions,23
-mauke_evb,hold_slack_ns,0.079184
+mauke_evb,hold_slack_ns,0.080665
 mauke_evb,max_delays_ns,4
 mauke_evb,period_ns,8.316
-mauke_evb,power_mw,152.244
-mauke_evb,setup_slack_ns,0.395593
-mauke_evb,synth_cells,10558
+mauke_evb,power_mw,150.277
+mauke_evb,setup_slack_ns,0.449682
+mauke_evb,synth_cells,10554
 mauke_evb,timed_endpoints,14946
-mauke_evb,wire_length_um,2.73015e+06
+mauke_evb,wire_length_um,2.78921e+06
 mauke_evb-status_read,bench_cycles,30051
 mauke_evb-status_read,bench_lost_fragments,0
 mauke_evb-status_read,bench_output_rate_pct,95.2
@@ -66,19 +66,19 @@ mauke_evb-status_read,wire_length_um,2.85936e+06
 mauke_evb_deep,bench_cycles,34321
 mauke_evb_deep,bench_lost_fragments,0
 mauke_evb_deep,bench_output_rate_pct,94.3
-mauke_evb_deep,cell_area_um2,335187
+mauke_evb_deep,cell_area_um2,339293
 mauke_evb_deep,core_area_um2,8.87587e+06
 mauke_evb_deep,die_area_um2,1.38384e+07
 mauke_evb_deep,excepted_endpoints,796
 mauke_evb_deep,exceptions,23
-mauke_evb_deep,hold_slack_ns,0.094198
+mauke_evb_deep,hold_slack_ns,0.073518
 mauke_evb_deep,max_delays_ns,4
 mauke_evb_deep,period_ns,8.316
-mauke_evb_deep,power_mw,152.588
-mauke_evb_deep,setup_slack_ns,0.338549
-mauke_evb_deep,synth_cells,10626
-mauke_evb_deep,timed_endpoints,15121
-mauke_evb_deep,wire_length_um,3.2933e+06
+mauke_evb_deep,power_mw,151.216
+mauke_evb_deep,setup_slack_ns,0.364848
+mauke_evb_deep,synth_cells,10607
+mauke_evb_deep,timed_endpoints,15165
+mauke_evb_deep,wire_length_um,3.35758e+06
 mauke_evb_deep-busy_tx,bench_cycles,34321
 mauke_evb_deep-busy_tx,bench_lost_fragments,0
 mauke_evb_deep-busy_tx,bench_output_rate_pct,94.3

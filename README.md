@@ -29,8 +29,8 @@ for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Results
 
-Both columns are from the release 1.4 run, one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `11e2893`, which
+Both columns are from the release 1.5 run, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `79ebb0c`, which
 rebuilt every level from synthesis and signed off all four configurations
 with SIGNOFF PASS. Slack is the worst of both modes and every corner, with
 5% OCV.
@@ -40,47 +40,51 @@ with SIGNOFF PASS. Slack is the worst of both modes and every corner, with
 | sign-off verdict | SIGNOFF PASS | partition and chip | partition and chip |
 | lost fragments, sustained workload | 0 | 0 | 0 |
 | output rate, sustained workload | at least 90% | 95.2% | 94.3% |
-| partition setup, hold | no negative slack | +0.916, +0.090 ns | +0.085, +0.058 ns |
-| chip setup, hold | no negative slack | +0.396, +0.079 ns | +0.339, +0.094 ns |
-| flat timing setup, hold | no negative slack | +0.234, +0.080 ns | +0.083, +0.058 ns |
-| `core_clk` insertion, skew | 6.0 ns, 0.8 ns (derivative 0.75 ns) | 3.017, 0.328 ns | 2.962, 0.470 ns |
+| partition setup, hold | no negative slack | +0.893, +0.109 ns | +0.146, +0.108 ns |
+| chip setup, hold | no negative slack | +0.450, +0.081 ns | +0.365, +0.074 ns |
+| flat timing setup, hold | no negative slack | +0.346, +0.081 ns | +0.145, +0.073 ns |
+| `core_clk` insertion, skew | 6.0 ns, 0.8 ns (derivative 0.75 ns) | 2.902, 0.486 ns | 3.744, 0.707 ns |
 | first throttle of the hot spot at 64 words, burst start to pin | twice release 1.0's 2982 cycles | | 6308 to 6366 cycles |
-| static IR drop, VDD, sum of both levels | 3% | 0.565% | 0.567% |
+| static IR drop, VDD, sum of both levels | 3% | 0.523% | 0.728% |
 | drawn mutants caught, chip | 26 of 30 | 27 of 30 | 26 of 30 |
 | scan shift with the tester clocks 10 ns apart | met | met | met |
 | die | derived | 3330 x 3330 um | 3720 x 3720 um, its goal |
-| power, `+test=workload`, typical | | 152.24 mW | 152.59 mW |
+| power, `+test=workload`, typical | | 150.28 mW | 151.22 mW |
 
-Every figure is in [runs/release-1.4.rst](runs/release-1.4.rst), the
+Every figure is in [runs/release-1.5.rst](runs/release-1.5.rst), the
 repairs in [runs/lane-alignment.rst](runs/lane-alignment.rst) and
 [runs/shift-offset.rst](runs/shift-offset.rst), and earlier releases in
 their own records. [runs/index.rst](runs/index.rst) lists every run that
 decided something and [runs/signoff.csv](runs/signoff.csv) holds the
-figures of the release 1.4 run.
+figures of the release 1.5 run.
 
 ## Closed and open
 
-Release 1.4 (`11e2893`) is signed off and replaces release 1.1 and release
-1.3 as the hand-off of each product; `make handoff` builds the views of the
-four levels. Releases 1.0 (`6579941`), 1.1 (`dbdaa2e`), 1.2 (`f088d98`) and
-1.3 (`48aab66`) are rebuilt from their own commits. Release 1.4's
-documents also give the figures and rules that the design has where the
-earlier text left them open or stated them wrongly (register ranges, pop
-latency, lost reads, the hot spot column, the workload's destinations).
+Release 1.5 (`79ebb0c`) is signed off and replaces release 1.4 as the
+hand-off of each product; `make handoff` builds the views of the four
+levels. Releases 1.0 (`6579941`), 1.1 (`dbdaa2e`), 1.2 (`f088d98`), 1.3
+(`48aab66`) and 1.4 (`11e2893`) are rebuilt from their own commits. The
+documents give the figures and rules that the design has where earlier
+text left them open or stated them wrongly (register ranges, the pop
+latency with a pop every cycle, lost reads, the hot spot column, the
+workload's destinations).
 
 Open:
 
 - four limits of the testbench, each in [signoff/pending](signoff/pending)
   with its reason; the release run used `--record`, not `--release`
 - mutant survivors argued by reading only: the partition's 1, 13, 26 and 27
-  and control 96, 105, 107 and 109 (107 is the lane receiver's overflow
+  and control 96, 106, 108 and 110 (108 is the lane receiver's overflow
   guard, reachable only when an elastic buffer overflows, which the release
-  rules do not let happen), the chips' 0, 6, 18 and 21 and control 99 and 100
+  rules do not let happen), the chips' 0, 6, 18 and 21 and control 100 and 101
 - the shift check's kept setup bound on the pad path `in0_data[1]` between
   `in0_clk` and `core_clk`, which carries no shift data, is the thinnest
   crossing margin at 10 ns of tester offset
   ([runs/shift-offset.rst](runs/shift-offset.rst))
-- the stricter antenna deck was not run on the release 1.4 layouts
+- the stricter antenna deck passed on the release 1.5 derivative partition
+  but has not run on the release 1.5 derivative chip
+- the derivative chip's `core_clk` skew keeps 43 ps of its 0.75 ns limit
+  (0.470 ns in release 1.4)
 - flag 13's bounds leave out a late synchronizer period, and the interface
   gives no answer-time bound for a read
 - the derivative chip's read word muxes still drive long wires with small
@@ -120,5 +124,5 @@ configurations and checksums are kept for the record and are no part of `make si
 They run at commit `2c68e7b`, the last with the ECO chips in the build.
 
 `.ci/run` runs `make ci` on a clean checkout. On a clean clone of commit
-`11e2893` it passed in 62 minutes at the lowest priority beside the release
-1.4 run.
+`79ebb0c` it passed in 38 minutes (20:37 to 21:15 UTC) at the lowest
+priority beside the release 1.5 run.
