@@ -183,7 +183,7 @@ lane-receiver-formal-bad:
 # derivative's partition through placement with its floorplan check and early sign-off, the hot spot
 # on a derivative with a stuck bank address bit, the busy_tx bench on the derivative without the
 # change and on wrong versions of it, the lane receiver alone, and the failing cases of the lane
-# receiver and of the strict antenna deck
+# receiver, of the strict antenna deck and of the TopMetal2 space check
 CI_OUT := $(BUILD)/ci
 # The derivative's configurations, the longest, start first, and the layout runs beside them in a
 # make of its own, one target at a time.
@@ -194,7 +194,7 @@ ci:
 	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-layout-serial ci-function
 	$(MAKE) ci-early
 
-ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad busy-tx-bad antenna-strict-bad lane-receiver lane-receiver-bad \
+ci-function: $(addprefix ci-function-,$(CI_CONFIGS)) hotspot-bad busy-tx-bad antenna-strict-bad topmetal2-bad lane-receiver lane-receiver-bad \
 	lane-receiver-formal lane-receiver-formal-bad
 
 ci-layout-serial: eco-source deep-source busy-tx-source
@@ -237,8 +237,9 @@ signoff: fill-evb_port fill-mauke_evb fill-evb_port_deep fill-mauke_evb_deep eco
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	for level in $(SIGNOFF_CHIPS); do cat $(SIGNOFF_RUNS)/$$level.log; done; \
-	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check checks-evb_port checks-mauke_evb checks-cases flat-timing ir-sum || status=1; \
-	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check-deep checks-deep || status=1; \
+	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check checks-evb_port checks-mauke_evb checks-cases flat-timing ir-sum \
+	  topmetal2-mauke_evb topmetal2-bad || status=1; \
+	$(MAKE) SIGNOFF_REPORTS=$(SIGNOFF_RUNS) floorplan-check-deep checks-deep topmetal2-mauke_evb_deep || status=1; \
 	exit $$status
 
 # hand-off views of both levels from the databases of one sign-off run
@@ -506,3 +507,46 @@ antenna-strict-bad: $(ANTENNA_CASE)/antenna_gate_wire.gds
 	fi
 
 .PHONY: $(addprefix antenna-strict-,$(ANTENNA_LEVELS)) antenna-strict antenna-strict-bad
+
+# TopMetal2 space beside wide lines (the kit's TM2.bR) on each chip's GDS, which sign-off's drc does not
+# report: the kit's deck measures it shielded, and a wide line's own shape shields the wide part made
+# from it (runs/topmetal2-space.rst)
+TOPMETAL2_PYTHON ?= $(or $(PYTHON_EXE),python3)
+TOPMETAL2_LEVELS := mauke_evb mauke_evb_deep
+TOPMETAL2_LAYOUTS ?= $(BUILD)
+TOPMETAL2_CASE := $(BUILD)/topmetal2_case
+
+topmetal2_check = $(TOPMETAL2_PYTHON) scripts/topmetal2_space.py $(1) --top $(2) > $(3) 2>&1; \
+	status=$$?; cat $(3); exit $$status
+
+topmetal2: $(addprefix topmetal2-,$(TOPMETAL2_LEVELS))
+
+$(addprefix topmetal2-,$(TOPMETAL2_LEVELS)): topmetal2-%:
+	@mkdir -p $(BUILD)/$*
+	@$(call topmetal2_check,$(TOPMETAL2_LAYOUTS)/$*/$*_filled.gds,$*,$(BUILD)/$*/topmetal2.log)
+
+# cases: cells named fail_* break the rule and must fail, cells named pass_* keep to it just outside
+# one of its conditions and must pass
+$(TOPMETAL2_CASE)/cases.gds: tests/cases/topmetal2_wide_space.py
+	@mkdir -p $(dir $@)
+	$(TOPMETAL2_PYTHON) $< $@ > $(TOPMETAL2_CASE)/cells.txt
+
+topmetal2-bad: $(TOPMETAL2_CASE)/cases.gds
+	@status=0; count=0; \
+	for cell in $$(cat $(TOPMETAL2_CASE)/cells.txt); do \
+	  count=$$((count + 1)); \
+	  $(TOPMETAL2_PYTHON) scripts/topmetal2_space.py $< --top $$cell > $(TOPMETAL2_CASE)/$$cell.log 2>&1; result=$$?; \
+	  case $$cell in \
+	    fail_*) if [ $$result -ne 0 ] && grep -q "^TM2.bR FAIL: [1-9][0-9]* place" $(TOPMETAL2_CASE)/$$cell.log; then \
+	              echo "$$cell fails as it should: $$(grep '^TM2.bR' $(TOPMETAL2_CASE)/$$cell.log)"; \
+	            else echo "$$cell did not fail on a place, see $(TOPMETAL2_CASE)/$$cell.log"; status=1; fi ;; \
+	    pass_*) if [ $$result -eq 0 ] && grep -q "^TM2.bR PASS" $(TOPMETAL2_CASE)/$$cell.log; then \
+	              echo "$$cell passes as it should"; \
+	            else echo "$$cell did not pass, see $(TOPMETAL2_CASE)/$$cell.log"; status=1; fi ;; \
+	    *) echo "$$cell is neither a fail_ nor a pass_ case"; status=1 ;; \
+	  esac; \
+	done; \
+	[ $$count -gt 0 ] || { echo "no cases in $<"; status=1; }; \
+	exit $$status
+
+.PHONY: topmetal2 $(addprefix topmetal2-,$(TOPMETAL2_LEVELS)) topmetal2-bad
