@@ -846,7 +846,9 @@ TopMetal1, with its TopMetal1 straps as supply pins. The SRAMs' supply pins
 crossed by Metal5 stripes of a macro grid. The top routes up to TopMetal1,
 places its grid on TopMetal2 and joins the partitions by a macro grid from
 TopMetal2 to their TopMetal1 straps. The core ring lies between the pad
-ring and the core.
+ring and the core. Its ``VDD`` and ``VSS`` rails are 10 um wide and stand
+5 um apart on both layers, the kit's least space beside a TopMetal2 line
+wider than 5 um over a run of more than 50 um (TM2.bR).
 
 The static drop is limited to 3% per rail for the two levels together,
 because the drops add. The top carries the whole chip's current from the
@@ -2087,3 +2089,15 @@ that frame's release. It also releases a lane inside idle words whose
 joining marker is followed by a flagged byte, the first byte ``8'hFB`` of a
 head with length 0 or an idle word inside a fragment whose head starts with
 ``8'hBC``, and checks that the lane joins at that marker.
+
+Release 1.6
+-----------
+
+Release 1.6 draws the core ring's rails of both chips 5 um apart, where
+releases 1.0 to 1.5 had 3 um. On the south and north sides the rails are
+TopMetal2 and run side by side over the whole side, which broke the kit's
+TM2.bR. Sign-off's design rule check does not report that rule, so the
+project's check ``make topmetal2-LEVEL`` runs it on each chip's GDS
+(``runs/topmetal2-space.rst``). The RTL is release 1.5's. Both chips are
+laid out again from their power grid stage, with the partitions unchanged.
+

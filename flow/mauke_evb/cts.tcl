@@ -20,6 +20,33 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.05 -useful_skew 0 -may_
 set_propagated_clock [all_clocks]
 if {[llength [info procs after_clock_tree]]} { after_clock_tree }
 
+# weak tree buffers
+# The tree builder can leave a small buffer on a long wire, whose slew after routing puts its sinks
+# several tenths of a nanosecond after the rest. A tree buffer whose estimated slew at the slow corner
+# passes 0.15 ns is made one size stronger, in at most three rounds.
+proc strengthen_tree_buffers {} {
+    estimate_parasitics -placement
+    set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    for {set round 1} {$round <= 3} {incr round} {
+        set stronger 0
+        set worst 0.0
+        foreach inst [get_cells clkbuf_*] {
+            set index [lsearch $sizes [get_property $inst ref_name]]
+            if {$index < 0} continue
+            set slew [get_property [get_pins [get_full_name $inst]/X] slew_max]
+            set worst [expr {max($worst, $slew)}]
+            if {$slew > 0.15 && $index < [llength $sizes] - 1} {
+                replace_cell $inst [lindex $sizes [expr {$index + 1}]]
+                incr stronger
+            }
+        }
+        puts [format "tree buffers, round %d: worst slew %.3f ns, %d made stronger" $round $worst $stronger]
+        if {!$stronger} break
+        estimate_parasitics -placement
+    }
+}
+strengthen_tree_buffers
+
 # falling-edge branch of the transmit clock
 # The serializers' output registers take tx_clk through an inverter, which the tree builder hangs near
 # the leaves, so they were clocked 0.7 ns after the mean of the transmit registers and failed the port
@@ -118,7 +145,9 @@ puts "[dict size $inverters] inverters on $groups buffers below the root"
 # falling branch gains less than the rising tree from slow to fast, so a leaf net gets one more buffer
 # only where it is more than 0.12 ns early at slow and at least 0.08 ns early at fast. The arrivals
 # are estimated again after each round, at most six unless the block sets more. The lockup latch
-# counts at its closing edge.
+# counts at its closing edge. The falling branch, a few strong cells from the pad, routes faster than
+# its estimate, so its leaves count 0.15 ns (slow) and 0.08 ns (fast) early unless the block sets
+# other offsets.
 estimate_parasitics -placement
 set tx_clock [get_clocks tx_clk]
 set half_period [expr {[get_property $tx_clock period] / 2.0}]
@@ -132,7 +161,7 @@ proc active_arrival {pin edge scene} {
 }
 
 if {![info exists transmit_rounds]} { set transmit_rounds 6 }
-if {![info exists transmit_falling_offset]} { set transmit_falling_offset {slow 0.0 fast 0.0} }
+if {![info exists transmit_falling_offset]} { set transmit_falling_offset {slow -0.15 fast -0.08} }
 set added 0
 for {set round 1} {$round <= $transmit_rounds} {incr round} {
     set early_nets {}

@@ -16,9 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # The ring and the TopMetal2 straps carry the supply from the pads. TopMetal1 straps reach down to the cell
 # rails, and they are left off the partitions so that TopMetal1 there stays free for the northern
-# partitions' wires.
+# partitions' wires. The ring's rails are 10 um wide and run the length of each side, so on TopMetal2 they
+# stand at least 5 um apart (the kit's TM2.bR: beside a line wider than 5 um over a run of more than 50 um).
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 6.0 \
     -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 20.0 -extend_to_core_ring

@@ -84,9 +84,22 @@ global_route -end_incremental
 global_connect
 
 # detailed route
-# A route that has not converged after 40 minutes stops with its violations, and the stage check then
-# fails on them.
+# A route that has not converged after 40 minutes stops with its violations. A route that ends with
+# violations left gets one more call, which starts from its wires (and cures antennas only once it
+# closes); if that leaves violations too, the stage check fails on them.
+proc route_violations_left {report} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+    return $count
+}
 detailed_route -or_seed 7 -droute_time_limit 2400 -output_drc $reports/route.drc.rpt
+set left [route_violations_left $reports/route.drc.rpt]
+if {$left > 0} {
+    puts "detailed route left $left violations: routing again from its wires"
+    file copy -force $reports/route.drc.rpt $reports/route.first.drc.rpt
+    detailed_route -or_seed 7 -droute_time_limit 1200 -output_drc $reports/route.drc.rpt
+}
 
 # timing on extracted wires
 extracted_parasitics $reports/route.spef
