@@ -2096,8 +2096,13 @@ Release 1.6
 Release 1.6 draws the core ring's rails of both chips 5 um apart, where
 releases 1.0 to 1.5 had 3 um. On the south and north sides the rails are
 TopMetal2 and run side by side over the whole side, which broke the kit's
-TM2.bR. Sign-off's design rule check does not report that rule, so the
-project's check ``make topmetal2-LEVEL`` runs it on each chip's GDS
-(``runs/topmetal2-space.rst``). The RTL is release 1.5's. Both chips are
-laid out again from their power grid stage, with the partitions unchanged.
+TM2.bR. Sign-off's design rule check runs the kit's deck, which does not
+report that rule between two wide lines, so the project's check ``make
+topmetal2-LEVEL`` runs it on each chip's GDS (``runs/topmetal2-space.rst``).
+The RTL is release 1.5's. Both chips are laid out again from their power
+grid stage, with the partitions unchanged. The chip's route stage calls the
+router a second time when the first call leaves violations, and the chip's
+clock tree stage takes two rules of the derivative's: weak tree buffers are
+made stronger, and the transmit clock's falling branch counts early when the
+transmit leaves are evened out.
 

@@ -483,3 +483,50 @@ utilization of the core.
      -
      - 0, three decks on each level
      -
+   * - TopMetal2 space on the release 1.5 layouts (topmetal2-space.rst)
+     - ``0b44e34``
+     - both chips
+     - the project's TM2.bR check: 2 places on each chip, the core ring's
+       TopMetal2 rails 3 um apart; the kit's deck, TopMetal2 table with
+       recommended rules: 0 items
+     -
+     -
+     -
+     -
+     - TM2.bR 2 and 2
+     -
+   * - core ring 5 um apart, second route call (topmetal2-space.rst)
+     - ``0203e88`` and the ring and route changes of ``3e055ce``
+     - chip
+     - sign-off's slack, clocks, parasitics and electrical groups pass; the
+       project's clocks check fails on transmit skew 0.534 ns of 0.5
+     - +0.460
+     - 0
+     - +0.046
+     -
+     - route 7 violations after the first call, 0 after the second
+     -
+   * - and the two tree rules (topmetal2-space.rst)
+     - ``3e055ce``
+     - both chips
+     - sign-off's four groups pass on both chips; the project's clocks,
+       flat timing, shift offset, floorplan and TM2.bR checks pass
+     - +0.409 chip, +0.382 derivative chip
+     - 0
+     - +0.083
+     -
+     - TM2.bR 0
+     -
+   * - release 1.6 run (release-1.6.rst)
+     - ``3e055ce``
+     - all four configurations
+     - ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout: four
+       SIGNOFF PASS, every project check passing on both products, the
+       TopMetal2 space check on both chips among them, ``make handoff``
+       building the four levels' views
+     - +0.382 derivative chip, +0.409 chip
+     - 0
+     - +0.083
+     -
+     - 0, three decks on each level; TM2.bR 0
+     -

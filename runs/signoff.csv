@@ -34,19 +34,19 @@ evb_port_deep,wire_length_um,1.13854e+06
 mauke_evb,bench_cycles,30051
 mauke_evb,bench_lost_fragments,0
 mauke_evb,bench_output_rate_pct,95.2
-mauke_evb,cell_area_um2,319325
+mauke_evb,cell_area_um2,323480
 mauke_evb,core_area_um2,6.70525e+06
 mauke_evb,die_area_um2,1.10889e+07
 mauke_evb,excepted_endpoints,796
 mauke_evb,exceptions,23
-mauke_evb,hold_slack_ns,0.080665
+mauke_evb,hold_slack_ns,0.096864
 mauke_evb,max_delays_ns,4
 mauke_evb,period_ns,8.316
-mauke_evb,power_mw,150.277
-mauke_evb,setup_slack_ns,0.449682
+mauke_evb,power_mw,150.981
+mauke_evb,setup_slack_ns,0.408638
 mauke_evb,synth_cells,10554
 mauke_evb,timed_endpoints,14946
-mauke_evb,wire_length_um,2.78921e+06
+mauke_evb,wire_length_um,2.73504e+06
 mauke_evb-status_read,bench_cycles,30051
 mauke_evb-status_read,bench_lost_fragments,0
 mauke_evb-status_read,bench_output_rate_pct,95.2
@@ -66,19 +66,19 @@ mauke_evb-status_read,wire_length_um,2.85936e+06
 mauke_evb_deep,bench_cycles,34321
 mauke_evb_deep,bench_lost_fragments,0
 mauke_evb_deep,bench_output_rate_pct,94.3
-mauke_evb_deep,cell_area_um2,339293
+mauke_evb_deep,cell_area_um2,339594
 mauke_evb_deep,core_area_um2,8.87587e+06
 mauke_evb_deep,die_area_um2,1.38384e+07
 mauke_evb_deep,excepted_endpoints,796
 mauke_evb_deep,exceptions,23
-mauke_evb_deep,hold_slack_ns,0.073518
+mauke_evb_deep,hold_slack_ns,0.08289
 mauke_evb_deep,max_delays_ns,4
 mauke_evb_deep,period_ns,8.316
-mauke_evb_deep,power_mw,151.216
-mauke_evb_deep,setup_slack_ns,0.364848
+mauke_evb_deep,power_mw,150.884
+mauke_evb_deep,setup_slack_ns,0.381881
 mauke_evb_deep,synth_cells,10607
-mauke_evb_deep,timed_endpoints,15165
-mauke_evb_deep,wire_length_um,3.35758e+06
+mauke_evb_deep,timed_endpoints,15121
+mauke_evb_deep,wire_length_um,3.33164e+06
 mauke_evb_deep-busy_tx,bench_cycles,34321
 mauke_evb_deep-busy_tx,bench_lost_fragments,0
 mauke_evb_deep-busy_tx,bench_output_rate_pct,94.3

@@ -156,9 +156,18 @@ electrical groups and the project's checks on the chip:
      - +0.362, +0.097
      - PASS
 
-On the new layouts:
+The release 1.6 run (``runs/release-1.6.rst``, a clean checkout of
+``3e055ce``) laid out both chips from these scripts, signed off all four
+levels and ran the check on both chips' filled GDS:
 
 .. code-block:: text
 
+   rule TM2.bR: space 5 um beside a line wider than 5 um over a run of more than 50 um
+   mauke_evb: 358 merged TopMetal2 shapes, 349 wide parts
    TM2.bR PASS: no place in mauke_evb
+   mauke_evb_deep: 412 merged TopMetal2 shapes, 389 wide parts
    TM2.bR PASS: no place in mauke_evb_deep
+
+The kit's deck with its TopMetal2 table was not run again on the new
+layouts, since it can't see the fault; sign-off's drc (which runs it) passed
+on both.

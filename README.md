@@ -18,7 +18,10 @@ scan chain 4's input against `core_clk`, and lays out both products anew
 from their sources. Release 1.5 takes a lane's word boundary at the first
 marker after the first idle word or marker that the lane received whole,
 whatever the bytes of the words next to them, with the search proved on
-every legal stream, and lays out both products anew again.
+every legal stream, and lays out both products anew again. Release 1.6
+draws the core ring's rails of both chips 5 um apart, the kit's least space
+beside a wide TopMetal2 line over a long run (TM2.bR), and lays out both
+chips anew.
 
 ![routed chip](doc/figures/mauke_evb_routed.png)
 
@@ -29,8 +32,8 @@ for chip integration in [doc/integration.rst](doc/integration.rst).
 
 ## Results
 
-Both columns are from the release 1.5 run, one `make signoff
-SIGNOFF_FLAGS=--record` from a clean checkout of commit `79ebb0c`, which
+Both columns are from the release 1.6 run, one `make signoff
+SIGNOFF_FLAGS=--record` from a clean checkout of commit `3e055ce`, which
 rebuilt every level from synthesis and signed off all four configurations
 with SIGNOFF PASS. Slack is the worst of both modes and every corner, with
 5% OCV.
@@ -41,29 +44,35 @@ with SIGNOFF PASS. Slack is the worst of both modes and every corner, with
 | lost fragments, sustained workload | 0 | 0 | 0 |
 | output rate, sustained workload | at least 90% | 95.2% | 94.3% |
 | partition setup, hold | no negative slack | +0.893, +0.109 ns | +0.146, +0.108 ns |
-| chip setup, hold | no negative slack | +0.450, +0.081 ns | +0.365, +0.074 ns |
-| flat timing setup, hold | no negative slack | +0.346, +0.081 ns | +0.145, +0.073 ns |
-| `core_clk` insertion, skew | 6.0 ns, 0.8 ns (derivative 0.75 ns) | 2.902, 0.486 ns | 3.744, 0.707 ns |
+| chip setup, hold | no negative slack | +0.409, +0.097 ns | +0.382, +0.083 ns |
+| flat timing setup, hold | no negative slack | +0.362, +0.097 ns | +0.145, +0.083 ns |
+| `core_clk` insertion, skew | 6.0 ns, 0.8 ns (derivative 0.75 ns) | 3.320, 0.455 ns | 3.326, 0.622 ns |
+| `tx_clk` skew | 0.5 ns | 0.434 ns | 0.365 ns |
 | first throttle of the hot spot at 64 words, burst start to pin | twice release 1.0's 2982 cycles | | 6308 to 6366 cycles |
-| static IR drop, VDD, sum of both levels | 3% | 0.523% | 0.728% |
+| static IR drop, VDD, sum of both levels | 3% | 0.571% | 0.739% |
 | drawn mutants caught, chip | 26 of 30 | 27 of 30 | 26 of 30 |
 | scan shift with the tester clocks 10 ns apart | met | met | met |
+| TopMetal2 space beside wide lines (TM2.bR), project check | 0 places | 0 | 0 |
 | die | derived | 3330 x 3330 um | 3720 x 3720 um, its goal |
-| power, `+test=workload`, typical | | 150.28 mW | 151.22 mW |
+| power, `+test=workload`, typical | | 150.98 mW | 150.88 mW |
 
-Every figure is in [runs/release-1.5.rst](runs/release-1.5.rst), the
-repairs in [runs/lane-alignment.rst](runs/lane-alignment.rst) and
+Every figure is in [runs/release-1.6.rst](runs/release-1.6.rst), the
+ring and the layout changes with it in
+[runs/topmetal2-space.rst](runs/topmetal2-space.rst), earlier repairs in
+[runs/lane-alignment.rst](runs/lane-alignment.rst) and
 [runs/shift-offset.rst](runs/shift-offset.rst), and earlier releases in
 their own records. [runs/index.rst](runs/index.rst) lists every run that
 decided something and [runs/signoff.csv](runs/signoff.csv) holds the
-figures of the release 1.5 run.
+figures of the release 1.6 run.
 
 ## Closed and open
 
-Release 1.5 (`79ebb0c`) is signed off and replaces release 1.4 as the
+Release 1.6 (`3e055ce`) is signed off and replaces release 1.5 as the
 hand-off of each product; `make handoff` builds the views of the four
 levels. Releases 1.0 (`6579941`), 1.1 (`dbdaa2e`), 1.2 (`f088d98`), 1.3
-(`48aab66`) and 1.4 (`11e2893`) are rebuilt from their own commits. The
+(`48aab66`), 1.4 (`11e2893`) and 1.5 (`79ebb0c`) are rebuilt from their own
+commits. The chips of releases 1.0 to 1.5 have their core ring's TopMetal2
+rails 3 um apart, against the 5 um of the kit's TM2.bR. The
 documents give the figures and rules that the design has where earlier
 text left them open or stated them wrongly (register ranges, the pop
 latency with a pop every cycle, lost reads, the hot spot column, the
@@ -81,10 +90,14 @@ Open:
   `in0_clk` and `core_clk`, which carries no shift data, is the thinnest
   crossing margin at 10 ns of tester offset
   ([runs/shift-offset.rst](runs/shift-offset.rst))
-- the stricter antenna deck passed on the release 1.5 derivative partition
-  but has not run on the release 1.5 derivative chip
-- the derivative chip's `core_clk` skew keeps 43 ps of its 0.75 ns limit
-  (0.470 ns in release 1.4)
+- sign-off's design rule check runs the kit's deck, whose TM2.bR does not
+  report two wide TopMetal2 lines side by side (it passed both release 1.5
+  chips with their ring rails 3 um apart); the project's check `make
+  topmetal2-LEVEL` stands in for that rule on both chips
+  ([runs/topmetal2-space.rst](runs/topmetal2-space.rst))
+- the stricter antenna deck passed on the derivative partition (release 1.5,
+  unchanged since) but has not run on either release 1.6 chip
+- the chip's `tx_clk` skew keeps 66 ps of its 0.5 ns limit
 - flag 13's bounds leave out a late synchronizer period, and the interface
   gives no answer-time bound for a read
 - the derivative chip's read word muxes still drive long wires with small
@@ -102,10 +115,11 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sources, testbench, coverage and mutants at both levels of both products, four configurations at a time, the lane receiver alone, its proof and their failing cases, the hot spot on a derivative with a stuck bank address bit, the busy_tx bench cases and the stricter antenna deck's cases; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check and spare group cases, early sign-off of the three placed levels |
+| `make ci` | the test command: sources, testbench, coverage and mutants at both levels of both products, four configurations at a time, the lane receiver alone, its proof and their failing cases, the hot spot on a derivative with a stuck bank address bit, the busy_tx bench cases, the stricter antenna deck's cases and the TopMetal2 space check's cases; both release levels through placement (the partition through routing, for its abstract) with their floorplan checks, equivalence of the placed partition, the derivative partition through placement with its floorplan check and spare group cases, early sign-off of the three placed levels |
 | `make signoff` | the four levels to their filled GDS, sign-off of the two partitions and then of both chips into `build/signoff/NAME`, and every project check on both products; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make handoff` | after `make signoff`, the hand-off views of the four levels in `build/handoff` (listed in [doc/integration.rst](doc/integration.rst)) |
 | `make antenna-strict` | after `make signoff`, the stricter antenna deck on both derivative levels' GDS, side by side (about three hours a chip) |
+| `make topmetal2`, `make topmetal2-LEVEL`, `make topmetal2-bad` | after `make signoff` (which runs them), the kit's TM2.bR (space beside a TopMetal2 line wider than 5 um over a run of more than 50 um) on both chips' GDS or on one, and its cases, three that must fail and three that must pass |
 | `make spares-bad-LEVEL`, `make antenna-strict-LEVEL`, `make antenna-strict-bad` | the floorplan check of the spare groups with a group taken out and one moved, each of which must fail; the kit's antenna deck in a stricter copy on a derivative level's GDS (`ANTENNA_LAYOUTS=DIR` checks the levels of another build folder), and its failing cases |
 | `make eco-source`, `make deep-source`, `make busy-tx-source` | the chip's sources with the status read in `build/mauke_evb-status_read/src`, the derivative partition's in `build/deep/src`, the derivative chip's with busy_tx in `build/mauke_evb_deep-busy_tx/src` |
 | `make busy-tx-work`, `make busy-tx-patch`, `make busy-tx-bad` | a working copy of the derivative chip's sources to edit, `eco/busy_tx.patch` written again from it; the busy_tx bench on the derivative without the change and on wrong versions of it, each of which must fail |
@@ -124,5 +138,5 @@ configurations and checksums are kept for the record and are no part of `make si
 They run at commit `2c68e7b`, the last with the ECO chips in the build.
 
 `.ci/run` runs `make ci` on a clean checkout. On a clean clone of commit
-`79ebb0c` it passed in 38 minutes (20:37 to 21:15 UTC) at the lowest
-priority beside the release 1.5 run.
+`3e055ce` it passed in 21 minutes (16:02 to 16:23 UTC) at the lowest
+priority beside the release 1.6 run.
