@@ -127,6 +127,68 @@ busy-tx-patch: $(DEEP_SOURCE)/applied
 # from the derivative's with busy_tx, each from a copy of its patched sources.
 $(ECO_SOURCE)/rtl/%.sv $(ECO_SOURCE)/tb/%.sv: $(ECO_SOURCE)/applied ;
 
+# Hot spot with frame markers (the specification's hot-spot table): a copy of each chip's bench
+# with tb/hotspot_markers.svh pasted in, run over HOTSPOT_MARKERS_SEEDS seeds of ten bursts, then
+# over fewer seeds: pairs of a 32-word and a 64-word burst into one output, no markers for the
+# full-rate column, and the bench's marker skews.
+# A measurement, outside CI and sign-off; the summaries are build/hotspot_markers/*/*/summary.txt.
+HOTSPOT_MARKERS := $(BUILD)/hotspot_markers
+HOTSPOT_MARKERS_SEEDS ?= 1-360
+HOTSPOT_MARKERS_PLAIN_SEEDS ?= 1-24
+HOTSPOT_MARKERS_SKEWED_SEEDS ?= 1-48
+HOTSPOT_MARKERS_PAIR_SEEDS ?= 1-300
+HOTSPOT_MARKERS_JOBS ?= 12
+HOTSPOT_MARKERS_SRAM_mauke_evb := 512x32
+HOTSPOT_MARKERS_SRAM_mauke_evb_deep := 1024x32
+HOTSPOT_MARKERS_DESIGN_mauke_evb := design.json
+HOTSPOT_MARKERS_DESIGN_mauke_evb_deep := designs/mauke_evb_deep.json
+HOTSPOT_MARKERS_FROM_mauke_evb := .
+HOTSPOT_MARKERS_FROM_mauke_evb_deep := $(BUSY_TX_SOURCE)
+hotspot_markers_files = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	print(" ".join((f.replace(sys.argv[2] + "/", "", 1) if sys.argv[2] != "." else f) for f in d["files"] + d["bench"]["files"]))' \
+	$(HOTSPOT_MARKERS_DESIGN_$(1)) $(HOTSPOT_MARKERS_FROM_$(1)))
+
+HOTSPOT_MARKERS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+HOTSPOT_MARKERS_NEEDS_mauke_evb := $(wildcard rtl/*.sv tb/*.sv) design.json
+HOTSPOT_MARKERS_NEEDS_mauke_evb_deep := $(BUSY_TX_SOURCE)/applied designs/mauke_evb_deep.json
+
+define hotspot_markers_bench
+$(HOTSPOT_MARKERS)/$(1)/Vtb_mauke_evb: tb/hotspot_markers.svh scripts/hotspot_markers.py $(HOTSPOT_MARKERS_NEEDS_$(1))
+	rm -rf $(HOTSPOT_MARKERS)/$(1)/src $(HOTSPOT_MARKERS)/$(1)/verilator
+	mkdir -p $(HOTSPOT_MARKERS)/$(1)/src $(HOTSPOT_MARKERS)/$(1)/verilator
+	cp -r $(HOTSPOT_MARKERS_FROM_$(1))/rtl $(HOTSPOT_MARKERS_FROM_$(1))/tb $(HOTSPOT_MARKERS)/$(1)/src/
+	python3 scripts/hotspot_markers.py insert $(HOTSPOT_MARKERS)/$(1)/src/tb/tb_mauke_evb.sv tb/hotspot_markers.svh
+	cd $(HOTSPOT_MARKERS)/$(1)/src && verilator --binary --timing -j 4 --top-module tb_mauke_evb -DFUNCTIONAL \
+		--x-initial unique --x-assign unique \
+		-Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-SPECIFYIGN \
+		--Mdir ../verilator -o ../Vtb_mauke_evb \
+		$(HOTSPOT_MARKERS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(HOTSPOT_MARKERS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_$(HOTSPOT_MARKERS_SRAM_$(1))_c2_bm_bist.v \
+		$(HOTSPOT_MARKERS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+		$(HOTSPOT_MARKERS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+		$(HOTSPOT_MARKERS_KIT)/sg13g2_io/verilog/sg13g2_io.v $$(call hotspot_markers_files,$(1)) \
+		> ../verilator/build.log 2>&1 || (tail -30 ../verilator/build.log; exit 1)
+endef
+$(foreach level,mauke_evb mauke_evb_deep,$(eval $(call hotspot_markers_bench,$(level))))
+
+define hotspot_markers_run
+hotspot-markers-$(1): $(HOTSPOT_MARKERS)/$(1)/Vtb_mauke_evb
+	python3 scripts/hotspot_markers.py run $$< $(HOTSPOT_MARKERS)/$(1)/markers --seeds $(HOTSPOT_MARKERS_SEEDS) \
+	  --jobs $(HOTSPOT_MARKERS_JOBS) --title "$(1): hot spot, every lane's marker in one slot"
+	python3 scripts/hotspot_markers.py run $$< $(HOTSPOT_MARKERS)/$(1)/plain --seeds $(HOTSPOT_MARKERS_PLAIN_SEEDS) \
+	  --jobs $(HOTSPOT_MARKERS_JOBS) --no-markers --title "$(1): hot spot without markers"
+	python3 scripts/hotspot_markers.py run $$< $(HOTSPOT_MARKERS)/$(1)/pairs --seeds $(HOTSPOT_MARKERS_PAIR_SEEDS) \
+	  --jobs $(HOTSPOT_MARKERS_JOBS) --pairs --bursts 2 \
+	  --title "$(1): hot spot of 64 words 3 to 20 slots after a marker, after one of 32 words into the same output"
+	python3 scripts/hotspot_markers.py run $$< $(HOTSPOT_MARKERS)/$(1)/skewed --seeds $(HOTSPOT_MARKERS_SKEWED_SEEDS) \
+	  --jobs $(HOTSPOT_MARKERS_JOBS) --skewed --title "$(1): hot spot, markers at the bench's skews of 0, 4, 8 and 12 words"
+endef
+$(foreach level,mauke_evb mauke_evb_deep,$(eval $(call hotspot_markers_run,$(level))))
+
+hotspot-markers: hotspot-markers-mauke_evb hotspot-markers-mauke_evb_deep
+
+.PHONY: hotspot-markers $(addprefix hotspot-markers-,mauke_evb mauke_evb_deep)
+
 # lane receiver alone on random legal streams, reset at random byte phases, and its failing cases:
 # the first-match receiver of releases 1.0 to 1.3, the receiver of release 1.4, which joins a frame
 # late, and an illegal word in the stream
