@@ -1373,64 +1373,86 @@ the drain.
      - 289
      - 324
      - 2113 cycles, 17.57 us
-     - 2155 to 2171 cycles, 17.92 to 18.05 us
+     - 2152 to 2166 cycles, 17.90 to 18.01 us
    * - release 1.0
      - 48
      - bank
      - 413
      - 448
      - 3049 cycles, 25.36 us
-     - 3106 to 3117 cycles, 25.83 to 25.92 us
+     - 3104 to 3118 cycles, 25.81 to 25.93 us
    * - release 1.0
      - 64
      - bank
      - 413
      - 448
      - 2857 cycles, 23.76 us
-     - 2915 to 2982 cycles, 24.24 to 24.80 us
+     - 2912 to 2929 cycles, 24.22 to 24.36 us
    * - derivative
      - 32
      - descriptor
      - 417
      - 452
      - 3073 cycles, 25.56 us
-     - 3132 to 3139 cycles, 26.05 to 26.10 us
+     - 3129 to 3141 cycles, 26.02 to 26.12 us
    * - derivative
      - 48
      - descriptor
      - 625
      - 660
      - 4609 cycles, 38.33 us
-     - 4704 to 4736 cycles, 39.12 to 39.38 us
+     - 4702 to 4713 cycles, 39.10 to 39.19 us
    * - derivative
      - 64
      - descriptor
      - 833
      - 868
      - 6145 cycles, 51.10 us
-     - 6272 to 6280 cycles, 52.16 to 52.22 us
+     - 6271 to 6285 cycles, 52.15 to 52.27 us
 
 Times are in core cycles of 8.316 ns. At 64 words the derivative reaches its
 first throttle after 6145 cycles against release 1.0's 2857, 2.15 times as
-long (2.10 at the least with frame markers). At 48 words the ratio is 1.51
-and at 32 words 1.45, because at these lengths the derivative's fourteen
-descriptors fill before its bank does. With ``d_low`` written to 7 the derivative
-rises at the tenth descriptor, like release 1.0, at 2113, 3169 and 4225
+long (2.14 at the least with the markers of all lanes in one slot). At 48
+words the ratio is 1.51 and at 32 words 1.45, because at these lengths the
+derivative's fourteen descriptors fill before its bank does. With ``d_low``
+written to 7 the derivative rises at the tenth descriptor, like release 1.0, at 2113, 3169 and 4225
 cycles for 32, 48 and 64 words (1.0, 1.04 and 1.48 times release 1.0), and
 its queues peak at 324, 468 and 612 words.
 
 The column with frame markers is what a lane that gives every 48th word slot
 to a frame marker produces, as the testbench's front ends do. Fragment words
 then arrive at 47/48 of the full rate, and the deskew buffer holds the words
-behind an early marker until the last lane's marker arrives. The ranges come
-from a cycle model of admission, the queues, the arbiter of
-``output_arbiter.sv``, the crossbar's skid entries, the transmit buffer and
-the serializer, over random lane phases and every starting turn of the
-arbiter, with the markers of all lanes in one word slot. With a skew between the lanes' markers the first
-throttle comes later, by less than the 96-cycle tolerance that the
-simulation below is held to at the skews of 0, 4, 8 and 12 words that the
-testbench draws. The same model reproduces the full-rate column to within 4
-cycles.
+behind an early marker until the last lane's marker arrives. Each range is
+the least and the most time measured in simulation of the chip's RTL with
+the testbench's front ends, by ``make hotspot-markers``
+(``runs/hotspot-markers.rst``). The markers of all lanes lie in one word
+slot, and each lane's clock phase is drawn over a whole word slot. A burst
+starts from an empty switch, a drawn number of slots after a marker, into a
+drawn output. Each of 360 sets of lane phases runs ten bursts, so that every
+length follows every other and the first burst follows the core reset.
+Another 300 sets each run a burst of 32 words followed by a burst of 64 words
+into the same output, started 3 to 20 slots after a marker. Every starting
+turn of the output arbiter occurs, and so do first head words written in two
+or more partitions on the same edge. The ranges are a sample, not a bound.
+Of the 1,080 to 1,740 bursts of each row, the least and the most time each
+came in one to six bursts, except the derivative's 6271 cycles at 64 words
+(18 bursts). A longer run may find a cycle or two more on either side, which
+the 96-cycle tolerance below covers.
+
+In the measurement the start slot sets the time to within about 6 cycles,
+which the lane phases spread. Past one start slot, different for each row,
+the time is one word slot (6 cycles) longer, the time of one more marker
+before the rising queue's last head. Without markers the same measurement gives 2 cycles less to 6 cycles more
+than the full-rate column, whose figures are derived.
+
+With the skews of 0, 4, 8 and 12 words that the testbench draws between the
+lanes' markers, the same measurement over 48 sets of lane phases gave a first
+throttle up to 70 cycles later than the column's latest, and up to 5 cycles
+earlier than its earliest. Both are within the 96-cycle tolerance. Release
+1.0's latest time measured at 64 words with these skews is 2989 cycles
+(24.86 us), and the testbench holds the derivative's time at 64 words to at
+least twice that, 5978 cycles. The derivative's least time in the same
+measurement is 6266 cycles, 2.10 times 2989.
 
 A simulation of the hot spot is held to the following.
 
@@ -1442,7 +1464,7 @@ A simulation of the hot spot is held to the following.
   to the ``in{i}_throttle`` pin, it is about 25 cycles longer: up to one
   word slot of wait, word assembly in the lane, the elastic buffer's
   synchronizer, the deskew buffer, the header parser and the two cycles of
-  head judgement. The tolerance covers the lane phases (up to 5 cycles), the
+  head judgement. The tolerance covers the lane phases (about 6 cycles), the
   deskew release, which holds the words behind an early lane's marker for up
   to 12 words (72 cycles) before they are written at the write gap of 4
   cycles, and a word more or less of lead in the transmit buffer's

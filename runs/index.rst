@@ -530,3 +530,15 @@ utilization of the core.
      -
      - 0, three decks on each level; TM2.bR 0
      -
+   * - hot spot with frame markers, both chips' RTL (hotspot-markers.rst)
+     - ``fcb007a``
+     - both chips
+     - ``make hotspot-markers``: first throttle measured over 5,040 bursts
+       a chip; ranges of the specification's column with frame markers
+       (derivative 3129 to 3141, 4702 to 4713, 6271 to 6285 cycles)
+     -
+     -
+     -
+     -
+     -
+     -

@@ -48,7 +48,7 @@ with SIGNOFF PASS. Slack is the worst of both modes and every corner, with
 | flat timing setup, hold | no negative slack | +0.362, +0.097 ns | +0.145, +0.083 ns |
 | `core_clk` insertion, skew | 6.0 ns, 0.8 ns (derivative 0.75 ns) | 3.320, 0.455 ns | 3.326, 0.622 ns |
 | `tx_clk` skew | 0.5 ns | 0.434 ns | 0.365 ns |
-| first throttle of the hot spot at 64 words, burst start to pin | twice release 1.0's 2982 cycles | | 6308 to 6366 cycles |
+| first throttle of the hot spot at 64 words, burst start to pin | twice release 1.0's 2989 cycles | | 6308 to 6366 cycles |
 | static IR drop, VDD, sum of both levels | 3% | 0.571% | 0.739% |
 | drawn mutants caught, chip | 26 of 30 | 27 of 30 | 26 of 30 |
 | scan shift with the tester clocks 10 ns apart | met | met | met |
@@ -78,6 +78,17 @@ text left them open or stated them wrongly (register ranges, the pop
 latency with a pop every cycle, lost reads, the hot spot column, the
 workload's destinations).
 
+After release 1.6, the hot-spot table's column with frame markers gives,
+for both chips, the least and the most time to the first throttle measured
+by `make hotspot-markers` at commit `fcb007a`, with every lane's marker in
+one slot and the lane phases drawn over a whole word slot
+([runs/hotspot-markers.rst](runs/hotspot-markers.rst)). The ranges it gave
+before missed measured times at one end or both. The derivative bench's
+`+test=hotspot` holds the new ranges and twice release 1.0's 2989 cycles, its
+latest measured at 64 words with the bench's marker skews, in place of 2982;
+CI runs it. No RTL or layout changed, so release 1.6's layouts and sign-off
+stand.
+
 Open:
 
 - four limits of the testbench, each in [signoff/pending](signoff/pending)
@@ -98,6 +109,10 @@ Open:
 - the stricter antenna deck passed on the derivative partition (release 1.5,
   unchanged since) but has not run on either release 1.6 chip
 - the chip's `tx_clk` skew keeps 66 ps of its 0.5 ns limit
+- the hot-spot table's ranges with frame markers are the extremes of a
+  sample of 1,080 to 1,740 bursts a row, not bounds, and the extremes are
+  thin tails; the hot-spot section's queue peaks of 22 to 34 words above
+  each queue's rise name no run, and the measurement does not time them
 - flag 13's bounds leave out a late synchronizer period, and the interface
   gives no answer-time bound for a read
 - the derivative chip's read word muxes still drive long wires with small
@@ -129,6 +144,7 @@ threads, so that they repeat exactly. `LEVEL` stands for one of `evb_port`,
 | `make floorplan-check`, `make checks-evb_port`, `make checks-mauke_evb`, `make checks-cases`, `make flat-timing`, `make ir-sum` | the project's own checks and their failing cases |
 | `make shift-offset-LEVEL`, `make shift-offset-bad` | scan shift of a level's sign-off run with each tester clock in turn 10 ns earlier and later than the others (`SHIFT_DEF=FILE` times a layout's DEF instead, on estimated wires), and its failing case, the chip's shift constraints with chain 4's scan input on `in0_clk` |
 | `make floorplan-check-deep`, `make checks-deep`, `make hotspot-bad` | the same on the derivative after its sign-off runs, and the hot spot's failing case |
+| `make hotspot-markers`, `make hotspot-markers-CHIP` | the time to the first throttle of the hot spot on both chips' RTL (`mauke_evb`, `mauke_evb_deep`), over 360 sets of lane phases with every lane's marker in one slot and over smaller sets (a 64-word burst after a 32-word one, no markers, the bench's marker skews); summaries in `build/hotspot_markers/CHIP/SET/summary.txt` (about an hour at 12 runs side by side, outside CI) |
 | `make sim-bench`, `make sim-run-N SIM_SEED=S` | every testbench run of release 1.0's chip in the simulator, or run N of the list in `design.json` with the traffic and start state of seed S (1 by default, the seed sign-off runs) |
 | `make correlation-mauke_evb_deep`, `make pin-order-deep`, `make pictures` | the derivative chip's layout slack beside its sign-off run's, the derivative partition's pin order from release 1.0's partition, the layout pictures in `doc/figures` |
 
