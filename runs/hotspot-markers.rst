@@ -176,6 +176,15 @@ at 48 words 4704 to 4736; release 1.0's 2155 to 2171, 3106 to 3117 and
   twice it. The derivative's least in the same set is 6266 cycles, 2.10
   times 2989. ``deep/bench.patch`` carries the new ranges and 2989.
 
+The derivative chip's bench with the new constants, ``signoff run
+signoff/mauke_evb_deep.toml --only bench`` on the sources of commit
+``a49a114`` (23:13 to 23:18 UTC), passed 20 of 20 items in 318 s. Its
+``+test=hotspot``, whose bursts run from the start of the burst to the pin,
+gave 3160 to 3214 cycles at 32 words (bound 3058 to 3262), 4733 to 4766 at
+48 (bound 4631 to 4834) and 6308 to 6366 at 64 (bound 6200 to 6406), the
+same times as the release 1.6 run; at 64 words 6308 less the 25 cycles to
+the pin is 2.10 times 2989.
+
 Excerpt of ``build/hotspot_markers/mauke_evb_deep/markers/summary.txt``, as
 ``scripts/hotspot_markers.py`` wrote it (per-length breakdown lines left
 out):

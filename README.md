@@ -154,5 +154,6 @@ configurations and checksums are kept for the record and are no part of `make si
 They run at commit `2c68e7b`, the last with the ECO chips in the build.
 
 `.ci/run` runs `make ci` on a clean checkout. On a clean clone of commit
-`3e055ce` it passed in 21 minutes (16:02 to 16:23 UTC) at the lowest
+`a49a114`, with an empty HOME, it passed in 15 minutes (23:17 to 23:32 UTC
+on 2026-12-24). On commit `3e055ce` it passed in 21 minutes at the lowest
 priority beside the release 1.6 run.
