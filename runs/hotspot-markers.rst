@@ -109,10 +109,12 @@ side, 22:02 to 23:06 UTC on 2026-12-24. Every set of both chips ended in
      - 18 and 1
 
 These are the ranges of the specification's column with frame markers. The
-ranges it gave before, from a cycle model that is not in the repository,
-were narrower: the derivative's 3132 to 3139 and 6272 to 6280 cycles, and
-at 48 words 4704 to 4736; release 1.0's 2155 to 2171, 3106 to 3117 and
-2915 to 2982. Each old range misses measured bursts at one end or both.
+ranges it gave before came from a cycle model that is not in the
+repository: the derivative's 3132 to 3139, 4704 to 4736 and 6272 to 6280
+cycles, release 1.0's 2155 to 2171, 3106 to 3117 and 2915 to 2982. Each
+old range misses measured bursts at one end or both; the old tops at 48
+words on the derivative and at 32 and 64 words on release 1.0 lie above
+every burst measured.
 
 * Every set of a length saw all four arbiter turns at the first head write
   and all 48 start slots (18 in ``pairs``). First head words were written in
@@ -127,9 +129,10 @@ at 48 words 4704 to 4736; release 1.0's 2155 to 2171, 3106 to 3117 and
   2929 at 41 and 2166 at 24 and 25), some elsewhere (the derivative's 3141
   also at slot 17, release 1.0's 2166 also at 39 and 3118 at 32). The
   lowest came at slots 0 and 1, and the derivative's 6271 at slots 1 to 10.
-* A working copy of the measurement, not kept in the repository, drew the
-  lane phases over one lane clock period as the bench does, with lengths in
-  random order (2,880 bursts a chip). Its ranges lay inside the ones above:
+* Working copies of the measurement, not kept in the repository, drew the
+  lane phases over one lane clock period as the bench does (the derivative
+  with lengths in random order, 2,880 bursts; release 1.0 with the sequence
+  above, 3,600 bursts). Their ranges lay inside the ones above:
   derivative 3133 to 3141, 4705 to 4713 and 6271 to 6279 cycles; release
   1.0 2155 to 2163, 3107 to 3115 and 2915 to 2923. Lane phases of up to a
   whole word slot add the outer cycles.
